@@ -49,23 +49,26 @@ proc place_at {inst x y orient} {
 
 # A row of MY/R0 pairs. The fakeram pins are on the left edge, so the MY macro
 # turns its pins east and the R0 macro west, and each pair shares one channel.
-# Widths and channels are counted in whole sites, so that abutting pairs cannot
-# overlap after snapping.
+# Widths and channels are counted in whole sites, so that pairs cannot overlap
+# after snapping. Neighbouring pairs stand 10 sites apart, because the macros'
+# obstructions run to their edges and abutted backs break the metal spacing.
 proc place_pairs {insts x_first x_last y} {
     set master [[lindex $insts 0] getMaster]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set site 0.054
+    set gap 10
     set width [expr {int(ceil(double([$master getWidth]) / $dbu / $site - 1e-6))}]
     set first [expr {int(ceil($x_first / $site - 1e-6))}]
     set last [expr {int(floor($x_last / $site + 1e-6))}]
     set pairs [expr {[llength $insts] / 2}]
-    set channel [expr {($last - $first - 2 * $pairs * $width) / $pairs}]
+    set channel [expr {($last - $first - 2 * $pairs * $width - ($pairs - 1) * $gap) / $pairs}]
     if {$channel < 0} {
         error "[$master getName]: $pairs pairs do not fit between x $x_first and $x_last"
     }
-    set start [expr {$last - $pairs * (2 * $width + $channel)}]
+    set step [expr {2 * $width + $channel + $gap}]
+    set start [expr {$last - $pairs * $step + $gap}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
-        set x [expr {$start + $pair * (2 * $width + $channel)}]
+        set x [expr {$start + $pair * $step}]
         place_at [lindex $insts [expr {2 * $pair}]] [expr {$x * $site}] $y MY
         place_at [lindex $insts [expr {2 * $pair + 1}]] [expr {($x + $width + $channel) * $site}] $y R0
     }
@@ -95,18 +98,20 @@ foreach {name list count} [list line_buffer $line_buffer 12 left_store $left_sto
 }
 
 # Line buffer, north-east
-# Two rows of three pairs, flush with the north and east core edges.
+# Two rows of three pairs, flush with the north and east core edges. Stacked
+# rows keep at least 0.5 um between them, for the same reason as the pairs.
+set row_gap 0.5
 set height [macro_height [lindex $line_buffer 0]]
 set top_row [snap_down [expr {$core_height - $height}] $grid_y]
-set bottom_row [snap_down [expr {$top_row - $height}] $grid_y]
+set bottom_row [snap_down [expr {$top_row - $height - $row_gap}] $grid_y]
 place_pairs [lrange $line_buffer 0 5] [expr {94 * $scale_x}] $core_width $top_row
 place_pairs [lrange $line_buffer 6 11] [expr {94 * $scale_x}] $core_width $bottom_row
 
 # Left store, east edge
 # Two stacked pairs under the line buffer, flush with the east edge.
 set height [macro_height [lindex $left_store 0]]
-set upper [snap_down [expr {$bottom_row - $height}] $grid_y]
-set lower [snap_down [expr {$upper - $height}] $grid_y]
+set upper [snap_down [expr {$bottom_row - $height - $row_gap}] $grid_y]
+set lower [snap_down [expr {$upper - $height - $row_gap}] $grid_y]
 place_pairs [lrange $left_store 0 1] [expr {$core_width - 15}] $core_width $upper
 place_pairs [lrange $left_store 2 3] [expr {$core_width - 15}] $core_width $lower
 

@@ -17,10 +17,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps on free tracks
-# Every third M7 track is reserved, so each strap is one wire wide on the track
-# after a reserved one. Spacing and pitch are multiples of the 0.192 um between
-# reserved tracks, so that every strap stays on a free track.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.160 -pitch 5.376 -offset 0.016
+# Every third M7 track is reserved. Each strap is one wire wide and sits midway
+# between two reserved tracks, 0.064 um from both, since the grid drops a strap
+# that stands at the bare minimum spacing to a reserved track's blockage. Spacing
+# and pitch are multiples of the 0.192 um between reserved tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.160 -pitch 5.376 -offset 0.064
 
 # Upper straps, power only
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

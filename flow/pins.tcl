@@ -25,9 +25,18 @@ proc pins_named {patterns} {
 set_io_pin_constraint -pin_names [pins_named {desc_*}] -region left:*
 
 # East: writeback above, pixels below
+# The prediction buffer fills the south-east corner up to the east edge, so the
+# pixel pins start above it, where the output registers can sit next to them.
 set half [expr {$die_height / 2}]
+set buffer_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        set buffer_top [expr {max($buffer_top, double([[$inst getBBox] yMax]) / $dbu)}]
+    }
+}
+set pixels_from [expr {$buffer_top + 2.0}]
 set_io_pin_constraint -pin_names [pins_named {wb_*}] -region right:$half-$die_height
-set_io_pin_constraint -pin_names [pins_named {pix_*}] -region right:0-$half
+set_io_pin_constraint -pin_names [pins_named {pix_*}] -region right:$pixels_from-$half
 
 # North: APB over the west corner
 set_io_pin_constraint -pin_names [pins_named {apb_*}] -region top:0-40
