@@ -13,7 +13,7 @@ PROJECT := $(CURDIR)
 BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-fault regions bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench ci clean FORCE
 all: place
 
 # Content stamps
@@ -87,24 +87,87 @@ $(BUILD)/place/intra_pred.def: $(BUILD)/place/inputs.sha
 
 place: $(BUILD)/place/intra_pred.def
 
-# Picture of the placed layout
+# Clock tree, with timing repair on the built tree
+CTS_INPUTS = $(BUILD)/place/inputs.sha $(CONFIG) flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/intra_pred.def FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(CTS_INPUTS))
+
+$(BUILD)/cts/4_cts.odb: $(BUILD)/cts/inputs.sha
+	rm -rf $(BUILD)/cts/logs $(BUILD)/cts/reports $(BUILD)/cts/*.odb
+	cp $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(BUILD)/cts/
+	$(call orfs,cts) do-cts
+
+cts: $(BUILD)/cts/4_cts.odb
+
+# Global route, with repair on its parasitics
+GRT_INPUTS = $(BUILD)/cts/inputs.sha $(CONFIG) tools/tools.mk
+
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/4_cts.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(GRT_INPUTS))
+
+$(BUILD)/grt/5_1_grt.odb: $(BUILD)/grt/inputs.sha
+	rm -rf $(BUILD)/grt/logs $(BUILD)/grt/reports $(BUILD)/grt/*.odb
+	cp $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(BUILD)/grt/
+	$(call orfs,grt) do-grt
+
+grt: $(BUILD)/grt/5_1_grt.odb
+
+# Detailed route and fill cells
+ROUTE_INPUTS = $(BUILD)/grt/inputs.sha $(CONFIG) tools/tools.mk
+
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/5_1_grt.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(ROUTE_INPUTS))
+
+$(BUILD)/route/5_route.odb: $(BUILD)/route/inputs.sha
+	rm -rf $(BUILD)/route/logs $(BUILD)/route/reports $(BUILD)/route/*.odb
+	cp $(BUILD)/grt/5_1_grt.odb $(BUILD)/grt/5_1_grt.sdc $(BUILD)/grt/route.guide $(BUILD)/route/
+	$(call orfs,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(BUILD)/route/5_route.odb
+
+# Final report, netlist, DEF and GDS
+FINAL_INPUTS = $(BUILD)/route/inputs.sha $(CONFIG) tools/tools.mk
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/5_route.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(FINAL_INPUTS))
+
+$(BUILD)/final/6_final.gds: $(BUILD)/final/inputs.sha
+	rm -rf $(BUILD)/final/logs $(BUILD)/final/reports $(BUILD)/final/*.odb $(BUILD)/final/*.gds
+	cp $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(BUILD)/final/
+	$(call orfs,final) do-finish do-gds
+
+final: $(BUILD)/final/6_final.gds
+
+# Pictures of the placed and the final layout
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_128x64 fakeram_32x46 fakeregfile_32x46 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(PROJECT)/views/volt_temp_sensor.lef
 
 # The viewer here writes no PNG itself, so it saves a JPEG that ImageMagick turns into one.
-$(BUILD)/place/intra_pred.png: $(BUILD)/place/intra_pred.def
+define picture_recipe
+	mkdir -p $(@D)/logs
 	{ for lef in $(LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def $(BUILD_DIR)/place/intra_pred.def"; \
-	  echo "save_image -resolution 0.1 $(BUILD_DIR)/place/intra_pred.jpg"; } > $(BUILD)/place/picture.tcl
-	rm -f $(BUILD)/place/intra_pred.jpg
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(BUILD)/place/picture.tcl \
-		> $(BUILD)/place/logs/picture.log 2>&1 || { tail -5 $(BUILD)/place/logs/picture.log; exit 1; }
-	@test -s $(BUILD)/place/intra_pred.jpg || { echo "picture: no image written"; exit 1; }
-	magick $(BUILD)/place/intra_pred.jpg $@
+	  echo "read_def $(abspath $<)"; \
+	  echo "save_image -resolution 0.1 $(abspath $(@:.png=.jpg))"; } > $(@:.png=.tcl)
+	rm -f $(@:.png=.jpg)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(@:.png=.tcl) \
+		> $(@D)/logs/picture.log 2>&1 || { tail -5 $(@D)/logs/picture.log; exit 1; }
+	@test -s $(@:.png=.jpg) || { echo "picture: no image written"; exit 1; }
+	magick $(@:.png=.jpg) $@
+endef
+
+$(BUILD)/place/intra_pred.png: $(BUILD)/place/intra_pred.def
+	$(picture_recipe)
+
+$(BUILD)/final/6_final.def: $(BUILD)/final/6_final.gds ;
+
+$(BUILD)/final/intra_pred.png: $(BUILD)/final/6_final.def
+	$(picture_recipe)
 
 picture: $(BUILD)/place/intra_pred.png
+picture-final: $(BUILD)/final/intra_pred.png
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/place/intra_pred.def
@@ -144,6 +207,6 @@ ci:
 	$(MAKE) equivalence
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(EQ_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(EQ_DIR)
 
 FORCE:

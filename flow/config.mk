@@ -65,6 +65,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# The SRAM clock pins are still on the tree builder's macro tree. They are to be
-# disconnected before the tree is built and hung on the register tree after it.
+# The tree builder keeps skew within the limit given here (ps), and timing repair
+# runs after it in our own hook, once the constraints have been read again with
+# the tree built. SDC_FILE is unset at that point, so the hook takes the path
+# under a name of its own.
+export CTS_ARGS = -max_skew 25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export INTRA_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

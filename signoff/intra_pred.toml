@@ -5,7 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/intra_pred.v"
-def = "build/place/intra_pred.def"
+def = "build/final/6_final.def"
+gds = "build/final/6_final.gds"
 
 # Scan ports are held by case analysis in func, and shift has its own port budgets
 [[timing.port]]
