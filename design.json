@@ -20,6 +20,7 @@
   "rtl/pixel_lane.sv",
   "rtl/paeth_dc.sv",
   "rtl/lane_array.sv",
+  "rtl/filter_cell.sv",
   "rtl/filter_intra.sv",
   "rtl/output_writer.sv",
   "rtl/descriptor_sequencer.sv",
