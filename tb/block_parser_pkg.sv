@@ -189,6 +189,7 @@ package block_parser_pkg;
     int quad_hold_pct = 50;
     int corner_hold_pct = 0;
     bit edge_filter = 1;
+    bit isolated = 0;
     int next_index = 0;
 
     block_rec_t blocks[$];
@@ -269,6 +270,13 @@ package block_parser_pkg;
             corner_owner[p][r][c] = -1;
           end
         end
+      end
+    endfunction
+
+    // A tile of 4 x 4 blocks only
+    function void push_split_script(input int tile_size);
+      for (int size = tile_size; size >= 8; size /= 2) begin
+        for (int i = 0; i < (tile_size / size) * (tile_size / size); i++) script_parts.push_back(PARTITION_SPLIT);
       end
     endfunction
 
@@ -643,6 +651,12 @@ package block_parser_pkg;
           end
           if (ok) left = min2(2 * h, ph - y);
         end
+      end
+
+      // Isolated blocks read no neighbor, so none waits for another's writeback
+      if (isolated) begin
+        above = 0;
+        left = 0;
       end
 
       dep = -1;

@@ -113,6 +113,7 @@ module intra_pred_tb;
   int pcycle = 0;
   int scycle = 0;
   event pclk_pre;
+  int pclk_half_ps = 5000;
   bit sensor_ramp = 1'b1;
 
   task automatic core_clock();
@@ -134,12 +135,12 @@ module intra_pred_tb;
     low = 1237;
     #(low * 1ps);
     forever begin
-      high = 5000 + clock_rng.range(-20, 20);
+      high = pclk_half_ps + clock_rng.range(-20, 20);
       pclk = 1'b1;
       pcycle++;
       #(high * 1ps);
       pclk = 1'b0;
-      low = 5000 + clock_rng.range(-20, 20);
+      low = pclk_half_ps + clock_rng.range(-20, 20);
       #((low - 1) * 1ps);
       -> pclk_pre;
       #(1ps);
@@ -176,6 +177,7 @@ module intra_pred_tb;
   int wb_shuffle_pct = 50;
   int wb_full_pct = 70;
   bit core_hold = 1'b0;
+  int pix_block_limit = -1;
   bit measure_lane = 1'b0;
   bit measure_fi32 = 1'b0;
   bit measure_loop = 1'b0;
@@ -710,6 +712,7 @@ module intra_pred_tb;
     end else begin
       ready_now = rng.chance(pix_ready_pct);
     end
+    if (pix_block_limit >= 0 && blocks_left >= pix_block_limit) ready_now = 1'b0;
     pix_ready = ready_now;
     if (!ready_now) begin
       prlow_total++;
@@ -877,10 +880,24 @@ module intra_pred_tb;
     ref_valid = 1'b0;
   endtask
 
+  // Two synchronizer stages, then the reset reaches the sensor pins on the third sens_clk edge
+  int sensor_pin_checks = 0;
+  int sensor_pin_misses = 0;
+
   task automatic sensor_reset(input int length);
     @(negedge sens_clk);
     sens_rst_n = 1'b0;
-    repeat (length) @(negedge sens_clk);
+    for (int edge_count = 1; edge_count <= length; edge_count++) begin
+      @(negedge sens_clk);
+      if (edge_count >= 3) begin
+        sensor_pin_checks++;
+        if (sensor_env_pkg::enable_pin !== 1'b0 || sensor_env_pkg::trim_pin !== 8'd0) begin
+          sensor_pin_misses++;
+          fail($sformatf("sensor enable %b and trim %h after sens_clk edge %0d of the sensor reset",
+                         sensor_env_pkg::enable_pin, sensor_env_pkg::trim_pin, edge_count));
+        end
+      end
+    end
     sens_rst_n = 1'b1;
     sensor_epoch++;
     sensor_reset_scycle = scycle;
@@ -1241,6 +1258,7 @@ module intra_pred_tb;
 
   // Resets: alone in mid-traffic, at the minimum length, during the crossings, after odd and even writes
   int dr9_cases = 0;
+  int filter_resets = 0;
   int dr9_bad_before = 0;
 
   task automatic traffic_then(input int cycles);
@@ -1252,6 +1270,7 @@ module intra_pred_tb;
     logic [31:0] value;
     int before_errors;
     bit error;
+    bit pass;
     traffic_busy();
     wb_latency_max = 10;
     parser.part_profile = PART_SMALL;
@@ -1442,6 +1461,62 @@ module intra_pred_tb;
       sensor_read_check();
     end
     wait_idle();
+
+    // Core reset while the filter-intra engine runs, with a filter-intra tile right after it
+    parser.part_profile = PART_FILTER;
+    parser.mode_profile = MODES_FILTER;
+    for (int i = 0; i < 6; i++) begin
+      add_tile(64, 64);
+      while (next_out < rec.size() && !(rec[next_out].mode == 14 && rec[next_out].w * rec[next_out].h >= 256 &&
+                                        rec[next_out].first_cycle >= 0)) begin
+        @(negedge clk);
+      end
+      wait_core_cycles(rng.range(0, 8));
+      if (next_out < rec.size() && rec[next_out].mode == 14) filter_resets++;
+      core_reset(4, 64, 64);
+      wait_idle();
+      check_blocks_idle("core reset while filter intra runs");
+    end
+    pass = filter_resets == 6;
+    $display("CHECK filter_reset %s: %0d of 6 core resets came while a filter-intra block of 16 x 16 or more was leaving, each followed by a filter-intra tile",
+             pass ? "PASS" : "FAIL", filter_resets);
+    if (!pass) fail("core resets during filter intra");
+
+    // APB reset in scan mode, where the reset ports drive the resets without the synchronizers
+    sensor_write(8'h5A, 1'b1);
+    ctrl_write(1'b0);
+    scan_mode_apb_reset();
+    expect_run(1'b1, "after the APB reset in scan mode");
+    sensor_write(9, 1'b1);
+    wait_sens(40);
+    sensor_read_check();
+    pass = sensor_pin_checks > 0 && sensor_pin_misses == 0;
+    $display("CHECK sensor_reset_pins %s: %0d sens_clk edges checked from the third edge of each sensor reset, enable or trim high in %0d",
+             pass ? "PASS" : "FAIL", sensor_pin_checks, sensor_pin_misses);
+    if (sensor_pin_checks == 0) fail("no sensor reset was checked at the sensor pins");
+  endtask
+
+  task automatic scan_mode_apb_reset();
+    int errors_before;
+    errors_before = errors;
+    @(negedge pclk);
+    scan_mode = 1'b1;
+    wait_pclk(2);
+    presetn = 1'b0;
+    sensor_epoch++;
+    @(negedge pclk);
+    if (apb_pready !== 1'b0) fail("scan mode: apb_pready is not low one pclk edge after presetn fell");
+    wait_pclk(3);
+    presetn = 1'b1;
+    @(negedge pclk);
+    if (apb_pready !== 1'b1) fail("scan mode: apb_pready is not high one pclk edge after presetn rose");
+    trim_set(0, 0);
+    sensor_reset_scycle = scycle;
+    ref_valid = 1'b0;
+    check_reset_values("after the APB reset in scan mode", 1'b0);
+    @(negedge pclk);
+    scan_mode = 1'b0;
+    $display("CHECK scan_apb_reset %s: presetn in scan mode, apb_pready and the registers", errors == errors_before ? "PASS" : "FAIL");
   endtask
 
   // Registers and the sensor path
@@ -1563,6 +1638,67 @@ module intra_pred_tb;
       end
     end
     wait_idle();
+    blocks_bursts();
+  endtask
+
+  // BLOCKS after bursts of 2^k blocks from a multiple of 2^(k+1), each of which changes bit k alone.
+  // The blocks are 4 x 4 without neighbors, so none waits for a writeback. pclk runs at 2 MHz here,
+  // so that a burst starting just after a pclk edge ends before the next one: a status transfer
+  // then cannot start inside the burst, even one that the crossing repeats.
+  int burst_checks = 0;
+  int burst_longest = 0;
+
+  task automatic release_blocks(input int count);
+    pix_block_limit = blocks_left + count;
+    while (blocks_left < pix_block_limit) @(negedge clk);
+  endtask
+
+  task automatic blocks_bursts();
+    logic [31:0] value;
+    int step;
+    int burst_start;
+    int errors_before;
+    bit pass;
+    errors_before = errors;
+    traffic_quiet();
+    parser.part_profile = PART_SMALL;
+    parser.mode_profile = MODES_RANDOM;
+    pix_block_limit = blocks_left;
+    parser.isolated = 1'b1;
+    parser.push_split_script(128);
+    add_tile(128, 128);
+    parser.isolated = 1'b0;
+    pclk_half_ps = 250000;
+    for (int round = 0; round < 2; round++) begin
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        step = 2 << bit_index;
+        release_blocks((step - blocks_left % step) % step);
+        wait_pclk(10);
+        @(posedge pclk);
+        wait_core_cycles(8);
+        burst_start = cycle;
+        release_blocks(1 << bit_index);
+        if (cycle - burst_start > burst_longest) burst_longest = cycle - burst_start;
+        wait_pclk(10);
+        apb_read(REG_BLOCKS, value);
+        if (value != 32'(blocks_left)) begin
+          fail($sformatf("BLOCKS reads %0d 10 pclk cycles after a burst of %0d blocks, %0d blocks have left",
+                         value, 1 << bit_index, blocks_left));
+        end
+        apb_read(REG_STATUS, value);
+        if (!value[1]) fail("STATUS.BUSY is 0 while blocks are held at the pixel port");
+        burst_checks++;
+      end
+    end
+    pix_block_limit = -1;
+    wait_pclk(1);
+    pclk_half_ps = 5000;
+    wait_idle();
+    check_blocks_idle("after the bursts");
+    pass = errors == errors_before && burst_longest + 16 < 500000 / clk_period_ps;
+    $display("CHECK blocks_bursts %s: %0d bursts of 1 to 32 blocks that each change one bit of BLOCKS, the longest %0d clk cycles in a pclk period of %0d",
+             pass ? "PASS" : "FAIL", burst_checks, burst_longest, 500000 / clk_period_ps);
+    if (!pass) fail("BLOCKS bursts");
   endtask
 
   // Results

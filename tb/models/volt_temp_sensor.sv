@@ -1,6 +1,6 @@
 // Behavioral model of the voltage and temperature sensor. While enabled it reports
 // one code every 8 sensor clocks; the measured value and the droop alarm come from
-// the testbench's sensor_env_pkg.
+// the testbench's sensor_env_pkg, which also sees the enable and trim pins.
 module volt_temp_sensor (
   input  logic clk,
   input  logic enable,
@@ -26,5 +26,10 @@ module volt_temp_sensor (
   end
 
   assign alarm = sensor_env_pkg::alarm;
+
+  always_comb begin
+    sensor_env_pkg::enable_pin = enable;
+    sensor_env_pkg::trim_pin = trim;
+  end
 
 endmodule
