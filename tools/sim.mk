@@ -1,0 +1,7 @@
+# Poppy commands of the checks under tests/, four-state by default
+
+# Compile and run a file list: $(1) file list, $(2) top, $(3) seed
+sim_four_state = poppy sim --timescale 1ns/1ps -nospecify -f $(1) --top $(2) --seed $(3)
+
+# The same with the design's assertions left out, for fault cases that the bench itself must catch
+sim_four_state_no_assert = $(sim_four_state) --no-assert
