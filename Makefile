@@ -6,6 +6,9 @@ RTL_LIST ?= rtl/files.f
 FUNC_SDC = flow/constraints/intra_pred_func.sdc
 CONFIG = flow/config.mk
 
+# Equivalence is proved on the routed netlist of the final report
+NETLIST = $(BUILD)/final/6_final.v
+
 include tools/tools.mk
 include tools/equivalence.mk
 
@@ -13,7 +16,8 @@ PROJECT := $(CURDIR)
 BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench \
+	check-scan check-fi-loop check-reset-x check-final own-checks signoff ci clean FORCE
 all: place
 
 # Content stamps
@@ -69,7 +73,8 @@ floorplan: $(BUILD)/floorplan/2_floorplan.odb
 
 # Placement: global placement with the scan chains stitched, detailed placement,
 # then setup repair on the placed wires; the placed database is the repaired one
-PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha $(CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/rc.tcl tools/tools.mk
+PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha $(CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl \
+	flow/rc.tcl tools/tools.mk
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/2_floorplan.odb FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(PLACE_INPUTS))
@@ -161,7 +166,7 @@ endef
 $(BUILD)/place/intra_pred.png: $(BUILD)/place/intra_pred.def
 	$(picture_recipe)
 
-$(BUILD)/final/6_final.def: $(BUILD)/final/6_final.gds ;
+$(BUILD)/final/6_final.def $(BUILD)/final/6_final.v: $(BUILD)/final/6_final.gds ;
 
 $(BUILD)/final/intra_pred.png: $(BUILD)/final/6_final.def
 	$(picture_recipe)
@@ -199,11 +204,42 @@ check-floorplan-fault: $(BUILD)/place/intra_pred.def
 bench:
 	signoff run signoff/intra_pred.toml --only lock,design,bench
 
+# Own checks of the final layout that sign-off does not make
+# Each runs once on the design and once on a bad copy that it must reject.
+FINAL_DB = $(BUILD)/final/6_final.odb
+SUB_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME)
+
+check-scan: $(BUILD)/final/6_final.gds
+	$(SUB_MAKE) -f tests/scan_shift/scan_shift.mk check-scan check-scan-fault SCAN_DB=$(FINAL_DB)
+
+check-fi-loop:
+	$(SUB_MAKE) -f tests/filter_loop/filter_loop.mk check-fi-loop check-fi-loop-fault
+
+check-reset-x:
+	$(SUB_MAKE) -f tests/reset_x/reset_x.mk check-reset-x check-reset-x-fault BUILD=$(abspath $(BUILD))/reset_x
+
+check-final: $(BUILD)/final/6_final.gds
+	$(SUB_MAKE) -k -f scripts/layout_checks.mk check-layout check-layout-fault clock-report \
+		LAYOUT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/final/6_final.spef
+
+own-checks: check-scan check-fi-loop check-reset-x check-final
+
+# Whole sign-off from a clean checkout: the layout to GDS, our own checks, the
+# sign-off command, then the drop at the sensor from the command's own report
+signoff: $(BUILD)/final/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/intra_pred.toml || status=1; \
+	$(SUB_MAKE) -f scripts/layout_checks.mk ir-sensor ir-sensor-fault || status=1; \
+	exit $$status
+
 # Continuous integration
 ci:
-	signoff run signoff/intra_pred.toml --only lock,design,bench,mutants
-	$(MAKE) place check-floorplan check-floorplan-fault picture
-	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def
+	signoff run signoff/intra_pred.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) final check-floorplan check-floorplan-fault picture picture-final
+	signoff run signoff/intra_pred.toml --only constrained,sdc,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout
+	$(MAKE) -k own-checks
+	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) equivalence
 
 clean:

@@ -56,6 +56,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -3,10 +3,13 @@ include = "signoff/intra_pred.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/intra_pred.v"
-def = "build/final/6_final.def"
-gds = "build/final/6_final.gds"
+synth = "$build/synth/intra_pred.v"
+def = "$build/final/6_final.def"
+gds = "$build/final/6_final.gds"
 
 # Scan ports are held by case analysis in func, and shift has its own port budgets
 [[timing.port]]
@@ -63,6 +66,30 @@ scheme = "reset"
 from = ["rst_n", "presetn", "sens_rst_n"]
 modes = ["func"]
 reason = "each domain's reset port is synchronized into its own clock"
+
+# Inputs that the interface defines and the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "desc_data[39]", "desc_data[40]", "desc_data[63]"]
+reason = "CTRL and SENSOR_CTRL use write-data bits 0 and 15:8 only; the block's row is used modulo 256 (bits 38:31 of the descriptor), as the line buffer and the writeback address need; descriptor bit 63 is reserved"
+
+# Toggles of the held-data crossings, and the sensor's alarm
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_crossing.request", "u_*_crossing.acknowledge", "u_*_crossing.alive", "u_*_crossing.alive_seen_low"]
+reason = "request, acknowledge and alive toggles of each held-data crossing, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.alarm"]
+reason = "the droop alarm is an asynchronous level from the sensor, synchronized by two flops at its pin"
+
+# Held data, loaded only after the acknowledge toggle has come back
+[[crossing]]
+scheme = "qualified"
+from = ["u_*_crossing.held"]
+to = ["u_*_crossing.destination_data"]
+reason = "CTRL, STATUS and BLOCKS, SENSOR_CTRL and SENSOR_CODE are held stable from the source's toggle until the destination's synchronized toggle loads them"
 
 # Scan ports and chains are added after placement
 [[inserted]]
