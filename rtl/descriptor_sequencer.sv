@@ -1,8 +1,9 @@
 // Descriptor sequencer: west port, block queue, edge-store halves and group issue
 //
 // Descriptors pass the west port register into a two-entry queue, and the head block goes to edge
-// preparation in the next half of the edge store once that half is free and, where the block needs
-// it, every earlier writeback has arrived. Prepared blocks issue strictly in order, a lane block as
+// preparation in the next half of the edge store once that half is free. Edge preparation holds a
+// block with the wait bit or at a superblock origin until prep_clear shows that the last beats
+// owed by earlier blocks have all been seen. Prepared blocks issue strictly in order, a lane block as
 // one lane group a cycle and a filter-intra block as one start pulse. We keep the group in the issue
 // register and the group after it in a second register, so the issue register only ever selects
 // between the two and all stepping logic sits in front of the second one.
@@ -19,10 +20,12 @@ module descriptor_sequencer
   input  logic run,
   input  logic alarm,
   input  logic wb_block_done,
+  input  logic wb_block_seen,
   output logic prep_valid,
   input  logic prep_ready,
   output block_t prep_block,
   output logic prep_half,
+  output logic prep_clear,
   input  logic prep_done,
   input  logic prep_done_half,
   output logic iss_valid,
@@ -136,14 +139,6 @@ module descriptor_sequencer
     return params;
   endfunction
 
-  // Superblocks are 32 units of 4 pixels in luma and 16 in chroma
-  function automatic logic at_origin(input logic [1:0] plane, input logic [4:0] x4, input logic [4:0] y4);
-    if (plane == 2'd0) begin
-      return x4[4:0] == 5'd0 && y4[4:0] == 5'd0;
-    end
-    return x4[3:0] == 4'd0 && y4[3:0] == 4'd0;
-  endfunction
-
   function automatic slot_t first_slot(input logic half, input block_t block, input block_params_t params);
     slot_t slot;
     logic [12:0] pixels;
@@ -207,7 +202,6 @@ module descriptor_sequencer
   // Block queue, entry 0 is the head
   block_t queue_block [2];
   angle_info_t queue_info [2];
-  logic queue_needs_wb [2];
   logic push_index;
 
   assign push_index = queue_count[1] || (queue_count[0] && !pop);
@@ -216,12 +210,10 @@ module descriptor_sequencer
     if (pop) begin
       queue_block[0] <= queue_block[1];
       queue_info[0] <= queue_info[1];
-      queue_needs_wb[0] <= queue_needs_wb[1];
     end
     if (push) begin
       queue_block[push_index] <= west_block;
       queue_info[push_index] <= ANGLES[{west_block.mode, west_block.angle_delta}];
-      queue_needs_wb[push_index] <= west_block.wait_wb || at_origin(west_block.plane, west_block.x4[4:0], west_block.y4[4:0]);
     end
   end
 
@@ -247,13 +239,45 @@ module descriptor_sequencer
     end
   end
 
+  // Last beats owed, counted a cycle before their write
+  logic [11:0] seen_outstanding;
+  logic seen_clear;
+  logic [11:0] prep_owed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen_outstanding <= 12'd0;
+      seen_clear <= 1'b1;
+    end else if (pop && !wb_block_seen) begin
+      seen_outstanding <= seen_outstanding + 12'd1;
+      seen_clear <= 1'b0;
+    end else if (wb_block_seen && !pop) begin
+      seen_outstanding <= seen_outstanding - 12'd1;
+      seen_clear <= seen_outstanding == 12'd1;
+    end
+  end
+
+  // Those owed ahead of the block in preparation
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prep_owed <= 12'd0;
+      prep_clear <= 1'b1;
+    end else if (pop) begin
+      prep_owed <= wb_block_seen ? seen_outstanding - 12'd1 : seen_outstanding;
+      prep_clear <= wb_block_seen ? seen_outstanding == 12'd1 : seen_clear;
+    end else if (wb_block_seen && !prep_clear) begin
+      prep_owed <= prep_owed - 12'd1;
+      prep_clear <= prep_owed == 12'd1;
+    end
+  end
+
   // Preparation request
   logic [1:0] half_busy;
   logic [1:0] half_ready;
   logic [1:0] half_queued;
   slot_t staged [2];
 
-  assign prep_valid = queue_count != 2'd0 && !half_busy[prep_half] && (!queue_needs_wb[0] || wb_clear);
+  assign prep_valid = queue_count != 2'd0 && !half_busy[prep_half];
   assign prep_block = queue_block[0];
 
   // First group of each half, ready for the issue registers
@@ -321,14 +345,21 @@ module descriptor_sequencer
   assign start_possible = candidate_present && candidate.filter && candidate_ready && !filter_busy && lanes_idle;
 
   // Issue register
+  // The synchronized alarm gates both sides of the issue register. The output gate drops the group
+  // loaded in the cycle the alarm arrives, which stays current and issues again later. Without it a
+  // stop just after a completed east group of two lane groups shows at the port a cycle late.
+  logic issue_loaded;
+
+  assign iss_valid = issue_loaded && !alarm;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      iss_valid <= 1'b0;
+      issue_loaded <= 1'b0;
       fi_start <= 1'b0;
       current_present <= 1'b0;
       following_present <= 1'b0;
     end else begin
-      iss_valid <= issue_possible && !alarm;
+      issue_loaded <= issue_possible && !alarm;
       fi_start <= start_possible;
       current_present <= candidate_present;
       following_present <= following_present_next;
@@ -393,5 +424,13 @@ module descriptor_sequencer
 
   // Writebacks still owed keep the unit busy, which also covers blocks held in the output writer
   assign busy = west_valid || queue_count != 2'd0 || half_busy != 2'b00 || !wb_clear;
+
+  // No lane group issues while the synchronized alarm is high, so the alarm's third cycle is the
+  // first without issue
+  alarm_stops_issue: assert property (@(posedge clk) disable iff (reset) alarm |-> !iss_valid);
+
+  // A group held by the alarm is the one issued next
+  alarm_keeps_group: assert property (@(posedge clk) disable iff (reset)
+                                      issue_loaded && alarm |=> current_present && iss == $past(iss));
 
 endmodule

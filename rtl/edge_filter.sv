@@ -1,9 +1,10 @@
 // Intra edge filter and upsampling of eight edge samples of one side
 //
 // The first stage forms the two pair sums of each output from the clamped window, picking the
-// taps of the 5-tap kernel or, on an upsampled side, of the 4-tap interpolation. The second
-// stage weights them for the kernel in one sum, rounds and clips, and is left to the caller's
-// register. The above side passes even outputs and the left side odd ones when upsampling.
+// taps of the 5-tap kernel or, on an upsampled side, of the 4-tap interpolation, and weights
+// them for the kernel as three terms. The second stage adds the terms, rounds and clips, and is
+// left to the caller's register. The above side passes even outputs and
+// the left side odd ones when upsampling.
 module edge_filter
   import intra_pred_pkg::*;
 #(
@@ -19,18 +20,12 @@ module edge_filter
   output pixel_t [7:0] result
 );
 
-  // Pair sums, the weighted center and the kernel of each output
-  logic [10:0] inner_next [8];
-  logic [10:0] outer_next [8];
-  logic [14:0] center_next [8];
-  logic [3:0] kernel_next [8];
-
-  // Kernel bits: outer doubled, outer negated, inner times 8 or 4, inner once more
-  localparam logic [3:0] KERNEL_PASS = 4'b0000;
-  localparam logic [3:0] KERNEL_ONE = 4'b0010;
-  localparam logic [3:0] KERNEL_TWO = 4'b0011;
-  localparam logic [3:0] KERNEL_THREE = 4'b1010;
-  localparam logic [3:0] KERNEL_INTERPOLATE = 4'b0111;
+  // Pair sums, weighted as three terms of each output
+  // The rounding constant and a single inner pair ride in the center term, 9 where -outer is added
+  // as ~outer.
+  logic [15:0] base_next [8];
+  logic [15:0] inner_next [8];
+  logic [15:0] outer_next [8];
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -38,6 +33,10 @@ module edge_filter
       int pass_tap;
       logic interpolate;
       logic filtered;
+      logic [10:0] inner;
+      logic [10:0] outer;
+      logic [14:0] center_term;
+      logic inner_once;
       if (LEFT != 0) begin
         interpolate = slot % 2 == 0;
         first = slot / 2;
@@ -49,73 +48,61 @@ module edge_filter
       end
       filtered = filter_enable[slot] && strength != 2'd0;
       if (upsample && interpolate) begin
-        inner_next[slot] = 11'(tap[first + 1]) + 11'(tap[first + 2]);
-        outer_next[slot] = 11'(tap[first]) + 11'(tap[first + 3]);
+        inner = 11'(tap[first + 1]) + 11'(tap[first + 2]);
+        outer = 11'(tap[first]) + 11'(tap[first + 3]);
       end else begin
-        inner_next[slot] = 11'(tap[slot + 1]) + 11'(tap[slot + 3]);
-        outer_next[slot] = 11'(tap[slot]) + 11'(tap[slot + 4]);
+        inner = 11'(tap[slot + 1]) + 11'(tap[slot + 3]);
+        outer = 11'(tap[slot]) + 11'(tap[slot + 4]);
       end
 
-      // The rounding constant rides in the center term, 9 where -outer is added as ~outer
+      // Kernels 4 8 4, 5 6 5, 2 4 4 4 2, and -1 9 9 -1 for the interpolation
+      inner_once = 1'b0;
+      inner_next[slot] = '0;
+      outer_next[slot] = '0;
       if (upsample && interpolate) begin
-        center_next[slot] = 15'd9;
-        kernel_next[slot] = KERNEL_INTERPOLATE;
+        center_term = 15'd9;
+        inner_once = 1'b1;
+        inner_next[slot] = 16'(inner) << 3;
+        outer_next[slot] = ~16'(outer);
       end else if (upsample) begin
-        center_next[slot] = {1'b0, tap[pass_tap], 4'b1000};
-        kernel_next[slot] = KERNEL_PASS;
+        center_term = {1'b0, tap[pass_tap], 4'b1000};
       end else if (!filtered) begin
-        center_next[slot] = {1'b0, center[slot], 4'b1000};
-        kernel_next[slot] = KERNEL_PASS;
+        center_term = {1'b0, center[slot], 4'b1000};
       end else if (strength == 2'd1) begin
-        center_next[slot] = {2'b00, center[slot], 3'b000} + 15'd8;
-        kernel_next[slot] = KERNEL_ONE;
+        center_term = {2'b00, center[slot], 3'b000} + 15'd8;
+        inner_next[slot] = 16'(inner) << 2;
       end else if (strength == 2'd2) begin
-        center_next[slot] = 15'({center[slot], 2'b00}) + 15'({center[slot], 1'b0}) + 15'd8;
-        kernel_next[slot] = KERNEL_TWO;
+        center_term = 15'({center[slot], 2'b00}) + 15'({center[slot], 1'b0}) + 15'd8;
+        inner_once = 1'b1;
+        inner_next[slot] = 16'(inner) << 2;
       end else begin
-        center_next[slot] = {3'b000, center[slot], 2'b00} + 15'd8;
-        kernel_next[slot] = KERNEL_THREE;
+        center_term = {3'b000, center[slot], 2'b00} + 15'd8;
+        inner_next[slot] = 16'(inner) << 2;
+        outer_next[slot] = 16'(outer) << 1;
       end
+      base_next[slot] = 16'(center_term) + (inner_once ? 16'(inner) : 16'd0);
     end
   end
 
-  logic [10:0] inner [8];
-  logic [10:0] outer [8];
-  logic [14:0] center_term [8];
-  logic [3:0] kernel [8];
+  logic [15:0] base [8];
+  logic [15:0] inner_term [8];
+  logic [15:0] outer_term [8];
 
   always_ff @(posedge clk) begin
     if (load) begin
-      inner <= inner_next;
-      outer <= outer_next;
-      center_term <= center_next;
-      kernel <= kernel_next;
+      base <= base_next;
+      inner_term <= inner_next;
+      outer_term <= outer_next;
     end
   end
 
-  // One sum for every kernel, then the clip
+  // One sum, then the clip
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      logic [15:0] outer_term;
-      logic [15:0] inner_major;
-      logic [15:0] inner_minor;
       // verilator lint_off UNUSEDSIGNAL
       logic [15:0] sum;
       // verilator lint_on UNUSEDSIGNAL
-      outer_term = '0;
-      if (kernel[slot][3]) begin
-        outer_term = 16'(outer[slot]) << 1;
-      end else if (kernel[slot][2]) begin
-        outer_term = ~16'(outer[slot]);
-      end
-      inner_major = '0;
-      if (kernel[slot][2]) begin
-        inner_major = 16'(inner[slot]) << 3;
-      end else if (kernel[slot][1]) begin
-        inner_major = 16'(inner[slot]) << 2;
-      end
-      inner_minor = kernel[slot][0] ? 16'(inner[slot]) : 16'd0;
-      sum = outer_term + inner_major + inner_minor + 16'(center_term[slot]);
+      sum = base[slot] + inner_term[slot] + outer_term[slot];
       if (sum[15]) begin
         result[slot] = '0;
       end else if (sum[14]) begin

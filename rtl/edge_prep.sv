@@ -1,11 +1,11 @@
 // Edge preparation
 //
-// We take one block from the sequencer, load the corner store first when the block sits at a
-// superblock origin, and then stream the above row and the left column through one edge_side
-// each. Both sides advance together, one step a cycle, eight edge-store samples a side, so
-// their writes never meet in a bank. Each step is substituted in the side, filtered or
-// upsampled in edge_filter, written to the edge store, copied into the side registers and
-// summed into the DC value. prep_done rises with the last edge-store write or the DC value.
+// We stream a block's above row and left column through one edge_side each, both sides one step
+// of eight edge-store samples a cycle, and write the filtered or upsampled edge, the side
+// registers and the DC value of the block's half. A block with the wait bit or at a superblock
+// origin starts before its neighbors' writeback is in, and every beat that lands on its edge sends
+// the steps back to the first one that reads it. The block is done once the last owed beat has
+// been seen and the steps after it are taken again, and an origin block then loads the corner store.
 module edge_prep
   import intra_pred_pkg::*;
 (
@@ -15,6 +15,7 @@ module edge_prep
   output logic prep_ready,
   input  block_t prep_block,
   input  logic prep_half,
+  input  logic prep_clear,
   output logic prep_done,
   output logic prep_done_half,
   output logic above_req_valid,
@@ -38,6 +39,10 @@ module edge_prep
   output logic [1:0] corner_rd_plane,
   output logic signed [5:0] corner_rd_diag,
   input  pixel_t corner_rd_data,
+  input  pixel_t corner_saved,
+  input  logic corner_hit,
+  input  logic snoop_valid,
+  input  logic [22:0] snoop_addr,
   output logic [7:0] es_wen,
   output logic [7:0][4:0] es_waddr,
   output logic [7:0][39:0] es_wdata,
@@ -135,6 +140,8 @@ module edge_prep
   logic [8:0] setup_above_span;
   // verilator lint_on UNUSEDSIGNAL
   logic [8:0] setup_left_span;
+  logic [7:0] setup_above_need;
+  logic [7:0] setup_left_need;
   logic [4:0] setup_above_steps;
   logic [4:0] setup_left_steps;
   logic [4:0] setup_above_dc_steps;
@@ -183,8 +190,17 @@ module edge_prep
     setup_left_end_index = setup_left_end + {4'd0, block.y4[1:0], 2'b00} - 8'd1;
 
     // Steps that write each side, and those that carry DC samples
-    setup_above_span = 9'(setup_size_sum) << params.upsample_above;
-    setup_left_span = 9'(setup_size_sum) << params.upsample_left;
+    // Only zone 1 reads the above row past w, and only zone 3 the left column past h
+    setup_above_need = 8'(setup_width);
+    if (params.pred_class == CLASS_DIRECTIONAL && params.angle < 9'd90) begin
+      setup_above_need = setup_size_sum;
+    end
+    setup_left_need = 8'(setup_height);
+    if (params.pred_class == CLASS_DIRECTIONAL && params.angle > 9'd180) begin
+      setup_left_need = setup_size_sum;
+    end
+    setup_above_span = params.upsample_above ? 9'(setup_size_sum) << 1 : 9'(setup_above_need);
+    setup_left_span = params.upsample_left ? 9'(setup_size_sum) << 1 : 9'(setup_left_need);
     setup_above_steps = setup_above_span[7:3];
     setup_left_steps = 5'((setup_left_span - 9'd1) >> 3);
     if (params.upsample_above) begin
@@ -203,6 +219,8 @@ module edge_prep
   logic [7:0] left_valid;
   logic [7:0] above_end;
   logic [7:0] left_end;
+  logic above_short;
+  logic left_short;
   logic above_end_past_valid;
   logic left_end_past_valid;
   logic [6:0] width;
@@ -224,12 +242,17 @@ module edge_prep
   logic [4:0] left_height_step;
   logic [2:0] left_height_slot;
 
+  logic origin;
+
   always_ff @(posedge clk) begin
     if (state == STATE_SETUP) begin
+      origin <= setup_origin;
       above_valid <= setup_above_valid;
       left_valid <= setup_left_valid;
       above_end <= setup_above_end;
       left_end <= setup_left_end;
+      above_short <= setup_above_valid < setup_above_need;
+      left_short <= setup_left_valid < setup_left_need;
       above_end_past_valid <= setup_above_end > setup_above_valid;
       left_end_past_valid <= setup_left_end > setup_left_valid;
       width <= setup_width;
@@ -263,6 +286,158 @@ module edge_prep
     end
   end
 
+  // Writeback beats on the edge
+  // A beat that arrives during setup is written before the first read, so watching starts after
+  // it. A beat in a group not yet read, whose steps are all still to come, only extends the pass.
+  // Any other beat restarts the steps at the first one whose 12-sample window reaches it.
+  wire snoop_column = snoop_addr[20];
+  wire [1:0] snoop_plane = snoop_addr[22:21];
+  wire [1:0] snoop_count = snoop_addr[19:18];
+  wire [9:0] snoop_x4 = snoop_addr[17:8];
+  wire [7:0] snoop_y4 = snoop_addr[7:0];
+
+  logic watching;
+  logic [4:0] snoop_span;
+  logic [9:0] snoop_column_offset;
+  logic [7:0] snoop_row_offset;
+  logic signed [11:0] snoop_above_first;
+  logic signed [11:0] snoop_above_last;
+  logic signed [9:0] snoop_left_first;
+  logic signed [9:0] snoop_left_last;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] snoop_above_reach;
+  logic [7:0] snoop_left_reach;
+  // verilator lint_on UNUSEDSIGNAL
+  logic snoop_above_hit;
+  logic snoop_left_hit;
+  logic snoop_above_read;
+  logic snoop_left_read;
+  logic [4:0] snoop_above_step;
+  logic [4:0] snoop_left_step;
+  logic [4:0] snoop_above_stop;
+  logic [4:0] snoop_left_stop;
+  logic snoop_above_holds_last;
+  logic snoop_above_holds_end;
+  logic snoop_left_holds_last;
+  logic snoop_left_holds_end;
+  logic corner_moved;
+  logic seen;
+  logic seen_late;
+  logic [4:0] seen_step;
+  logic [4:0] seen_stop;
+
+  assign watching = (block.wait_wb || origin) && state != STATE_IDLE && state != STATE_SETUP;
+
+  always_comb begin
+    case (snoop_count)
+      2'd0: snoop_span = 5'd3;
+      2'd1: snoop_span = 5'd7;
+      default: snoop_span = 5'd15;
+    endcase
+    snoop_column_offset = snoop_x4 - block.x4;
+    snoop_row_offset = snoop_y4 - block.y4[7:0];
+    snoop_above_first = signed'({snoop_column_offset, 2'b00});
+    snoop_above_last = snoop_above_first + 12'(snoop_span);
+    snoop_left_first = signed'({snoop_row_offset, 2'b00});
+    snoop_left_last = snoop_left_first + 10'(snoop_span);
+
+    snoop_above_hit = watching && snoop_valid && have_above && !snoop_column && snoop_plane == block.plane &&
+                      snoop_y4 == block.y4[7:0] - 8'd1 && snoop_above_last >= -12'sd1 &&
+                      snoop_above_first < signed'({4'd0, above_valid});
+    snoop_left_hit = watching && snoop_valid && have_left && snoop_column && snoop_plane == block.plane &&
+                     snoop_x4 == block.x4 - 10'd1 && snoop_left_last >= -10'sd1 &&
+                     snoop_left_first < signed'({2'd0, left_valid});
+
+    // Group already read
+    snoop_above_reach = 8'(snoop_above_first) + {4'd0, block.x4[1:0], 2'b00};
+    snoop_left_reach = 8'(snoop_left_first) + {4'd0, block.y4[1:0], 2'b00};
+    snoop_above_read = snoop_above_first < 12'sd0 || snoop_above_reach[7:4] < above_index;
+    snoop_left_read = snoop_left_first < 10'sd0 || snoop_left_reach[7:4] < left_index;
+
+    // First and last step that see the beat
+    // The last available and the end sample are copied into later samples, so a beat that holds
+    // one runs to the side's last step, or to the end of the edge where the copies reach the side
+    // registers' tail. So does a first pixel that fills a missing side.
+    snoop_above_step = 5'd0;
+    if (!params.upsample_above && snoop_above_first > 12'sd9) begin
+      snoop_above_step = 5'((snoop_above_first - 12'sd2) >>> 3);
+    end
+    snoop_above_holds_last = snoop_above_last >= signed'({4'd0, above_valid}) - 12'sd1;
+    snoop_above_holds_end = snoop_above_first < signed'({4'd0, above_end}) &&
+                            snoop_above_last >= signed'({4'd0, above_end}) - 12'sd1;
+    if (params.upsample_above || (snoop_above_first <= 12'sd0 && !have_left) ||
+        (above_short && snoop_above_holds_last)) begin
+      snoop_above_stop = last_step;
+    end else if (snoop_above_holds_last || snoop_above_holds_end) begin
+      snoop_above_stop = above_steps;
+    end else begin
+      snoop_above_stop = 5'((snoop_above_last + 12'sd3) >>> 3);
+    end
+
+    snoop_left_step = 5'd0;
+    if (!params.upsample_left && snoop_left_first > 10'sd9) begin
+      snoop_left_step = 5'((snoop_left_first - 10'sd2) >>> 3);
+    end
+    snoop_left_holds_last = snoop_left_last >= signed'({2'd0, left_valid}) - 10'sd1;
+    snoop_left_holds_end = snoop_left_first < signed'({2'd0, left_end}) &&
+                           snoop_left_last >= signed'({2'd0, left_end}) - 10'sd1;
+    if (params.upsample_left || (snoop_left_first <= 10'sd0 && !have_above) ||
+        (left_short && snoop_left_holds_last)) begin
+      snoop_left_stop = last_step;
+    end else if (snoop_left_holds_last || snoop_left_holds_end) begin
+      snoop_left_stop = left_steps;
+    end else begin
+      snoop_left_stop = 5'((snoop_left_last + 10'sd3) >>> 3);
+    end
+
+    // A new corner is taken again in full, since the last step copies it
+    corner_moved = watching && !origin && corner_hit;
+    seen_step = 5'd0;
+    seen_stop = last_step;
+    seen_late = 1'b1;
+    if (!corner_moved) begin
+      if (snoop_above_hit) begin
+        seen_step = snoop_above_step;
+        seen_stop = snoop_above_stop;
+        seen_late = snoop_above_read;
+      end else begin
+        seen_step = snoop_left_step;
+        seen_stop = snoop_left_stop;
+        seen_late = snoop_left_read;
+      end
+    end
+    if (seen_stop > last_step) begin
+      seen_stop = last_step;
+    end
+    // A beat past the steps that its side needs is not read
+    seen = (snoop_above_hit || snoop_left_hit || corner_moved) && seen_step <= seen_stop;
+  end
+
+  // Beat acted on a cycle later
+  logic hit;
+  logic hit_late;
+  logic [4:0] hit_step;
+  logic [4:0] hit_stop;
+  logic restart;
+  logic extend;
+  logic [4:0] restart_from;
+  logic [4:0] restart_to;
+
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      hit <= 1'b0;
+    end else begin
+      hit <= seen;
+    end
+    hit_late <= seen_late;
+    hit_step <= seen_step;
+    hit_stop <= seen_stop;
+  end
+
+  // Beats of earlier blocks end before a watched block settles
+  hit_while_stepping: assert property (@(posedge clk) disable iff (reset)
+                                       hit |-> state == STATE_RUN || state == STATE_DRAIN);
+
   // Neighbor requests
   logic fetch;
   logic [3:0] above_index;
@@ -270,7 +445,7 @@ module edge_prep
   logic [3:0] left_index;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign fetch = (state == STATE_SETUP && !setup_origin) || state == STATE_RUN;
+  assign fetch = state == STATE_SETUP || state == STATE_RUN;
   assign above_req_plane = block.plane;
   assign above_req_group = block.x4[9:2] + 8'(above_index);
   assign left_req_plane = block.plane;
@@ -327,7 +502,7 @@ module edge_prep
   pixel_t corner_value;
 
   always_ff @(posedge clk) begin
-    corner_sample <= corner_rd_data;
+    corner_sample <= origin ? corner_saved : corner_rd_data;
     corner_times_six <= {1'b0, corner_sample, 2'b00} + {2'b00, corner_sample, 1'b0};
     if (step == 5'd0) begin
       corner_unfiltered <= corner_unfiltered_next;
@@ -353,6 +528,8 @@ module edge_prep
     .reset(reset),
     .start(accept),
     .start_quarter(prep_block.x4[1:0]),
+    .restart(restart),
+    .restart_step(restart_from),
     .fetch(fetch),
     .quarter(block.x4[1:0]),
     .groups(above_groups),
@@ -390,6 +567,8 @@ module edge_prep
     .reset(reset),
     .start(accept),
     .start_quarter(prep_block.y4[1:0]),
+    .restart(restart),
+    .restart_step(restart_from),
     .fetch(fetch),
     .quarter(block.y4[1:0]),
     .groups(left_groups),
@@ -429,9 +608,47 @@ module edge_prep
   logic [4:0] sample_step;
   logic filter_valid;
   logic [4:0] filter_step;
-  logic write_last;
 
-  assign step_go = state == STATE_RUN && above_step_ready && left_step_ready;
+  // Restart and extension
+  // A restart drops the steps in flight and goes back to the oldest of them at the latest.
+  assign restart = hit && !extend;
+  assign extend = hit && !hit_late && state == STATE_RUN && hit_step >= step;
+  assign step_go = state == STATE_RUN && above_step_ready && left_step_ready && !restart;
+
+  // Oldest step not written, and the end of the pass
+  // A pass still under way keeps its own end.
+  logic [4:0] stop_step;
+  logic [4:0] oldest_step;
+  logic pass_open;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      oldest_step <= '0;
+    end else if (restart) begin
+      oldest_step <= restart_from;
+    end else if (filter_valid) begin
+      oldest_step <= filter_step + 5'd1;
+    end
+  end
+
+  always_comb begin
+    pass_open = filter_valid || sample_valid || window_valid || state == STATE_RUN;
+    restart_from = pass_open && oldest_step < hit_step ? oldest_step : hit_step;
+    restart_to = hit_stop;
+    if (pass_open && stop_step > restart_to) begin
+      restart_to = stop_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      stop_step <= setup_above_steps > setup_left_steps ? setup_above_steps : setup_left_steps;
+    end else if (restart) begin
+      stop_step <= restart_to;
+    end else if (extend && hit_stop > stop_step) begin
+      stop_step <= hit_stop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -440,14 +657,16 @@ module edge_prep
       filter_valid <= 1'b0;
     end else begin
       window_valid <= step_go;
-      sample_valid <= window_valid;
-      filter_valid <= sample_valid;
+      sample_valid <= window_valid && !restart;
+      filter_valid <= sample_valid && !restart;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       step <= '0;
+    end else if (restart) begin
+      step <= restart_from;
     end else if (step_go) begin
       step <= step + 5'd1;
     end
@@ -511,13 +730,11 @@ module edge_prep
   always_ff @(posedge clk) begin
     if (reset) begin
       es_wen <= '0;
-      write_last <= 1'b0;
     end else begin
       for (int pair = 0; pair < 4; pair++) begin
         es_wen[2 * pair] <= (above_writes && 2'(pair) == above_pair) || (left_writes && 2'(pair) == left_pair);
         es_wen[2 * pair + 1] <= (above_writes && 2'(pair) == above_pair) || (left_writes && 2'(pair) == left_pair);
       end
-      write_last <= filter_valid && filter_step == last_step;
     end
   end
 
@@ -589,9 +806,15 @@ module edge_prep
   end
 
   // DC value
+  // A pass closes its DC sum at its own end or at the last DC step, whichever comes first.
   logic dc_valid;
+  logic dc_half;
   pixel_t dc_value;
-  logic dc_written;
+  logic dc_last;
+  logic dc_near;
+  logic dc_busy;
+
+  assign dc_last = sample_step == (stop_step < dc_step ? stop_step : dc_step);
 
   edge_dc u_dc (
     .clk(clk),
@@ -601,46 +824,60 @@ module edge_prep
     .hlog(block.hlog),
     .have_above(have_above),
     .have_left(have_left),
-    .sample_valid(sample_valid),
-    .sample_last(sample_step == dc_step),
+    .half(half),
+    .sample_valid(sample_valid && !restart),
+    .sample_step(sample_step),
+    .sample_last(dc_last),
     .above_samples(above_center),
     .above_mask(above_dc_mask),
     .left_samples(left_center),
     .left_mask(left_dc_mask),
     .dc_valid(dc_valid),
-    .dc_value(dc_value)
+    .dc_half(dc_half),
+    .dc_value(dc_value),
+    .busy(dc_busy)
   );
 
   always_ff @(posedge clk) begin
     if (dc_valid) begin
-      side_dc[half] <= dc_value;
+      side_dc[dc_half] <= dc_value;
     end
   end
 
   // Control
-  logic edge_written;
+  // The lanes read the edge store two cycles after issue and the side registers later, so the
+  // block may issue once its last step has passed the filter's first stage. A DC block waits one
+  // cycle more, and its value then reaches the side register just in time for the lanes'
+  // crossbar register.
+  logic last_sampled;
+  logic edge_done;
+  logic dc_done;
+  logic settled;
   logic finish;
 
-  assign finish = state == STATE_DRAIN && (dc_written || dc_valid) && (edge_written || write_last);
+  assign edge_done = last_sampled || (sample_valid && sample_step == stop_step);
+  assign dc_done = params.pred_class != CLASS_DC || dc_near;
+  assign settled = state == STATE_DRAIN && edge_done && dc_done && (prep_clear || !(block.wait_wb || origin)) &&
+                   !hit && !corner_moved;
+  assign finish = (settled && !origin) || (state == STATE_CORNER_WAIT && corner_load_done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
       prep_done <= 1'b0;
-      dc_written <= 1'b0;
-      edge_written <= 1'b0;
+      last_sampled <= 1'b0;
+      dc_near <= 1'b0;
     end else begin
       prep_done <= finish;
-      if (accept) begin
-        dc_written <= 1'b0;
-        edge_written <= 1'b0;
-      end else begin
-        if (dc_valid) begin
-          dc_written <= 1'b1;
-        end
-        if (write_last) begin
-          edge_written <= 1'b1;
-        end
+      if (accept || restart) begin
+        last_sampled <= 1'b0;
+      end else if (sample_valid && sample_step == stop_step) begin
+        last_sampled <= 1'b1;
+      end
+      if (state == STATE_SETUP || (restart && restart_from <= dc_step)) begin
+        dc_near <= 1'b0;
+      end else if (sample_valid && dc_last) begin
+        dc_near <= 1'b1;
       end
       case (state)
         STATE_IDLE: begin
@@ -649,26 +886,28 @@ module edge_prep
           end
         end
         STATE_SETUP: begin
-          state <= setup_origin ? STATE_CORNER_REQUEST : STATE_RUN;
+          state <= STATE_RUN;
         end
         STATE_CORNER_REQUEST: begin
           if (corner_load_ready) begin
-            state <= corner_load_done ? STATE_RUN : STATE_CORNER_WAIT;
+            state <= STATE_CORNER_WAIT;
           end
         end
         STATE_CORNER_WAIT: begin
           if (corner_load_done) begin
-            state <= STATE_RUN;
+            state <= STATE_IDLE;
           end
         end
         STATE_RUN: begin
-          if (step_go && step == last_step) begin
+          if (step_go && step == stop_step && !(extend && hit_stop > stop_step)) begin
             state <= STATE_DRAIN;
           end
         end
         default: begin
-          if (finish) begin
-            state <= STATE_IDLE;
+          if (restart) begin
+            state <= STATE_RUN;
+          end else if (settled) begin
+            state <= origin ? STATE_CORNER_REQUEST : STATE_IDLE;
           end
         end
       endcase
@@ -681,7 +920,9 @@ module edge_prep
     end
   end
 
-  // The done pulse needs one more clock edge to fall, so busy covers it
-  assign busy = state != STATE_IDLE || prep_done;
+  // The done pulse needs one more clock edge to fall, and the last write and the DC value still
+  // run after it, so busy covers them
+  assign busy = state != STATE_IDLE || prep_done || window_valid || sample_valid || filter_valid || es_wen != '0 ||
+                dc_busy;
 
 endmodule

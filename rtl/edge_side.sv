@@ -4,6 +4,8 @@
 // window from its two oldest entries at the step's offset, 8 samples on from the last step (4
 // when the side is upsampled). The window is substituted and clamped here, so the filter only
 // adds. Requests are held back while the queue could overflow, because responses cannot wait.
+// A restart takes the side back to an earlier step, drops the responses still owed to the old
+// stream and reads again from the window's first group.
 module edge_side
   import intra_pred_pkg::*;
 #(
@@ -13,6 +15,8 @@ module edge_side
   input  logic reset,
   input  logic start,
   input  logic [1:0] start_quarter,
+  input  logic restart,
+  input  logic [4:0] restart_step,
   input  logic fetch,
   input  logic [1:0] quarter,
   input  logic [3:0] groups,
@@ -47,9 +51,9 @@ module edge_side
 
   localparam int OFFSET = LEFT != 0 ? 2 : 3;
 
-  pixel_t [15:0] response;
+  pixel_t [15:0] samples;
 
-  assign response = rsp_data;
+  assign samples = rsp_data;
 
   // Request and response counts
   logic [3:0] sent;
@@ -59,18 +63,58 @@ module edge_side
   logic signed [5:0] window_group;
   logic signed [5:0] next_group;
 
+  // Group of a restart step's window, -1 when it starts on the corner side
+  logic [5:0] restart_quad;
+  logic signed [5:0] restart_group;
+  logic restart_before;
+  logic [3:0] restart_index;
+  logic [2:0] owed;
+  logic [2:0] discard;
+  logic [2:0] discard_next;
+  logic keep;
+  logic response;
+
+  always_comb begin
+    restart_quad = upsample ? 6'(restart_step) + 6'(quarter) : {restart_step, 1'b0} + 6'(quarter);
+    restart_group = signed'({2'b00, restart_quad[5:2]}) - 6'(restart_quad[1:0] == 2'd0);
+    restart_before = restart_group < 6'sd0;
+    restart_index = restart_group >= signed'({2'b00, groups}) ? groups : 4'(restart_group);
+    if (restart_before) begin
+      restart_index = 4'd0;
+    end
+  end
+
+  // A request taken in the restart cycle still belongs to the old stream
+  assign owed = 3'(sent - received) + 3'(req_valid && req_ready) - 3'(response);
+  assign response = rsp_valid && keep;
   assign req_index = sent;
   assign req_valid = fetch && sent != groups && 4'(sent - received) + 4'(fill_level) < 4'd3;
 
+  // Responses of an old stream
+  // The discard count has a flag of its own, since it gates every response.
+  always_comb begin
+    discard_next = discard - 3'(rsp_valid && !keep);
+    if (reset || start) begin
+      discard_next = '0;
+    end else if (restart) begin
+      discard_next = discard + owed - 3'(rsp_valid && !keep);
+    end
+  end
+
   always_ff @(posedge clk) begin
+    discard <= discard_next;
+    keep <= discard_next == 3'd0;
     if (start) begin
       sent <= '0;
       received <= '0;
+    end else if (restart) begin
+      sent <= restart_index;
+      received <= restart_index;
     end else begin
       if (req_valid && req_ready) begin
         sent <= sent + 4'd1;
       end
-      if (rsp_valid) begin
+      if (response) begin
         received <= received + 4'd1;
       end
     end
@@ -85,7 +129,7 @@ module edge_side
   logic [2:0] pop_entry;
   logic [2:0] write_entry;
 
-  assign fill_next = fill_level + 3'(rsp_valid) - 3'(pop);
+  assign fill_next = fill_level + 3'(response) - 3'(pop);
   assign pop_next = step_go && next_group != window_group && fill_next != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -94,6 +138,11 @@ module edge_side
       pop <= 1'b0;
       pop_entry <= '0;
       write_entry <= start_quarter == 2'd0 ? 3'b010 : 3'b001;
+    end else if (restart) begin
+      fill_level <= restart_before ? 3'd1 : 3'd0;
+      pop <= 1'b0;
+      pop_entry <= '0;
+      write_entry <= restart_before ? 3'b010 : 3'b001;
     end else begin
       fill_level <= fill_next;
       pop <= pop_next;
@@ -106,8 +155,8 @@ module edge_side
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
-      if (rsp_valid && write_entry[slot]) begin
-        entry[slot] <= response;
+      if (response && write_entry[slot]) begin
+        entry[slot] <= samples;
       end else if (pop_entry[slot] && slot < 2) begin
         entry[slot] <= entry[(slot + 1) % 3];
       end
@@ -115,18 +164,27 @@ module edge_side
   end
 
   // Captured samples
+  // The first sample is shown in the cycle it arrives, for the corner taken with the first step
   pixel_t end_value;
+  pixel_t first_kept;
+  logic [12:0] first_kept_five;
+  logic first_arrives;
+
+  assign first_arrives = response && received == 4'd0;
+  assign first_value = first_arrives ? samples[{quarter, 2'b00}] : first_kept;
+  assign first_times_five = first_arrives ? 13'(samples[{quarter, 2'b00}]) + {1'b0, samples[{quarter, 2'b00}], 2'b00} :
+                                            first_kept_five;
 
   always_ff @(posedge clk) begin
-    if (rsp_valid && received == 4'd0) begin
-      first_value <= response[{quarter, 2'b00}];
-      first_times_five <= 13'(response[{quarter, 2'b00}]) + {1'b0, response[{quarter, 2'b00}], 2'b00};
+    if (first_arrives) begin
+      first_kept <= first_value;
+      first_kept_five <= first_times_five;
     end
-    if (rsp_valid && received == last_group) begin
-      last_value <= response[last_position];
+    if (response && received == last_group) begin
+      last_value <= samples[last_position];
     end
-    if (rsp_valid && received == end_group) begin
-      end_value <= response[end_position];
+    if (response && received == end_group) begin
+      end_value <= samples[end_position];
     end
   end
 
@@ -144,7 +202,8 @@ module edge_side
     next_quad = window_quad + (upsample ? 6'd1 : 6'd2);
     window_group = signed'({2'b00, window_quad[5:2]}) - 6'(window_quad[1:0] == 2'd0);
     next_group = signed'({2'b00, next_quad[5:2]}) - 6'(next_quad[1:0] == 2'd0);
-    step_ready = window_group + 6'sd2 <= signed'({2'b00, received}) || received == groups;
+    // Response taken in its own cycle
+    step_ready = window_group + 6'sd2 <= signed'({2'b00, received}) + 6'(response) || received == groups;
 
     window_first = upsample ? signed'({2'b00, step, 2'b00}) - signed'(9'(OFFSET))
                             : signed'({1'b0, step, 3'b000}) - signed'(9'(OFFSET));

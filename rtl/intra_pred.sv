@@ -87,10 +87,12 @@ module intra_pred #(
   // Unit connections
   logic run;
   logic wb_block_done;
+  logic wb_block_seen;
   logic prep_valid;
   logic prep_ready;
   block_t prep_block;
   logic prep_half;
+  logic prep_clear;
   logic prep_done;
   logic prep_done_half;
   logic prep_busy;
@@ -129,6 +131,10 @@ module intra_pred #(
   logic [1:0] corner_rd_plane;
   logic signed [5:0] corner_rd_diag;
   pixel_t corner_rd_data;
+  pixel_t corner_saved;
+  logic corner_hit;
+  logic snoop_valid;
+  logic [22:0] snoop_addr;
 
   logic [7:0] es_wen;
   logic [7:0][4:0] es_waddr;
@@ -189,10 +195,12 @@ module intra_pred #(
     .run(run),
     .alarm(alarm),
     .wb_block_done(wb_block_done),
+    .wb_block_seen(wb_block_seen),
     .prep_valid(prep_valid),
     .prep_ready(prep_ready),
     .prep_block(prep_block),
     .prep_half(prep_half),
+    .prep_clear(prep_clear),
     .prep_done(prep_done),
     .prep_done_half(prep_done_half),
     .iss_valid(iss_valid),
@@ -216,6 +224,9 @@ module intra_pred #(
     .wb_data(wb_data),
     .wb_addr(wb_addr),
     .wb_block_done(wb_block_done),
+    .wb_block_seen(wb_block_seen),
+    .snoop_valid(snoop_valid),
+    .snoop_addr(snoop_addr),
     .above_req_ready(above_req_ready),
     .above_req_valid(above_req_valid),
     .above_req_plane(above_req_plane),
@@ -236,7 +247,9 @@ module intra_pred #(
     .corner_load_done(corner_load_done),
     .corner_rd_plane(corner_rd_plane),
     .corner_rd_diag(corner_rd_diag),
-    .corner_rd_data(corner_rd_data)
+    .corner_rd_data(corner_rd_data),
+    .corner_saved(corner_saved),
+    .corner_hit(corner_hit)
   );
 
   // Edge preparation
@@ -247,6 +260,7 @@ module intra_pred #(
     .prep_ready(prep_ready),
     .prep_block(prep_block),
     .prep_half(prep_half),
+    .prep_clear(prep_clear),
     .prep_done(prep_done),
     .prep_done_half(prep_done_half),
     .above_req_valid(above_req_valid),
@@ -270,6 +284,10 @@ module intra_pred #(
     .corner_rd_plane(corner_rd_plane),
     .corner_rd_diag(corner_rd_diag),
     .corner_rd_data(corner_rd_data),
+    .corner_saved(corner_saved),
+    .corner_hit(corner_hit),
+    .snoop_valid(snoop_valid),
+    .snoop_addr(snoop_addr),
     .es_wen(es_wen),
     .es_waddr(es_waddr),
     .es_wdata(es_wdata),

@@ -15,6 +15,9 @@ module neighbor_stores
   input  logic [159:0] wb_data,
   input  logic [23:0] wb_addr,
   output logic wb_block_done,
+  output logic wb_block_seen,
+  output logic snoop_valid,
+  output logic [22:0] snoop_addr,
 
   output logic above_req_ready,
   input  logic above_req_valid,
@@ -39,7 +42,9 @@ module neighbor_stores
 
   input  logic [1:0] corner_rd_plane,
   input  logic signed [5:0] corner_rd_diag,
-  output pixel_t corner_rd_data
+  output pixel_t corner_rd_data,
+  output pixel_t corner_saved,
+  output logic corner_hit
 );
 
   function automatic logic [6:0] line_word(input logic [1:0] plane, input logic [5:0] group4);
@@ -82,6 +87,11 @@ module neighbor_stores
       beat_addr <= wb_addr;
     end
   end
+
+  // Beats shown to edge preparation
+  assign snoop_valid = beat_valid;
+  assign snoop_addr = beat_addr[22:0];
+  assign wb_block_seen = beat_valid && beat_addr[23];
 
   wire beat_last = beat_addr[23];
   wire [1:0] beat_plane = beat_addr[22:21];
@@ -172,6 +182,7 @@ module neighbor_stores
   logic [2:0] corner_cmd_step;
   logic [2:0] corner_out_step;
   logic [2:0] corner_rsp_step;
+  logic [7:0] corner_rsp_hot;
 
   wire corner_start = corner_load_valid && corner_load_ready;
   wire corner_step_go = corner_issuing && !line_busy && !left_busy;
@@ -217,6 +228,7 @@ module neighbor_stores
     corner_cmd_step <= corner_step;
     corner_out_step <= corner_cmd_step;
     corner_rsp_step <= corner_out_step;
+    corner_rsp_hot <= 8'd1 << corner_out_step;
   end
 
   // Line buffer command register
@@ -540,37 +552,54 @@ module neighbor_stores
 
     if (corner_rsp_valid && corner_plane == 2'd0) begin
       for (int i = 32; i < 63; i++) begin
-        if (corner_rsp_step == 3'((i - 32) / 4)) begin
+        if (corner_rsp_hot[(i - 32) / 4]) begin
           luma_diag[i] <= line_rdata[40*((i - 32) % 4) + 30 +: 10];
         end
       end
       for (int i = 0; i < 31; i++) begin
-        if (corner_rsp_step == 3'((30 - i) / 4)) begin
+        if (corner_rsp_hot[(30 - i) / 4]) begin
           luma_diag[i] <= left_rdata[40*((30 - i) % 4) + 30 +: 10];
         end
       end
-      if (corner_rsp_step == 3'd7) begin
+      if (corner_rsp_hot[7]) begin
         saved_corner[0] <= line_rdata[159:150];
       end
     end
     for (int c = 0; c < 2; c++) begin
       if (corner_rsp_valid && corner_plane == 2'(c + 1)) begin
         for (int i = 16; i < 31; i++) begin
-          if (corner_rsp_step == 3'((i - 16) / 4)) begin
+          if (corner_rsp_hot[(i - 16) / 4]) begin
             chroma_diag[c][i] <= line_rdata[40*((i - 16) % 4) + 30 +: 10];
           end
         end
         for (int i = 0; i < 15; i++) begin
-          if (corner_rsp_step == 3'((14 - i) / 4)) begin
+          if (corner_rsp_hot[(14 - i) / 4]) begin
             chroma_diag[c][i] <= left_rdata[40*((14 - i) % 4) + 30 +: 10];
           end
         end
-        if (corner_rsp_step == 3'd3) begin
+        if (corner_rsp_hot[3]) begin
           saved_corner[c + 1] <= line_rdata[159:150];
         end
       end
     end
   end
+
+  // Corner write on the diagonal being read
+  logic [5:0] corner_rd_index;
+
+  always_comb begin
+    corner_rd_index = 6'(corner_rd_diag) + (corner_rd_plane == 2'd0 ? 6'd31 : 6'd15);
+    corner_hit = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      if (corner_wb_valid && corner_wb_plane == corner_rd_plane && corner_wb_mask[m] &&
+          corner_wb_lowest + 6'(m) == corner_rd_index) begin
+        corner_hit = 1'b1;
+      end
+    end
+  end
+
+  // Corner of a superblock origin
+  assign corner_saved = saved_corner[corner_rd_plane];
 
   // Corner read
   always_comb begin
