@@ -39,12 +39,12 @@ export GDS_ALLOW_EMPTY = fake.*|volt_temp_sensor
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
 
 # Floorplan
-# The plan's first estimate was a 3:2 core of 210.6 x 140.4 um. The trial netlist
-# has 13,100 um2 of cells against the estimate's 9,600, so the trial core is the
-# 3:2 rectangle that gives about 62% with the macros, 239.76 x 159.84 um, snapped
-# to 2.16 um so that rows and M4 tracks line up with the macro grid.
-export DIE_AREA = 0 0 244.08 164.16
-export CORE_AREA = 2.16 2.16 241.92 162.0
+# The outline was fixed at RTL freeze from the frozen netlist's routed trial: 15,730
+# um2 of cells, 168 of taps and 9,043 of macros need 40,227 um2 of core at 62%. The
+# die is the 3:2 rectangle on the 2.16 um grid nearest that from below in
+# utilization, 252.72 x 168.48 um, and the core lies 2.16 um inside it.
+export DIE_AREA = 0 0 252.72 168.48
+export CORE_AREA = 2.16 2.16 250.56 166.32
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 # Rows closer than 3 um to a macro in x are cut, which leaves the narrow channels

@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 # that stands at the bare minimum spacing to a reserved track's blockage. Spacing
 # and pitch are multiples of the 0.192 um between reserved tracks. A pair every
 # seven such gaps takes 4 of every 14 free tracks, and gives the via stacks from
-# M8 down to M6 one landing every 1.344 um.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.160 -pitch 1.344 -offset 0.064
+# M8 down to M6 one landing every 1.344 um. The straps run to the die's edge,
+# since a strap that ends at the outer M8 strap leaves its last V7 cut without
+# the M7 end enclosure.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.160 -pitch 1.344 -offset 0.064 -extend_to_boundary
 
 # Upper straps, power only
 # Each M8 strap lies over an M6 strap of its net, so that the current from M8 goes
