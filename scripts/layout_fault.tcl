@@ -47,6 +47,8 @@ switch $::env(FAULT) {
             set name [[$inst getMaster] getName]
             if {![regexp {^(.*)_(R|L)$} $name -> stem]} continue
             set twin [$db findMaster ${stem}_SL]
+            # The flow keeps the port buffers, so the bad copy frees them first
+            $inst setDoNotTouch 0
             if {$twin ne "NULL" && [$inst swapMaster $twin]} {
                 incr swapped
             }
