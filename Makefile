@@ -237,7 +237,7 @@ signoff: $(BUILD)/final/6_final.gds
 ci:
 	signoff run signoff/intra_pred.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) final check-floorplan check-floorplan-fault picture picture-final
-	signoff run signoff/intra_pred.toml --only constrained,sdc,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout
+	signoff run signoff/intra_pred.toml --only constrained,sdc,macros,grid,routing,slack,electrical,clocks --out $(BUILD)/signoff/ci-layout
 	$(MAKE) -k own-checks
 	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) equivalence

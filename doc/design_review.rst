@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by reviewers who had no part in it. Each finding below came with a failing
-case worked through the plan, and the plan was changed as stated. No
-requirement was eased. A second review of the plan added DR-11 to DR-13.
-The fifth column names the test or run that covers each finding, and the
-last says where that stands, from the bench and the trial placement of the
-runs record (runs/ci-1).
+The findings below were raised against the plan before design work started,
+each with a failing case worked through the plan, and the plan was changed as
+stated. No requirement was eased. A second pass over the plan added DR-11 to
+DR-13. The fifth column names the test or run that covers each finding, and
+the last says where that stands, from the bench and the runs record
+(runs/signoff-1 and runs/signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +42,7 @@ runs record (runs/ci-1).
        cycles, the status bit from the core-domain alarm.
      - Testbench check DR-2 (alarm at random phases and at the minimum width,
        figure alarm_stall_cycles); sign-off timing of the 0.1 ns bound.
-     - open: worst stall 5 cycles at the ports; with 8 lanes an east group holds two lane groups, so the port shows the stall up to one cycle late. The 0.1 ns bound is constrained, not yet timed after routing
+     - passes: worst stall 4 cycles at the ports, since the synchronized alarm also gates the issue register's output; the 0.1 ns bound met with 64.8 ps to spare in the whole sign-off run (runs/signoff-1)
    * - DR-3
      - A 16x16 filter-intra block right of the block whose right column
        arrives last needs four chained cells for its first raster row, so the
@@ -53,7 +52,7 @@ runs record (runs/ci-1).
        sends 4x4 patches of two cells.
      - Testbench check DR-3 (dependent filter-intra blocks 4 to 32 wide behind
        a writeback, figure wb_loop_cycles).
-     - open: loops of 27, 29, 32 and 33 cycles for blocks 4 to 32 wide, because edge preparation starts after the last writeback beat
+     - open: loops of 20, 21, 21 and 13 cycles for blocks 4 to 32 wide (runs/signoff-2, filter run); edge preparation now starts before the last beat, but redoes the steps that beat touches by reading the stores again
    * - DR-4
      - At 16 lanes the crossbar, lane registers and arithmetic need about
        3,900 um2 at 62% utilization, against 2,770 um2 in the first lane
@@ -62,7 +61,7 @@ runs record (runs/ci-1).
      - Lane region widened to x 45 to 190, filter intra moved north-west,
        regions sized from trial-placement area.
      - Trial placement: cell area and density per region, congestion map.
-     - open: the trial placement reaches 61.7% of the trial core with no failing path, but the per-region area and density are not yet reported
+     - passes: on the frozen outline the lane region holds 3,551 um2 of cells in 6,291 um2 free (56.4%), and every logic region lies between 49% and 60%; global routing overflows by one track on 341 gcell edges, mostly in the channels of the prediction buffer and the line buffer, and detailed routing closes with no violation (runs/signoff-2, doc/figures/congestion.png); no region needed to move
    * - DR-5
      - A 64x64 block with pix_ready low for a few cycles: the port and the
        lanes then share one single-port bank every cycle, and the block runs at
@@ -100,7 +99,7 @@ runs record (runs/ci-1).
        preparation, line buffer beside its clients in the north-east.
      - Global route of the trial placement: overflow and the congestion map
        over the line buffer.
-     - open: no global route has been run yet, so there is no overflow or congestion map
+     - passes: the line-buffer region has 73 gcell edges one track over in global routing, with a mean usage of 90% that counts the macros' obstructions, and the sensor's surroundings 29; detailed routing closes with no violation (runs/signoff-2, doc/figures/congestion.png)
    * - DR-9
      - CTRL written once, then rst_n pulsed alone: the core reloads the value
        if the toggle is 1 and keeps its defaults if it is 0.
@@ -118,7 +117,7 @@ runs record (runs/ci-1).
        for code and valid.
      - Sign-off crossings check; testbench check DR-10 (writes and reads at
        random phases of sens_clk).
-     - passes in the bench (382 code reads, 18 writes at random phases); the sign-off crossings check has not run yet
+     - passes: in the bench (382 code reads, 18 writes at random phases), and in the whole sign-off run's crossings check, with the toggles listed as synchronizers and the held data as qualified by them (runs/signoff-2)
    * - DR-11
      - The first block of the superblock at (128, 128) needs corner (127, 127).
        By then the line buffer's column 127 holds (127, 255), the left store

@@ -132,8 +132,8 @@ given filter-intra mode. Mode 13 predicts exactly as mode 0.
 The wait bit must be set when any neighbor pixel that the block reads
 belongs to a block whose writeback may not have arrived yet. A block with
 the bit clear may be prepared while earlier writebacks are still arriving.
-A block at the origin of a superblock is always prepared after every
-earlier writeback, whatever its wait bit, because the corner store is
+A block at the origin of a superblock always finishes its preparation after
+every earlier writeback, whatever its wait bit, because the corner store is
 loaded from the neighbor stores at that point.
 
 Writeback
@@ -289,8 +289,9 @@ Droop alarm
 
 The sensor's alarm is asynchronous. It is synchronized into ``clk`` by two
 stages, and the second stage stops lane group issue and filter-intra cell
-issue directly. The first cycle without issue starts at most 4 ``clk``
-cycles after the alarm rises. The alarm must stay high for at least 2
+issue directly. The first cycle without lane group issue starts at most 3
+``clk`` cycles after the alarm rises, and the first without filter-intra cell
+issue at most 4. The alarm must stay high for at least 2
 ``clk`` cycles (the sensor's minimum alarm width), and issue resumes once the
 synchronized alarm falls. No group is lost or repeated.
 

@@ -30,7 +30,8 @@ tap crossbar        tap_crossbar           clk       per-lane tap indices, the 3
 pixel lanes         pixel_lane (x LANES)   clk       2-tap directional or 4-tap smooth arithmetic
 Paeth and DC        paeth_dc               clk       Paeth selection per lane, DC broadcast
 lane array          lane_array             clk       the crossbar, lanes and Paeth/DC as one pipeline
-filter intra        filter_intra           clk       recursive 4x2 cells, one a cycle
+filter intra        filter_intra,          clk       recursive 4x2 cells, two a cycle
+                    filter_cell
 output writer       output_writer          clk       prediction buffer and east pixel port
 registers           apb_regs               pclk      APB slave and the held-data crossings
 sensor interface    sensor_ctrl            sens_clk  enable and trim out, code and valid in
@@ -52,11 +53,12 @@ How a block moves through the design
 ------------------------------------
 
 A descriptor enters the sequencer's two-entry queue. The head block goes to
-edge preparation when a half of the edge store is free and, if its wait bit
-is set or it sits at a superblock origin, once every earlier block's last
-writeback beat has been written into the stores. Halves are used
-alternately, so edge preparation fills block N + 1 while the lanes or the
-filter-intra engine read block N.
+edge preparation as soon as a half of the edge store is free. If its wait
+bit is set or it sits at a superblock origin, edge preparation keeps it until
+every earlier block's last writeback beat has been written into the stores,
+and redoes the part of its edge that later beats change (see Edge
+preparation). Halves are used alternately, so edge preparation fills block
+N + 1 while the lanes or the filter-intra engine read block N.
 
 Edge preparation reads the above row from the line buffer, the left column
 from the left store and the corner from the corner store, and builds the
@@ -256,6 +258,18 @@ filter type and the angle's distance to 90 or 180 degrees, as in the AV1
 specification. The DC value follows from the sums of AboveRow[0..w-1] and
 LeftCol[0..h-1] and is computed by exact division.
 
+A block that waits for writebacks is prepared from what the stores hold when
+it arrives, and edge preparation watches every writeback beat while it holds
+the block. A beat that lands on the block's edge or corner restarts the
+steps from the first one whose filter window reaches the beat, and the rerun
+ends at the step after the beat, or at the side's last step when the beat
+holds the last available sample or the end sample. Each step's DC partial sum
+is kept, so a rerun step replaces its own sum. The sequencer counts last
+beats and releases the block with ``prep_clear``, and ``prep_done`` rises when
+the last step has passed the filter's first stage. Every restart reads the
+stores again, which costs about 6 cycles before the first redone step; an
+upsampled side or a changed corner redoes the whole edge.
+
 Filter intra
 ------------
 
@@ -265,10 +279,17 @@ above and two left) and computes its eight pixels with the selected mode's
 taps, rounding and clipping. A cell can issue once its left and upper
 neighbors are done. Its result returns to the operand registers through a
 bypass, so the loop from a cell's result to the issue of its right and lower
-neighbors is 3 cycles. The engine issues up to one cell a cycle, and a list
-schedule with the 3-cycle loop finishes the 128 cells of a 32 x 32 block in
-136 cycles. A patch of two cells, one above the other, leaves as a 4 x 4
-group once its lower cell is done.
+neighbors is 3 cycles.
+
+The engine has two cell pipelines (``filter_cell``), one for the even and one
+for the odd cell rows, and each issues one ready cell a cycle. A pipeline
+forms the odd multiples of the seven neighbors in its first stage, reduces
+the mode's taps to a carry-save pair in the second and adds, rounds and clips
+in the third. The dependency wavefront of a 32 x 32 block is 23 cells long, so
+66 cycles is the floor at 3 cycles a cell; the list schedule finishes the 128
+cells in 83 cycles from the start. A patch of two cells, one above the other,
+leaves as a 4 x 4 group once its lower (odd-row) cell is done, so at most one
+patch a cycle goes to the output writer.
 
 Output writer
 -------------
@@ -289,21 +310,25 @@ The sequencer counts the last writeback beats and compares the count with
 each block's position in the descriptor stream. The alarm's first
 synchronizer stage sits at the sensor's alarm pin, with a maximum delay of
 0.1 ns on that wire, and its second stage stops the issue register directly
-through a buffer tree, with no register between. An alarm just after an edge
-is caught at the next edge, or one later when the first stage resolves low,
-so the first cycle without issue starts at most 4 core cycles after the
-alarm. The APB status bit is set from the synchronized core-domain alarm.
+through a buffer tree, with no register between. The synchronized alarm also
+gates the issue register's output, so a group already loaded is held back
+rather than issued, and issues once the alarm falls. An alarm just after an
+edge is caught at the next edge, or one later when the first stage resolves
+low, so the first cycle without lane issue starts at most 3 core cycles after
+the alarm (4 for filter-intra cells). Assertions in the sequencer check that
+no group issues while the synchronized alarm is high and that the held group
+is the one issued next. The APB status bit is set from the synchronized core-domain alarm.
 
 Clocks, resets and crossings
 ----------------------------
 
-=========== ======= ================ =======================================
-Clock       Port    Period           Source
-=========== ======= ================ =======================================
-clk         clk     0.740 ns         core
-pclk        pclk    10 ns            APB
-sens_clk    sens_clk 20 ns           always-on domain
-=========== ======= ================ =======================================
+=========== ========= ================ =======================================
+Clock       Port      Period           Source
+=========== ========= ================ =======================================
+clk         clk       0.740 ns         core
+pclk        pclk      10 ns            APB
+sens_clk    sens_clk  20 ns            always-on domain
+=========== ========= ================ =======================================
 
 Each multi-bit crossing is held data qualified by a synchronized toggle, and
 the receiver acknowledges with a toggle of its own before the sender loads
@@ -368,6 +393,13 @@ sequencer decision                              1     1
 margin                                          2     3
 =============================================== ===== =============
 
+The design does not meet this budget yet. Edge preparation redoes the steps
+that the last beat touches by reading the stores again, which adds the
+request, the three-cycle store latency and the redone steps to the loop, so
+the bench measures up to 27 cycles. Meeting 16 would need a copy of the raw
+edge inside edge preparation, updated from the beats, so that nothing is read
+again after the last beat (about 11,000 cells by estimate).
+
 Floorplan
 ---------
 
@@ -395,10 +427,15 @@ output writer                       south, x 45 to 104, y 0 to 44
 prediction buffer, 5 MY/R0 pairs    south-east, x 106 to 210, y 0 to 42
 =================================== ==========================================
 
-Pins are on the west (descriptors), the east (writeback in the upper half,
-pixels in the lower half), the north (APB, over the west corner) and the
-south (clocks, resets, scan). Macros are placed by script in R0 or MY, and
-every macro's pin edge faces a channel. Signals use M1 to M7. Every third M7
+The positions above are for the plan's 210.6 x 140.4 um core, and the
+floorplan script scales them to the core in use. Pins are on the west
+(descriptors), the east (writeback in the upper half, pixels below it from
+2 um above the prediction buffer, so that the output registers can sit beside
+them), the north (APB, over the west corner) and the south (clocks, resets,
+scan). Macros are placed by script in R0 or MY, and every macro's pin edge
+faces a channel. Neighbouring pairs stand 10 sites (0.54 um) apart and
+stacked rows at least 0.5 um, because the macros' obstructions reach their
+edges and abutted macros break the M1 to M4 spacing. Signals use M1 to M7. Every third M7
 track is left to the chip's buses: the block's router sees a blockage there,
 and the abstract keeps those tracks clear, with obstructions only for the
 block's own shapes. M8 and M9 carry power only, and the block is fed over
@@ -419,7 +456,75 @@ once its second lane group is done, so the second lane group of a group
 issued in cycle t leaves in cycle t + 9 and the first in t + 10.
 
 The plan's first estimate of 9,600 um2 of cells gave a core of 212 x 141 um at
-62% utilization. The trial netlist has about 13,100 um2 of cells with the
-8,930 um2 of macros, so the trial placement uses the 3:2 core that gives about
-62% for it, 239.76 x 159.84 um, with the plan's region positions scaled to it.
-The outline is fixed at RTL freeze from the frozen netlist.
+62% utilization. The trial netlist had about 13,100 um2 of cells with the
+8,930 um2 of macros, so the trial placement used the 3:2 core that gave about
+62% for it, 239.76 x 159.84 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit da4e422. Later changes need a reason from a
+report, a review or a failing test, and are recorded in the runs record. The
+frozen netlist has 92,915 cells after synthesis, 18,942 of them registers.
+
+The outline follows from the frozen netlist's routed trial on the trial core
+(run freeze-1), which placed 15,730 um2 of cells, 168 um2 of taps and
+9,043 um2 of macros, 24,941 um2 in all. At 62% that needs 40,227 um2 of core.
+The die, the core and the macros all sit on a 2.16 um grid (a multiple of the
+row height and the M4 pitch), and the core lies 2.16 um inside the die. The
+3:2 dies on that grid nearest the target are 246.24 x 164.16 um (core 38,668
+um2, 64.5%) and 252.72 x 168.48 um (core 40,777 um2, 61.2%), so the outline is
+the second:
+
+=============== =================== ===================
+Figure          Die                 Core
+=============== =================== ===================
+width x height  252.72 x 168.48 um  248.40 x 164.16 um
+area            42,578.3 um2        40,777.3 um2
+origin          (0, 0)              (2.16, 2.16)
+=============== =================== ===================
+
+The die area to lock is ``die_area_um2 = 42578.3``. On this outline the routed
+layout reaches 60.9% (run signoff-2), a little below the estimate, because
+the larger core needs less timing repair.
+
+Clock tree
+----------
+
+The tree builder builds one tree for each clock, with a skew bound of 25 ps
+that includes a reserve for routing. The SRAMs' and the sensor's clock pins
+are sinks of the register tree like the flops, and the clock report of the
+final layout puts the SRAM clock pins within 10 ps of the flops' mean
+arrival. After the tree, the constraints are read again, so that the port
+budgets count from the registers' mean arrival, and setup and hold are
+repaired on the built tree with a hold margin of 10 ps. Clock wires are
+estimated as M5 wires before routing. Sign-off counts skew over every pair
+of registers, including the clock-gate enables, which ``report_clock_skew``
+reports as much larger figures; the project's clock report gives insertion
+delay and skew over register clock pins per clock and corner.
+
+Power grid
+----------
+
+The block is fed over its M9 straps. Each level has VSS and VDD straps:
+
+====== =========== ================== ==========================================
+Layer  Direction   Width, pitch (um)  Purpose
+====== =========== ================== ==========================================
+M1, M2 horizontal  0.018, 0.54        cell rails
+M5     vertical    0.216, 5.4         rails to M6; 0.12 at 1.35 over macros
+M6     horizontal  0.288, 5.4         VSS and VDD half a pitch apart; 0.288 at
+                                      1.35 over macros
+M7     vertical    0.032, 1.344       one track wide, midway between reserved
+                                      tracks, to the die's edge
+M8     horizontal  1.2, 5.4           over the M6 strap of the same net
+M9     vertical    1.6, 21.6          the block's supply pins
+====== =========== ================== ==========================================
+
+Each M8 strap lies over an M6 strap of its net, so the current goes straight
+down the via stacks at every M7 strap, and the one-track M7 straps never carry
+it sideways. The SRAMs draw most of the power (190 of 230 mW in the workload
+by their Liberty, about 8 mW for each register file of the edge store), so
+each macro has M5 and M6 straps of its own that join its M4 pin stripes many
+times over. The vias from M6 to M7 and from M8 to M9 take a wider cut pitch,
+because the default via arrays break the cut spacing.

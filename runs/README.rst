@@ -3,7 +3,13 @@ Runs
 
 ``runs.csv`` has one line for each run of the flow that decided something,
 failed ones included. Each line names the commit of the RTL and scripts it ran
-on. The ``.rst`` files beside it record the cause and the fix.
+on. The ``.rst`` files beside it record the cause and the fix. Slacks are
+sign-off's where the run is a sign-off run, and the flow's own report
+otherwise.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option (run
+signoff-2) and holds the figures that its record check compares with later
+runs; it is not edited by hand.
 
 =================== =================================================
 Column              Meaning

@@ -5,3 +5,7 @@ place-1,67846c1,placement,16,111374,-1901,-3067737,,0.0999,,17184,89.1
 place-2,4909061,placement,8,,-142,-26099,,,,,64.7
 place-3,e1a29f3,placement with timing repair,8,86128,13,0,,,,14400,61.7
 ci-1,ed28458,placement with timing repair,8,95501,15,0,,243 edges +1 track,,14420,61.3
+route-1,79edd61,detailed route,8,,11,0,,196 edges +1 track,62,,63.2
+signoff-1,ac7dba8,whole sign-off,8,104753,16,0,9,191 edges +1 track,0,15347,64.1
+freeze-1,da4e422,detailed route on the trial core,8,107780,16,0,,381 edges +1 track,0,15730,65.1
+signoff-2,180d32f,whole sign-off,8,106623,9,0,8,406 edges +1 track,0,15600,60.9

@@ -8,50 +8,63 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside, with 8 pixel lanes.
 
-![Placed layout, run ci-1](doc/figures/placed.png)
+![Routed layout, run ci-3](doc/figures/routed.png)
 
-The design is not signed off. This is the trial netlist: the RTL, the
-testbench and the flow through placement, on a trial core sized for 62%
-utilization. Clock tree, routing, GDS and the whole sign-off run are not done
-yet, and hold is not yet judged.
+The design is not signed off. The RTL is frozen and the outline is fixed
+(die 252.72 x 168.48 um). The block is routed to GDS, and the whole sign-off
+run passes every check but two: the writeback loop misses its limit (27
+cycles against 16), which is listed in signoff/pending, and a port without a
+buffer, which the flow now mends (see below).
 
 ## Targets and results
 
-Figures come from run ci-1 (commit ed28458) unless the row says otherwise.
-Setup slack is at the slow corner with ideal clocks and placement parasitics.
+Figures come from the whole sign-off run signoff-2 (commit 180d32f, 64
+minutes) unless the row names run ci-3, the continuous-integration run on a
+clean checkout of the commit that this README belongs to.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup slack at 0.740 ns, SS 0.63 V 100 C, placed | within 5% of the period (-37 ps) | +15.3 ps | met at placement |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | 26 checks pass; electrical and goals fail | open |
+| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +8.6 ps (func), +58.3 ps (shift) | met |
+| Hold slack, FF | at least 0 | +8.0 ps | met |
+| Port buffers (electrical) | a buffer at every switching port | pix_ready unbuffered in signoff-2; mended in the flow, see ci-3 | open in signoff-2 |
+| Router and DRC violations | none | 0 and 0 | met |
+| Static drop, typical corner | at most 3% | 2.08% (14.6 mV) | met |
+| Drop at the sensor's supply pins (own check) | at most 1.5% | 0.05% (run signoff-1's grid trial), checked again by `make signoff` | met |
 | Testbench against the reference model | every run passes | 10 of 10 runs, BENCH PASS | met |
-| Mutants | 26 of 30, 14 of 20 control | passed, 5 survivors listed | met |
-| Lane rate under back-pressure | at least 100% | 100% (106% in the stress runs) | met |
-| 32x32 filter intra, descriptor to last group | at most 160 cycles | 178 cycles | open |
-| Writeback loop | at most 16 cycles | 49 cycles | open |
-| Alarm to stall, seen at the ports | at most 4 cycles | 5 cycles | open |
-| Planned size | about 80,000 placed cells | 95,501 placed, 87,863 synthesized | over |
-| Utilization, trial core 239.76 x 159.84 um | 62% | 61.3% | met |
-| Equivalence of the placed netlist to the RTL | proved | proved | met |
-| Early sign-off (constraints, exceptions, taps) | pass | pass | met |
-| Floorplan and scan targets | pass | pass, 20 whole chains | met |
+| Coverage | 90% of lines and branches | 100% and 99.8% | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | met |
+| Lane rate under back-pressure | at least 100% | 100% | met |
+| 32x32 filter intra, descriptor to last group | at most 160 cycles | 114 cycles | met |
+| Writeback loop | at most 16 cycles | 27 cycles | open, pending |
+| Alarm to stall, seen at the ports | at most 4 cycles | 4 cycles | met |
+| Planned size | about 80,000 placed cells | 106,623 placed, 92,880 synthesized | over |
+| Utilization at the fixed outline | 62% | 60.9% | met |
+| Power in the workload | none set | 230 mW, 190 mW of it in the SRAMs | recorded |
+| SLVT cells (own check) | at most 25% | 7.9% | met |
+| Scan chains (own simulation) | every chain shifts | 20 chains, 18,942 flops | met |
 
-The three open figures are listed in signoff/pending with their causes, and
-runs/ci-1.rst records the run.
+The open items are listed in signoff/pending and in runs/signoff-2.rst, which
+records the run; runs/signoff-1.rst records the first whole run and what it
+found. Flat timing across a hierarchy does not apply: the block is flat and
+has no partitions.
 
 ## Documents
 
-- doc/specification.rst: the plan, with its units, memories, floorplan and clocking
+- doc/specification.rst: the plan, with its units, memories, floorplan, clock tree, power grid and the RTL freeze
 - doc/interface.rst: ports, descriptor, writeback, tags, registers and resets
 - doc/design_review.rst: the review findings, the tests that cover them and where each stands
 - runs/: the table of runs and a record of each run that decided something
 - tools/README.rst: the tools that run each step of the flow
 
+![Routing congestion of the placed layout, make regions on the frozen outline](doc/figures/congestion.png)
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named in
-tools/README.rst, with OpenROAD-flow-scripts, the ASAP7 platform and Verilator.
-Flat timing across a hierarchy does not apply: the block is flat.
+tools/README.rst, with OpenROAD-flow-scripts, the ASAP7 platform, OpenROAD,
+KLayout, ImageMagick and Verilator.
 
 ## Test
 
@@ -59,6 +72,11 @@ Flat timing across a hierarchy does not apply: the block is flat.
 make ci
 ```
 
-This runs the testbench and the mutants through sign-off, the flow through
-placement, the floorplan check and its fault case, the early sign-off checks on
-the placed layout and the equivalence proof of the placed netlist.
+This runs the testbench, coverage and the mutants through sign-off, the flow
+to GDS, the floorplan check and its fault case, sign-off's constraint, macro,
+grid, routing, slack, electrical and clock checks on the routed layout, the
+project's own checks (scan shift simulation, four-state reset check,
+filter-intra loop check and the layout checks, each with its fault case), the
+early sign-off checks on the placed layout and the equivalence proof of the
+routed netlist. `make signoff` rebuilds the layout and runs the whole sign-off
+command with the own checks and the drop check at the sensor.
