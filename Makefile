@@ -1,6 +1,7 @@
 # Build of intra_pred from the RTL to a placed layout
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD ?= build
 RTL_LIST ?= rtl/files.f
 FUNC_SDC = flow/constraints/intra_pred_func.sdc

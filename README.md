@@ -24,13 +24,13 @@ clean checkout of the commit that this README belongs to.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | 26 checks pass; electrical and goals fail | open |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | 26 checks pass; electrical fails, goals shows the open writeback loop | open |
 | Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +8.6 ps (func), +58.3 ps (shift) | met |
 | Hold slack, FF | at least 0 | +8.0 ps | met |
 | Port buffers (electrical) | a buffer at every switching port | pix_ready unbuffered in signoff-2; mended in the flow, see ci-3 | open in signoff-2 |
 | Router and DRC violations | none | 0 and 0 | met |
 | Static drop, typical corner | at most 3% | 2.08% (14.6 mV) | met |
-| Drop at the sensor's supply pins (own check) | at most 1.5% | 0.05% (run signoff-1's grid trial), checked again by `make signoff` | met |
+| Drop at the sensor's supply pins (own check of sign-off's voltage report) | at most 1.5% | 0.05% (0.35 mV) | met |
 | Testbench against the reference model | every run passes | 10 of 10 runs, BENCH PASS | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | met |
