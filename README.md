@@ -20,14 +20,15 @@ buffer, which the flow now mends (see below).
 
 Figures come from the whole sign-off run signoff-2 (commit 180d32f, 64
 minutes) unless the row names run ci-3, the continuous-integration run on a
-clean checkout of the commit that this README belongs to.
+clean checkout of commit 99d817e (40 minutes); later commits change only
+runs/ and this README.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | 26 checks pass; electrical fails, goals shows the open writeback loop | open |
-| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +8.6 ps (func), +58.3 ps (shift) | met |
-| Hold slack, FF | at least 0 | +8.0 ps | met |
-| Port buffers (electrical) | a buffer at every switching port | pix_ready unbuffered in signoff-2; mended in the flow, see ci-3 | open in signoff-2 |
+| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +8.6 ps (func), +58.3 ps (shift); ci-3: +10.6 ps, +66.7 ps | met |
+| Hold slack, FF | at least 0 | +8.0 ps; ci-3: +8.1 ps | met |
+| Port buffers (electrical) | a buffer at every switching port | pix_ready unbuffered in signoff-2; ci-3: passes | met in ci-3, not yet in a whole run |
 | Router and DRC violations | none | 0 and 0 | met |
 | Static drop, typical corner | at most 3% | 2.08% (14.6 mV) | met |
 | Drop at the sensor's supply pins (own check of sign-off's voltage report) | at most 1.5% | 0.05% (0.35 mV) | met |
@@ -39,9 +40,9 @@ clean checkout of the commit that this README belongs to.
 | Writeback loop | at most 16 cycles | 27 cycles | open, pending |
 | Alarm to stall, seen at the ports | at most 4 cycles | 4 cycles | met |
 | Planned size | about 80,000 placed cells | 106,623 placed, 92,880 synthesized | over |
-| Utilization at the fixed outline | 62% | 60.9% | met |
+| Utilization at the fixed outline | 62% | 60.9%; ci-3: 61.3% | met |
 | Power in the workload | none set | 230 mW, 190 mW of it in the SRAMs | recorded |
-| SLVT cells (own check) | at most 25% | 7.9% | met |
+| SLVT cells (own check) | at most 25% | ci-3: 8.6% | met |
 | Scan chains (own simulation) | every chain shifts | 20 chains, 18,942 flops | met |
 
 The open items are listed in signoff/pending and in runs/signoff-2.rst, which
