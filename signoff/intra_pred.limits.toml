@@ -104,3 +104,14 @@ max = 16
 [[goal]]
 figure = "bench_max_alarm_stall_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 3:2, long side east-west, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42578.3
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501
