@@ -18,7 +18,8 @@ BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench \
-	check-scan check-fi-loop check-reset-x check-final own-checks signoff ci clean FORCE
+	check-scan check-fi-loop check-reset-x check-final own-checks signoff ci ci-function ci-flow ci-layout \
+	ci-own ci-early clean FORCE
 all: place
 
 # Content stamps
@@ -235,13 +236,27 @@ signoff: $(BUILD)/final/6_final.gds
 	exit $$status
 
 # Continuous integration
+# Independent steps run side by side, each tool at its pinned thread count: the
+# function checks beside the flow, then every check of the final layout at once.
+# Each step keeps its own output folder, and make prints a step's log when it ends.
 ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory -j5 --output-sync=target -k ci-layout ci-own ci-early equivalence
+
+ci-function:
 	signoff run signoff/intra_pred.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
-	$(MAKE) final check-floorplan check-floorplan-fault picture picture-final
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 final check-floorplan check-floorplan-fault picture picture-final
+
+ci-layout:
 	signoff run signoff/intra_pred.toml --only constrained,sdc,macros,grid,routing,slack,electrical,clocks --out $(BUILD)/signoff/ci-layout
-	$(MAKE) -k own-checks
+
+ci-own:
+	$(MAKE) --no-print-directory -j1 -k own-checks
+
+ci-early:
 	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def --out $(BUILD)/signoff/ci-early
-	$(MAKE) equivalence
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(EQ_DIR)
