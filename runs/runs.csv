@@ -10,3 +10,4 @@ signoff-1,ac7dba8,whole sign-off,8,104753,16,0,9,191 edges +1 track,0,15347,64.1
 freeze-1,da4e422,detailed route on the trial core,8,107780,16,0,,381 edges +1 track,0,15730,65.1
 signoff-2,180d32f,whole sign-off,8,106623,9,0,8,406 edges +1 track,0,15600,60.9
 ci-3,99d817e,continuous integration to GDS,8,,11,0,8,372 edges +1 track,0,15768,61.3
+signoff-3,d69605f,whole sign-off,8,108484,11,0,8,,0,15768,61.3
