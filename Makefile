@@ -19,7 +19,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench \
 	check-scan check-fi-loop check-reset-x check-final own-checks signoff ci ci-function ci-flow ci-layout \
-	ci-own ci-early clean FORCE
+	ci-own ci-early ci-views signoff-run view-checks clean FORCE
 all: place
 
 # Content stamps
@@ -30,6 +30,9 @@ define stamp
 	@{ sha256sum $(2); echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
+
+# Hand-off views and their checks
+include scripts/views.mk
 
 # The stock flow, one folder a stage
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(CONFIG) \
@@ -226,14 +229,22 @@ check-final: $(BUILD)/final/6_final.gds
 
 own-checks: check-scan check-fi-loop check-reset-x check-final
 
-# Whole sign-off from a clean checkout: the layout to GDS, our own checks, the
-# sign-off command, then the drop at the sensor from the command's own report
+# Whole sign-off from a clean checkout: the layout to GDS and its views, our own
+# checks beside the sign-off command, then the drop at the sensor from the
+# command's own report and the checks of the views
 signoff: $(BUILD)/final/6_final.gds
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/intra_pred.toml || status=1; \
+	$(MAKE) --no-print-directory -j1 views || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target -k signoff-run ci-own || status=1; \
 	$(SUB_MAKE) -f scripts/layout_checks.mk ir-sensor ir-sensor-fault || status=1; \
+	$(MAKE) --no-print-directory -j1 -k view-checks || status=1; \
 	exit $$status
+
+signoff-run:
+	signoff run signoff/intra_pred.toml $(SIGNOFF_ARGS)
+
+view-checks: views
+	$(MAKE) --no-print-directory -j1 -k check-abstract check-abstract-fault check-model check-model-fault
 
 # Continuous integration
 # Independent steps run side by side, each tool at its pinned thread count: the
@@ -241,7 +252,7 @@ signoff: $(BUILD)/final/6_final.gds
 # Each step keeps its own output folder, and make prints a step's log when it ends.
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
-	$(MAKE) --no-print-directory -j5 --output-sync=target -k ci-layout ci-own ci-early equivalence
+	$(MAKE) --no-print-directory -j6 --output-sync=target -k ci-layout ci-own ci-early ci-views equivalence
 
 ci-function:
 	signoff run signoff/intra_pred.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -255,10 +266,13 @@ ci-layout:
 ci-own:
 	$(MAKE) --no-print-directory -j1 -k own-checks
 
+ci-views:
+	$(MAKE) --no-print-directory -j1 view-checks
+
 ci-early:
 	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def --out $(BUILD)/signoff/ci-early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(EQ_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/views $(EQ_DIR)
 
 FORCE:

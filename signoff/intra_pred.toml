@@ -97,3 +97,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Hand-off views, committed and rebuilt by make views from the final layout
+[[rebuilt]]
+committed = "views/intra_pred.lef"
+built = "$build/views/intra_pred.lef"
+
+[[rebuilt]]
+committed = "views/intra_pred_*.lib"
+built = "$build/views/intra_pred_*.lib"
