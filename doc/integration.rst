@@ -1,0 +1,518 @@
+Integration of the intra predictor
+==================================
+
+``intra_pred`` is handed to the chip as one hard block, a flat routed layout
+of 252.72 x 168.48 um that holds its 34 SRAM macros and the voltage and
+temperature sensor. The chip places it as a macro and connects its ports and
+its supply. Block descriptors from the parser enter on the west edge.
+Reconstruction writes the edge pixels back and takes the predicted pixels on
+the east edge. The APB registers sit on the north edge over the west
+corner, and the clocks, resets and scan ports on the south edge. The block
+routes its signals on M1 to M7 and leaves every third M7 track to the chip's
+buses, which may cross it from north to south. M8 and M9 carry power only,
+and the chip feeds the block over its M9 straps.
+
+What the ports do is specified in the interface document (Interface of the
+intra predictor), and how the design works in the specification (Intra
+predictor specification). These notes give what the chip's integration needs
+to place, connect, time and test the block.
+
+Figures are read from the routed layout of commit d69605f and its sign-off
+run signoff-3, unless a sentence or table names run signoff-2 (commit 180d32f)
+or the continuous-integration run ci-3 (commit 99d817e), which the runs record
+describes. Pin positions come from the pin placer and move from one layout to
+the next, so the abstract of the layout that is handed off is the reference
+for them.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze (see the specification, section RTL
+freeze). The die's origin is its lower-left corner and north is the top edge.
+Every position below is in um in the block's own coordinates.
+
+=============== =================== ===================
+Figure          Die                 Core
+=============== =================== ===================
+width x height  252.72 x 168.48 um  248.40 x 164.16 um
+area            42,578.3 um2        40,777.3 um2
+origin          (0, 0)              (2.16, 2.16)
+=============== =================== ===================
+
+The SRAM macros and the sensor have no layout of their own, only their
+abstracts, so they stand as empty cells in the block's GDS. The chip's GDS
+merge must bring in their layouts, and sign-off's LVS of the block treated
+them as black boxes.
+
+Pins
+----
+
+The block has 559 signal pins and the supply pins VDD and VSS. Each signal
+pin is one rectangle on the die's edge, 0.084 um deep and 0.024 um wide, on
+M4 on the east and west edges and on M5 on the north and south edges. The pin
+script (flow/pins.tcl) gives each group a stretch of its edge, and the pin
+placer orders the pins inside it by the block's own wiring, not by bit. For
+example ``wb_data[94]`` lies at y 138.636 and ``wb_data[95]`` at y 108.684.
+We give the pins of the routed layout's DEF by group.
+
+====== =========== ==================================================== ===== =================== =====
+Edge   Group       Ports                                                Layer Span along the edge Count
+====== =========== ==================================================== ===== =================== =====
+west   descriptors desc_valid, desc_ready, desc_data[63:0]              M4    y 0.780 to 167.628  66
+east   pixels      pix_data[159:0], pix_valid, pix_ready                M4    y 46.188 to 61.644  162
+east   pixel tags  pix_tag[15:0]                                        M4    y 82.764 to 84.204  16
+east   writeback   wb_valid, wb_ready, wb_addr[23:0], wb_data[159:0]    M4    y 91.596 to 160.620 186
+north  APB         apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],  M5    x 0.780 to 39.948   81
+                   apb_pwdata[31:0], apb_prdata[31:0], apb_pready,
+                   apb_pslverr
+south  clocks and  clk, pclk, sens_clk, rst_n, presetn, sens_rst_n      M5    x 35.532 to 117.324 6
+       resets
+south  scan        scan_en, scan_mode, scan_in[19:0], scan_out[19:0]    M5    x 7.980 to 228.684  42
+====== =========== ==================================================== ===== =================== =====
+
+The stretches that the pin script allows are wider than the spans above. The
+descriptors may take the whole west edge and the south group the whole south
+edge. On the east edge the writeback takes the upper half (y 84.24 to 168.48)
+and the pixels the part from 2 um above the prediction buffer to the half
+(y 46.16 to 84.24), so that the output registers sit beside their pins. The
+APB pins keep to x 0 to 40 on the north edge. The scan pins are listed by
+chain under Scan, and the single pins of the south edge are as follows.
+
+=========== ===== =========
+Port        Dir   x (um)
+=========== ===== =========
+pclk        in    35.532
+sens_rst_n  in    40.620
+presetn     in    41.388
+scan_mode   in    41.772
+rst_n       in    42.156
+sens_clk    in    45.516
+scan_en     in    104.364
+clk         in    117.324
+=========== ===== =========
+
+Every signal port that the design uses meets exactly one buffer inside the
+block, which the port buffer hook (flow/port_buffers.tcl) keeps from placement
+onward, and each clock port drives its clock tree. The constraints drive every
+input with a BUFx4_ASAP7_75t_L and load every output with 10 fF, so a weaker
+driver or a larger load at the chip is outside what was signed off. Sign-off
+lists 26 inputs that the design does not read (``apb_pwdata[7:1]``,
+``apb_pwdata[31:16]``, ``desc_data[40:39]`` and ``desc_data[63]``). They have
+a pin and nothing behind it.
+
+Reserved M7 tracks
+------------------
+
+M7 is a vertical layer. The floorplan script (flow/floorplan.tcl) reserves
+every third track of the M7 track grid over the whole die, starting from the
+first track, for the chip's buses. The block's router sees each reserved track
+as a blockage one wire wide from the south edge to the north edge, so no
+signal of the block lies on it.
+
+====================== =============================================== ========================
+Figure                 Value                                           Source
+====================== =============================================== ========================
+M7 pitch               0.064 um                                        technology LEF
+M7 width and spacing   0.032 um and 0.032 um                           technology LEF
+M7 track grid          first track at x 0.016, 3,949 tracks            the DEF's M7 TRACKS line
+reserved tracks        x = 0.016 + 0.192 k for k = 0 to 1316 (1,317)   floorplan script and log
+blockage               0.032 um wide, y 0 to 168.48                    floorplan script
+M7 power straps        VSS at x = 2.224 + 1.344 k, VDD at x = 2.416 +  power grid script and
+                       1.344 k for k = 0 to 184, 0.032 um wide         the DEF
+====================== =============================================== ========================
+
+Two free tracks lie between two reserved ones. The block's M7 power straps sit
+midway between reserved tracks, so a pair takes 4 of every 14 free tracks, and
+the block's M7 signals use the other 10. The layout check of the routed layout
+(check ``m7_reserved``) found no signal shape on a reserved track among the
+19,413 M7 signal shapes. Its fault case, a copy with one signal wire added on
+the reserved track at x 132.880, fails it as it must.
+
+The chip may run its buses across the block on the reserved tracks, from
+the north edge to the south edge or part of the way. A chip wire there must be
+one track wide (0.032 um) and centred on the track, because the block's
+wires on the neighbouring tracks stand at exactly the minimum spacing of
+0.032 um from it. The power straps stand 0.064 um from its edge. A chip wire
+can't drop a via inside the outline, since the layers below M7 are the
+block's.
+
+The abstract (views/intra_pred.lef) is written by ``make views`` and shows the
+reserved tracks free. On M7 it has obstructions only over the block's own
+shapes and the unreserved tracks, kept at legal spacing from the reserved
+ones, and its check fails when any M7 obstruction or pin shape overlaps a
+reserved track or comes closer to it than the M7 spacing. This is the fix of
+DR-12 in the design review (Design review). An abstract that blocked the
+tracks would pass every check of the block and still stop the chip's buses.
+
+Note that the block's parasitics were extracted with the reserved tracks
+empty. The coupling between a chip wire on a reserved track and the block's
+wires on the neighbouring tracks is therefore not in the block's timing, and
+the chip's timing must add it.
+
+Power
+-----
+
+The block has one voltage domain with the nets VDD and VSS, and its supply
+pins are the M9 straps of the power grid script (flow/pdn.tcl). The grid
+below them, from the M1 and M2 rails to M8, is described in the specification
+(section Power grid).
+
+===== ===== ============ ============ ============================ ==================
+Net   Layer Width (um)   Pitch (um)   Strap centres, x (um)        Extent, y (um)
+===== ===== ============ ============ ============================ ==================
+VSS   M9    1.6          21.6         6.16 + 21.6 k, k = 0 to 11   2.073 to 166.329
+VDD   M9    1.6          21.6         9.36 + 21.6 k, k = 0 to 11   2.151 to 166.329
+===== ===== ============ ============ ============================ ==================
+
+A VDD strap stands 1.6 um east of its VSS strap. The straps end at the core's
+edge, 2.16 um inside the die on the north and south sides, so the chip's grid
+lands on them from above through V9, or with M9 of its own run onto them over
+that margin. The VDD and VSS pins also hold small M7 squares on the north and
+south edges, where the block's M7 straps reach the die's edge. The straps run
+that far only to give their last via its end enclosure, and they are not
+hook-up points.
+
+The block takes a fixed share of the chip's drop budget. The specification's
+limit gives it 3% of the supply on each rail inside its outline, measured
+from its M9 pins, and the sensor's supply pins may see at most 1.5%, which
+the project's own check reads from sign-off's voltage files. The chip's own
+grid must therefore bring the M9 pins within its budget less 3%. Sign-off
+computes the drop statically at the typical corner, for the power of the
+workload bench, with each net fed at its 12 M9 pin shapes as ideal sources.
+The worst drop of run signoff-3 lies at a register file of the edge store, at
+(82.798, 101.424) on VDD.
+
+================================== ========= =============================== ========================
+Figure                             Limit     signoff-3 (d69605f)             signoff-2 (180d32f)
+================================== ========= =============================== ========================
+static drop in the block, VDD      3%        2.08% (14.6 mV of 0.70 V)       2.08% (14.6 mV), worst
+                                                                             net
+static drop in the block, VSS      3%        1.89% (13.2 mV)
+drop at the sensor's supply pins   1.5%      VDD 0.32 mV, VSS 0.34 mV        0.05% (0.35 mV)
+                                             (0.05%)
+power in the workload              none      230 mW                          230 mW, 190 mW of it in
+                                                                             the SRAMs
+================================== ========= =============================== ========================
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and each has its own port
+and tree. Their constraints are in flow/constraints, one SDC a mode. Both
+modes take 22 ps of setup and 8 ps of hold uncertainty.
+
+=========== ========== =================== ============ ==================
+Clock       Port       Functional period   Shift period Source
+=========== ========== =================== ============ ==================
+clk         clk        0.740 ns (1.35 GHz) 10 ns        core
+pclk        pclk       10 ns               10 ns        APB
+sens_clk    sens_clk   20 ns               10 ns        always-on domain
+=========== ========== =================== ============ ==================
+
+The tree builder bounds skew to 25 ps, and the SRAMs' and the sensor's clock
+pins are sinks of the register trees like the flops. The port budgets below
+count from the mean clock arrival at the block's registers, midway between
+early and late, and sign-off run signoff-3 gives that arrival at each corner
+with the constraints' driving cell on the clock port.
+
+========= =========== =========== ===========
+Clock     SS (ps)     TT (ps)     FF (ps)
+========= =========== =========== ===========
+clk       302.2       219.2       171.7
+pclk      163.6       121.9       97.1
+sens_clk  163.3       117.4       91.7
+========= =========== =========== ===========
+
+A chip register that talks to the block on clk sees the budgets as given only
+when its own clock arrives about as late as this mean, and any difference
+comes out of the budget or adds to it. The registers on port paths lie close
+to the mean. Sign-off found them at most 8.2 ps (SS), 8.9 ps (TT) and 9.1 ps
+(FF) away from it for clk, against its limit of 37 ps. The boundary Liberty
+views carry each clock's latency at their corner for the chip's tree.
+
+The clock report of the routed layout (``make check-final``, run in the whole
+sign-off of signoff-3) gives the spread over all register clock pins. It
+takes the late rising arrival from the clock port with the constraints'
+derates, at the flow's two corners, so its figures lie above sign-off's
+mean.
+
+====== ========= ====== ======== ======== ========= =========
+Corner Clock     Sinks  Min (ps) Max (ps) Mean (ps) Skew (ps)
+====== ========= ====== ======== ======== ========= =========
+SS     clk       18,753 318.1    335.3    327.0     17.2
+SS     pclk      140    175.8    177.5    176.7     1.7
+SS     sens_clk  84     173.9    177.7    176.8     3.8
+FF     clk       18,753 173.2    201.2    184.7     27.9
+FF     pclk      140    102.6    104.0    103.4     1.4
+FF     sens_clk  84     96.7     99.6     98.9      2.9
+====== ========= ====== ======== ======== ========= =========
+
+The sinks of clk are 18,719 flops and the 34 SRAMs, whose clock pins lie
+between 7.6 ps before and 7.7 ps after the flops' mean at SS, and between
+0.1 ps before and 16.4 ps after it at FF. The sinks of sens_clk are 83 flops
+and the sensor's clock pin. Sign-off counts skew over every pair of
+registers, clock-gate enables included, and read 22.0 ps in run signoff-3.
+The worst clock slew at a register is 28.2 ps at TT, against sign-off's limit
+of 60 ps.
+
+Resets
+------
+
+Each domain has its own active-low reset, asynchronous to every clock. Inside
+the block it meets a two-flop synchronizer and then acts synchronously. The
+resets may be asserted in any order and at any time, alone or together, and
+each must stay low for at least 4 cycles of its own clock. The interface
+document (section Clocks and resets) gives the full behaviour.
+
+========== ============ =============================================================
+Reset      Minimum low  What it resets alone
+========== ============ =============================================================
+rst_n      4 clk        The core returns to idle, and descriptors, groups and
+                        writebacks in flight are lost. The stores no longer hold
+                        valid pixels, so the next descriptor must start a tile.
+                        BLOCKS and STATUS.ALARM return to 0.
+presetn    4 pclk       Every APB register returns to its reset value, and
+                        ``apb_pready`` stays low until the third rising edge of pclk
+                        after presetn rises.
+sens_rst_n 4 sens_clk   The sensor's enable and trim are held low, and COUNT and
+                        VALID of SENSOR_CODE restart from 0.
+========== ============ =============================================================
+
+After any reset, every crossing between the domains sends its held data
+again, so no reset order needs to be kept. The reset ports are timed as
+unclocked inputs, with a maximum delay of 740 ps from each port and no hold
+check. In scan mode the synchronized resets follow the reset ports
+directly.
+
+Port budgets
+------------
+
+The functional SDC gives each synchronous port a budget against the clock of
+its own interface. An input delay is the part of the period that the chip
+takes before the pin, and an output delay the part that the chip needs after
+it, both counted from the mean clock arrival at the block's registers. Every
+minimum delay is 0.
+
+======== ===================================== ================= =================
+Clock    Ports                                 Input delay (max) Output delay (max)
+======== ===================================== ================= =================
+clk      desc_valid, desc_data                 330 ps (44.6%)
+clk      desc_ready                                              300 ps (40.5%)
+clk      pix_ready                             370 ps (50.0%)
+clk      pix_valid, pix_data, pix_tag                            300 ps (40.5%)
+clk      wb_valid, wb_data, wb_addr            370 ps (50.0%)
+clk      wb_ready                                                300 ps (40.5%)
+clk      scan_in[17:0], scan_out[17:0]         300 ps (40.5%)    300 ps (40.5%)
+pclk     apb_psel, apb_penable, apb_pwrite,    4.0 ns (40%)
+         apb_paddr, apb_pwdata
+pclk     apb_prdata, apb_pready, apb_pslverr                     4.0 ns (40%)
+pclk     scan_in[18], scan_out[18]             300 ps (3%)       300 ps (3%)
+sens_clk scan_in[19], scan_out[19]             300 ps (1.5%)     300 ps (1.5%)
+======== ===================================== ================= =================
+
+The remaining inputs have no clock. The resets have a maximum delay of 740 ps
+and no hold check, as above. ``scan_en`` and ``scan_mode`` are held at 0 by
+case analysis in the functional mode and at 1 in the shift mode, so they are
+timed in neither. Inside the block, each path between two clocks is bounded to
+740 ps with no hold check, and the wire from the sensor's alarm pin to the
+first synchronizer stage to 100 ps.
+
+The sign-off configuration holds the SDC to these budgets. Its
+``[[timing.port]]`` entries give ``desc_*`` an input window of 0 to 0.330 ns,
+``pix_*`` and ``wb_*`` 0 to 0.370 ns, ``apb_*`` 0 to 4.0 ns, and every one of
+them an output window of 0 to 0.300 ns (4.0 ns for ``apb_*``), each with the
+BUFx4_ASAP7_75t_L driver and 10 fF. The ``scan_*`` entry gives 0 to 0.300 ns in
+the functional mode, and every port has 0 to 2.0 ns in the shift mode.
+Sign-off fails the SDC if a minimum lies above the first number or a maximum
+below the second.
+
+The worst setup path of the functional mode starts at a port. It runs from
+``wb_data[1]`` into the writeback input register in signoff-3, with 10.6 ps
+to spare, so the writeback inputs have almost nothing beyond their 370 ps.
+
+================================= ========= ============= ============= =============
+Slack                             Corner    signoff-3     signoff-2     ci-3
+================================= ========= ============= ============= =============
+setup, functional                 SS        +10.6 ps      +8.6 ps       +10.6 ps
+setup, shift                      SS        +66.7 ps      +58.3 ps      +66.7 ps
+hold                              FF        +8.1 ps       +8.0 ps       +8.1 ps
+================================= ========= ============= ============= =============
+
+Scan
+----
+
+Every register of the block is a scan flop, 18,942 in all, with no lockup
+latch and no falling-edge flop. ``scan_en`` selects the scan input of every
+flop and opens the clock gates through their test enable. ``scan_mode`` lets
+the synchronized resets follow the reset ports. Both must be 0 in functional
+operation. In shift, each clock port carries the tester's 10 ns shift clock.
+
+The scan stitch (flow/scan_stitch.tcl) runs after the first global placement.
+It splits the clk flops by x into 18 chains and keeps pclk and sens_clk on a
+chain each, so that no chain crosses a clock domain. Each chain climbs the
+west half of its group and comes down the east half, so that both its ends
+lie near the south edge, where its ports are. The order inside a chain
+follows the placement and changes with every layout. The lengths below are
+those of the place stage's stitch log, and the scan trace of the routed
+netlist finds the same.
+
+===== ========= ===== ============ ============= =========
+Chain Clock     Flops scan_in x    scan_out x    Inverting
+===== ========= ===== ============ ============= =========
+0     clk       1,039 7.980        14.316        yes
+1     clk       1,040 16.044       25.068        no
+2     clk       1,040 29.004       32.172        no
+3     clk       1,040 39.276       42.828        no
+4     clk       1,040 48.684       54.828        no
+5     clk       1,040 58.284       64.140        no
+6     clk       1,040 67.596       71.148        no
+7     clk       1,040 74.124       80.460        no
+8     clk       1,040 85.548       127.596       no
+9     clk       1,040 93.132       117.036       no
+10    clk       1,040 103.404      109.740       no
+11    clk       1,040 115.212      182.220       no
+12    clk       1,040 139.500      178.092       no
+13    clk       1,040 161.292      164.844       no
+14    clk       1,040 176.940      187.788       no
+15    clk       1,040 192.204      197.292       no
+16    clk       1,040 210.924      219.660       no
+17    clk       1,040 228.684      224.556       no
+18    pclk      140   33.612       38.028        no
+19    sens_clk  83    35.436       41.484        yes
+===== ========= ===== ============ ============= =========
+
+A full load takes 1,040 shift cycles, which is 10.4 us at the 10 ns shift
+clock. Each flop passes its inverted output on, so a chain with an odd number
+of flops inverts. Chains 0 and 19 do, so the tester must expect the inverse
+of their input stream at their ``scan_out``.
+
+The shift SDC times every chain at 10 ns with 2.0 ns (20%) of input and output
+delay on the scan ports, against the clock of the chain's domain, and holds
+the functional ports to the same budget against their interface's clock. The
+scan shift simulation (tests/scan_shift) shifts a random stream through all
+20 chains of the routed layout's netlist, and in the whole sign-off of
+signoff-3 every bit came out as expected. With the scan input of chain 5's
+middle flop tied low, it fails chain 5 alone, as it must. Sign-off times two modes, functional and shift. No capture mode
+is constrained, and the simulation runs no capture cycles.
+
+Sensor
+------
+
+The sensor ``volt_temp_sensor`` (instance ``u_sensor``) is a 12 x 9 um black
+box at (132.786, 71.280), near 55% of the core width and 45% of its height.
+A 3 um ring around it (x 129.786 to 147.786, y 68.280 to 83.280) is closed to
+cells and to M1 to M4 routing. Its signal pins are on M4 on its west side and
+its supply pins are M4 stripes, joined to the grid above by via stacks, so it
+draws on the block's own VDD and VSS.
+
+The sensor runs on ``sens_clk``, which comes from the chip's always-on clock
+domain. While enabled, the sensor reports a code every 8 sensor clocks.
+Software reads it in SENSOR_CODE and sets the enable and trim in SENSOR_CTRL.
+
+The droop alarm is an asynchronous level. Its first synchronizer stage sits at
+the sensor's alarm pin, within 100 ps of wire, and the second stage stops lane
+group and filter-intra cell issue directly. The interface document (section
+Droop alarm) gives the latency and DR-2 in the design review the reason for it.
+
+============================================ ========= ====================================
+Figure                                       Limit     Measured
+============================================ ========= ====================================
+first cycle without lane group issue         3 cycles
+first cycle without filter-intra cell issue  4 cycles
+alarm to stall at the ports                  4 cycles  4 cycles (signoff-2)
+minimum alarm width                          2 cycles
+wire from the alarm pin to the first stage   100 ps    met with 64.8 ps to spare (signoff-1)
+============================================ ========= ====================================
+
+Cycles are clk cycles, counted from the first edge after the alarm rises. The
+stall at the ports is the bench's ``alarm_stall_cycles``, the cycle of the
+first missing group at ``pix_*`` less the 9 cycles of the issue pipeline, so
+reconstruction sees the first missing group at most 13 cycles after the
+alarm. STATUS.ALARM is set from the synchronized alarm.
+
+The sensor's views are written by the project and were not characterized. Its
+LEF gives the outline, the pins and obstructions over M1 to M4. Its Liberty
+views for SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) carry
+the same numbers at every corner, 120 ps of setup and 40 ps of hold on the
+inputs and 350 ps from the clock to ``code`` and ``code_valid``, and no arc on
+the alarm. The constraints therefore give the sensor, like the SRAMs, twice the
+usual derate. Its behavioral model (tb/models/volt_temp_sensor.sv) takes the
+measured value and the alarm from a package of the testbench
+(tb/sensor_env_pkg.sv).
+
+Views
+-----
+
+``make views`` rebuilds the hand-off views into build/views/ from the final
+stage alone (its database build/final/6_final.odb, with the GDS and the SPEF
+beside it), the two SDCs and the sensor's views. It never rebuilds the
+layout. The step is content stamped like the flow's stages, so it reruns only
+when one of these changes. The abstract and the boundary Liberty are also
+committed under views/, and a rebuild must reproduce them.
+
+======================================= ================================================
+View                                    Content
+======================================= ================================================
+GDS                                     the final layout, with the SRAMs and the sensor
+                                        as empty cells
+routed netlist with power pins          for LVS at the chip
+routed netlist without power pins       for timing
+SPEF                                    the routed layout's, one for every corner, as
+                                        one set of RC rules covers them all
+SDC                                     the functional and the shift mode, as the block
+                                        was signed off
+abstract LEF (views/intra_pred.lef)     outline, signal pins, M9 supply pins,
+                                        obstructions with the reserved M7 tracks free
+boundary Liberty                        SS, TT and FF (views/intra_pred_ss.lib,
+                                        views/intra_pred_tt.lib, views/intra_pred_ff.lib)
+sensor views                            the LEF, the SS, TT and FF Liberty and the
+                                        behavioral model with its package
+======================================= ================================================
+
+Each boundary Liberty view is written in a session with only its corner
+loaded, from a copy of the functional SDC without the driving cell, so that
+the chip's own drivers count once. Its clock pins carry the latency of their
+trees at that corner. Its check compares, for every port, the setup and hold
+requirement of the input paths and the clock-to-output delay of the output
+paths with the flat routed timing at the same corner, within 2% or 2 ps,
+whichever is larger.
+
+Estimates and open items
+------------------------
+
+Some figures rest on estimates:
+
+* The kit's SRAM views are typical-only. Paths to and from the SRAMs are
+  timed at SS and FF with the typical numbers and 10% of derate, so their
+  slack at those corners is an estimate.
+* The sensor's views are the project's own and give the same numbers at every
+  corner.
+* One set of RC rules serves every corner, so the SPEF of each extraction
+  corner has the same wire capacitance (148.8 pF at SS and at FF in run
+  signoff-3).
+* The SRAMs' and the sensor's power is only what their Liberty states, so the
+  power and the drop are estimates. The drop is static, and dynamic drop and
+  current density were not judged.
+* The DRC deck ran on 89 of the die's 442 windows of 10 um in run signoff-3,
+  as sign-off draws them. The rest of the die was not checked.
+* LVS traced the GDS's metal and vias to the cells' pins and extracted no
+  device, with the SRAMs and the sensor as black boxes.
+* The clock report reads one SPEF for both of its corners.
+
+Still open:
+
+* Run signoff-3 ended in SIGNOFF FAIL. Its goals check shows the writeback
+  loop open, and its record check fails because the die's aspect ratio is not
+  yet among the recorded figures. Every other check passed or had nothing to
+  judge, the port buffer check included, which had failed in run signoff-2.
+* The writeback loop takes 27 cycles against the specification's 16. This is
+  the one row of the pending list, and the specification (section Writeback
+  loop) explains it.
+* The design review lists the abstract check of DR-12 as not built, and no
+  sign-off run has compared the committed views with rebuilt ones yet.
+* The coupling of chip wires on the reserved M7 tracks to the block's wires is
+  not in the block's timing (see Reserved M7 tracks).
+* Hold at FF has 8.1 ps of slack in run signoff-3, which leaves little for
+  the chip's flat timing.
+* Five mutants survive the testbench and need better tests (the record of run
+  signoff-2, section Mutant survivors). They do not change the layout.
