@@ -141,10 +141,13 @@ the last says where that stands, from the bench and the runs record
      - The blockages stay in the block's own routing only. The abstract gets
        M7 obstructions for the block's own shapes and the unreserved tracks,
        and leaves the reserved tracks clear.
-     - Abstract check at hand-off: the LEF's M7 obstructions leave every
-       reserved track clear. Not built yet, because no abstract is written
-       before routing.
-     - not built: no abstract is written before routing
+     - Abstract check of ``make views`` (check-abstract): every M7
+       obstruction and pin shape keeps the M7 spacing from every reserved
+       track, the pins equal the ports, and a chip net routed on a reserved
+       track crosses the block straight. Its fault case, an abstract with the
+       whole of M7 obstructed, fails it.
+     - passes on the routed layout of commit d69605f (make view-checks): 1,317
+       reserved tracks clear, 1,316 M7 obstructions between them
    * - DR-13
      - With 12 lanes, group 5 of a 64x64 smooth block holds columns 60 to 63
        of row 0 and 0 to 7 of row 1, a tap span of 64 samples against a
