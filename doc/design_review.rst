@@ -159,3 +159,331 @@ the last says where that stands, from the bench and the runs record
      - Elaboration check in the top; the reference model's tap-span count for
        8 and 16 lanes.
      - fixed: the top stops elaboration for any other count, and the tap span is 19 samples at 8 and 16 lanes
+
+Review of the writeback-loop change
+-----------------------------------
+
+The writeback loop missed its limit after two designs (49 and 27 cycles), so
+a third was planned from the loop's cycle-by-cycle measurement (runs record,
+wbloop-3): a raw copy of the edge in edge preparation, updated from the
+beats, so that nothing is read from the stores after the last beat, redone
+steps two a cycle, the first lane group held in the tap register until its
+steps are written, filter intra started a cycle after ``prep_clear``, and the
+corner-store load moved after ``prep_done``. The plan was reviewed as the
+first one was, by working concrete cases through the specification and the
+interface alone, before its RTL was written. The review found seven serious
+and ten minor problems, listed below with the fix that the RTL takes and the
+test that covers each. The plan with these fixes is being built, and the
+frozen RTL stays on the layout until the change has passed the bench, the
+flow and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 22 19 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ID
+     - Case
+     - medium
+     - Fix
+     - Test
+     - open: RTL of the change not yet on the layout
+   * - R3-1
+     - Edge-store write clash between the two sides. A 16 x 16 D203_PRED luma
+       block with both counts 32 gets its penultimate beat on AboveRow[16..31]
+       and its last beat on LeftCol[16..31] one cycle later. With pairs 2q,
+       2q + 1, cycle 2 issues above steps 2 and 3 (pairs 2, 3) and left steps
+       0 and 1 (pairs 3, 2). With pairs that start at the first redone step,
+       the sides clash whenever their first steps do not add up to a multiple
+       of 4. The first pass clashes the same way when one side's responses
+       lag a cycle. "Never meet" holds only for equal pair indices on both
+       sides. The text also says "steps 2p and 2p + 1 in cycle p", which
+       contradicts "redone from the first one", and the 14-cycle example
+       needs pairs that start at step 1.
+     - high
+     - Give the writes one rule. Either one shared step counter restarts both
+       sides together at the even step at or below the lowest first redone
+       step, or an arbiter gives the pairs to the side with the newer restart
+       and delays the other side's double step a cycle. The mark counts only
+       written steps. Restate the loop as 13 plus the double-step cycles up to
+       the covering one, and correct the example (15 with even pairs).
+     - An assertion at the edge-store write ports that no register file takes
+       two writes in a cycle and that every issued step is written or dropped
+       by a covering restart. The directed case on the left, checking every
+       pixel and the loop.
+     - open: RTL of the change not yet on the layout
+   * - R3-2
+     - Lost redo range. A 16 x 16 D45_PRED block with an above count of 32
+       gets AboveRow[16..31] (holds the last available sample, steps 1 to 4)
+       and one cycle later the last beat AboveRow[0..15] (steps 0 to 3). The
+       new restart takes the filter slices, drops the older steps in flight
+       and ends at step 3. Step 4 keeps its old filtered AboveRow[31], so
+       pixel (15, 15), which is AboveRow[31] with zero weight, is wrong. A
+       restart during the first pass that ends "at the step after the beat"
+       would also cut the first pass short and the mark would never reach
+       the later steps (a hang).
+     - high
+     - Keep one pending range per side. A restart lowers the start and keeps
+       the larger end, and while the first pass runs the end is at least its
+       last step. Steps in flight inside the range are dropped and issued
+       again.
+     - The case on the left and its reverse order, all 256 pixels checked. A
+       simulation check that, when the half is handed on, every step in the
+       union of the landed beats' ranges was written after the last landing.
+     - open: RTL of the change not yet on the layout
+   * - R3-3
+     - Read and write of one word at one edge. In the walk the last double
+       step's result is at the edge-store pins in cycle 4 + ceil(n / 2), and
+       the held group leaves the tap register in that cycle. The tap register
+       drives the read address in t+1, so the register file takes the read
+       address and the write data at the same edge, on the same word (any
+       lane block with n of at least 1, such as the 16 x 16 example). Neither
+       document says what the macro returns then.
+     - high
+     - Take the read-during-write result from the macro's model and Liberty
+       and write it down. If it is old or unknown data, add a forward in the
+       wrapper (same bank and word, the output register takes the write
+       data), or release the group a cycle later and recount the loop as
+       14 + ceil(n / 2).
+     - An assertion in the wrapper that flags a same-edge read and write of
+       one word without the forward. The 16 x 16 late-beat case run with the
+       macro model returning unknown data on a collision, if it has that
+       mode.
+     - open: RTL of the change not yet on the layout
+   * - R3-4
+     - Corner-store load reads overwritten sources. A 4 x 4 luma block at
+       superblock origin (X, Y), not on a tile edge. The load now follows
+       prep_done, and the block's bottom-row beat (columns X to X + 3, row
+       Y + 3) can be written before the load reads column X + 3. Diagonal 1
+       then holds (X + 3, Y + 3) instead of (X + 3, Y - 1), no beat of the
+       block passes through diagonal 1, and the block at (X + 4, Y) gets a
+       wrong corner. The right-column beat does the same to diagonal -1
+       through left-store row Y + 3. In general diagonals w / 4 and -h / 4 are
+       loaded from overwritten places but do not cross the block, so the
+       argument in Edge preparation is wrong.
+     - high
+     - Read the sources that the origin block covers (the line-buffer groups
+       of columns X to X + w - 1, the left-store words of rows Y to
+       Y + h - 1) in the first cycles of the load, before the block's first
+       group can reach pix_*, or hold wb_ready low for a beat of the new
+       superblock whose group or word the load has not read yet. Rewrite the
+       argument with the two boundary diagonals.
+     - A bench case with a 4 x 4 Paeth origin block, a reconstruction model
+       that writes back in the cycle after the group transfer, and Paeth
+       blocks at (X + 4, Y) and (X, Y + 4), pixels checked. An assertion that
+       no beat of the new superblock is written to a load source not yet read
+       unless that diagonal's bit is set.
+     - open: RTL of the change not yet on the layout
+   * - R3-5
+     - The load delays the next block past the loop. The same 4 x 4 origin
+       block is followed by a waiting 4 x 4 block at (X + 4, Y) already in
+       the queue. Edge preparation accepts it only after the load, about 13
+       cycles after prep_done (the load took 13 cycles in the run before the
+       change). The origin block's group can leave about 11 cycles after
+       prep_done, so with a fast reconstruction its last beat comes before
+       the next block is accepted. That block then makes a whole first pass
+       from the stores and its loop is about 20 cycles. The interface sets no
+       lower bound on reconstruction latency.
+     - high
+     - Accept the next block during the load. Its first-pass reads wait behind
+       the load's reads of the same bank, and it takes its corner only after
+       the load has written that diagonal (the diagonal bits show this). If
+       that is not wanted, bound the load to end before the origin block's
+       first group can reach pix_* and state the bound.
+     - The R3-4 bench case with wb_loop_cycles checked for the block at
+       (X + 4, Y), in all three planes.
+     - open: RTL of the change not yet on the layout
+   * - R3-6
+     - Two DC update paths. The snoop adds new less old to the total, and a
+       redone step replaces its own partial sum. For a settled 16 x 16
+       DC_PRED block whose last beat is LeftCol[0..15], an accumulating total
+       takes the change twice. For an early beat that lands before the first
+       pass has read that word, "old" comes from an empty quarter of the
+       copy, and the first pass adds the new samples again later.
+     - high
+     - Use one path. Keep a partial sum per quarter of the copy inside
+       AboveRow[0..w - 1] and LeftCol[0..h - 1], with its tail weight,
+       rewrite it whenever that quarter is written by a response or the
+       snoop, and take the total as the sum of the quarters. The DC register
+       is then current 5 cycles after the last quarter write.
+     - Bench DC_PRED and UV_CFL_PRED blocks with early, same-cycle and late
+       last beats on each side and with short counts. A simulation assertion
+       that at release the DC total equals the sum taken from the copy with
+       substitution.
+     - open: RTL of the change not yet on the layout
+   * - R3-7
+     - The alarm does not stop a held group. With 8 lanes, a waiting 16 x 16
+       block has its first lane group in the tap register and the second in
+       the issue register. The alarm rises, and prep_clear comes while the
+       synchronized alarm is high. Only the issue register is gated, so the
+       first lane group runs in the lanes during the stall. With 16 lanes a
+       whole group would reach pix_* during the stall and alarm_stall_cycles
+       would exceed its limit.
+     - high
+     - Add the synchronized alarm to the tap register's release condition,
+       from the same buffer tree as the issue register, and extend the
+       sequencer's assertion to the tap register.
+     - An assertion that no group leaves the tap register while the
+       synchronized alarm is high. Bench alarm pulses placed while a first
+       group is held and while a redo runs, with alarm_stall_cycles checked.
+     - open: RTL of the change not yet on the layout
+   * - R3-8
+     - Clock gates and the new waiting states. Edge preparation and the lane
+       array are gated when idle. A settled block that watches beats for
+       hundreds of cycles, and a group held in the tap register, both look
+       idle by the old rule. If a gate closes, the snoop misses the last beat
+       (wrong pixels) or the release is never evaluated (a hang), and a core
+       reset cannot clear gated flops, so a held group could survive it.
+     - medium
+     - State the enables. Edge preparation stays clocked while it holds a
+       block before prep_clear and while a redo or the load is pending. The
+       lane array stays clocked while the tap register holds a group. Both
+       enables are forced on during a core reset.
+     - Assertions on the gate enables in these states. A bench case with a
+       300-cycle wait, and one with a core reset while a group is held,
+       checking that the first group after the reset carries the new tag.
+     - open: RTL of the change not yet on the layout
+   * - R3-9
+     - Early-beat boundaries. (a) A block accepted in the cycle its last beat
+       is in the input register. If watching starts a cycle later and the
+       store write is late, a first read can return old pixels with no
+       quarter bit set. (b) A response that reaches the copy in the snoop
+       register's cycle for the same quarter is not yet blocked, because the
+       bit is set at the end of that cycle. (c) The corner has no quarter
+       bit, so a corner-store read in the snoop cycle can overwrite a snooped
+       corner (a 4-pixel row segment at columns x - 4 to x - 1 of row y - 1).
+     - medium
+     - Watch from the acceptance cycle inclusive, and also every beat whose
+       store write is still pending then. Let the snoop register's hit block
+       a response in the same cycle. Give the corner its own bit.
+     - A bench sweep of the last beat from 4 cycles before to 4 cycles after
+       the block's acceptance, and across each first-pass read of the landed
+       group, for row, column and corner-only beats, all pixels checked.
+     - open: RTL of the change not yet on the layout
+   * - R3-10
+     - Reach across the corner. For a corner-filtered block the filtered
+       corner uses AboveRow[0] and LeftCol[0], and the filtered AboveRow[0]
+       and LeftCol[0] use the filtered corner. A 16 x 16 D135_PRED block
+       whose last beat is AboveRow[0..3] must redo left step 0, because
+       pixel (row 1, column 0) is the filtered LeftCol[0]. The decoded hit has
+       one side field. The rule works only if the window reach is taken on k
+       across both sides (left step 0's window, k 246 to 257, does reach
+       AboveRow[0]).
+     - medium
+     - State that the reach is computed on k across both sides, or that a
+       beat holding AboveRow[0], LeftCol[0] or the corner of a corner-filtered
+       block redoes step 0 of both sides.
+     - A bench 16 x 16 D135_PRED case with last beats AboveRow[0..3] and, in a
+       second run, LeftCol[0..3], rows 0 to 3 checked.
+     - open: RTL of the change not yet on the layout
+   * - R3-11
+     - Tail entries of the single side registers. A 64 x 64 SMOOTH_PRED block
+       at the frame's right edge with an above count of 40 gets the last beat
+       AboveRow[32..39], which holds the last available sample. AboveRow[63]
+       (the AboveRow[w - 1] register) must take pixel 7 of the beat, but the
+       text updates it only "when the beat holds" it. The same applies to
+       LeftCol[h - 1] with a short left count.
+     - medium
+     - Say that AboveRow[w - 1] and LeftCol[h - 1] follow the tail rule.
+     - Bench smooth and Paeth blocks at the right and bottom frame edges
+       whose last beat holds the last available sample.
+     - open: RTL of the change not yet on the layout
+   * - R3-12
+     - Upsampling is missing from the redo walk. The old budget had a stage
+       for upsampling and the edge-store write, but the walk has only the
+       window register, the filter's first stage and the result register. If
+       upsampling takes its own stage, an upsampled block (4 x 4 to 8 x 8)
+       has a loop of 14 + ceil(n / 2).
+     - medium
+     - Place upsampling inside the filter's two stages and show that the
+       path fits, or add the stage and recount.
+     - Bench upsampled 4 x 4 and 8 x 8 blocks in zones 1, 2 and 3 with the
+       last beat on the upsampled side, loop and pixels checked.
+     - open: RTL of the change not yet on the layout
+   * - R3-13
+     - The hold checks k0 but the lane reads k0 + 1 too. On the above side a
+       k0 at a step's last sample puts E[k0 + 1] in the next step. For
+       example, a 4 x 4 block at angle 48 reads AboveRow[6] (k 263, step 0)
+       and AboveRow[7] (k 264, step 1) with weight 18 in row 3. We found no
+       first group where the two steps are written in different cycles, but
+       the rule should name the samples read. The highest k0 is formed at
+       t+2, so the t+1 check needs its own copy of that logic. Also,
+       (s + 7) / 8 is the fewest steps that s samples touch, and the most is
+       (s + 14) / 8 rounded down. Both give 5 at 33, but a span counted on k0
+       alone can be 34 samples and 6 steps. The pair's span is not yet
+       counted by the model.
+     - medium
+     - Check the lowest k0 and the highest k0 + 1 where the weight is
+       non-zero, capped at the side's last written step so that V_PRED,
+       H_PRED and lanes past maxBaseX cannot hang. Count the model's span the
+       same way and fix the formula.
+     - A simulation assertion in the crossbar that every sample with non-zero
+       weight lies in a step that the mark covered. The bench's n check run
+       once on a forged model output with n = 6, to see it fail.
+     - open: RTL of the change not yet on the layout
+   * - R3-14
+     - Filter-intra loop figure. Side registers a cycle after the snoop
+       register (3), prep_done a cycle after prep_clear (3), the start
+       register (4), and the 10 listed engine cycles put the group at pix_*
+       in cycle 14, or 15 if prep_done follows the side registers as the
+       sentence says. The text gives 13, and the budget table leaves out the
+       patch register. The lane sentence "the loop is 12 cycles" when the last
+       beat lands nowhere is also false when an earlier beat's redo is still
+       running.
+     - medium
+     - Recount with one reading and state the expected figure of the 4 x 4
+       case.
+     - The bench prints the loop of a 4 x 4 filter-intra block behind a
+       left-column last beat and compares it with the stated figure.
+     - open: RTL of the change not yet on the layout
+   * - R3-15
+     - Source of prep_clear. The block is kept until the last beat "has been
+       written into the stores", and a 4- or 8-pixel row segment is written a
+       cycle late. If prep_clear follows the store write, such a last beat
+       adds a cycle, although the example says it "costs the loop nothing".
+     - medium
+     - State that prep_clear for a held block comes from the last flag in
+       the input register. The corner-store load already waits for the write
+       through writeback priority.
+     - The bench compares the loop of 4-pixel and 16-pixel last row segments
+       at equal n.
+     - open: RTL of the change not yet on the layout
+   * - R3-16
+     - New paths have no timing figure. (a) The input register to the snoop
+       register through the landing compares, index arithmetic and step
+       reach. (b) The snoop register fanning out to 289 copy samples, about
+       100 side registers through 16-to-1 multiplexers in the lane region,
+       the DC change and the restart logic. (c) The copy through the
+       18-to-1 window multiplexer, the snoop bypass and substitution. (d) The
+       filter result register through a 4-to-1 pair multiplexer to register
+       files up to about 70 um away (plan scale) with 50 ps setup. (e) The
+       mark and prep_clear to the step compare at t+1 and the hold of the
+       tap and issue registers (the sequencer is in the west), together with
+       the alarm.
+     - medium
+     - Place the snoop register beside edge preparation and the side-register
+       forwarding beside the lanes. Run a trial synthesis and placement with
+       these paths reported before the RTL change is accepted.
+     - A timing report of the trial listing the worst slack of each of the
+       five paths at SS.
+     - open: RTL of the change not yet on the layout
+   * - R3-17
+     - Area against the locked outline. The listed parts add up to about
+       18,000 cells, not 19,000. At run freeze-1's 0.169 um2 a cell that is
+       about 3,100 um2, which takes the core from about 61% to about 69%
+       (about 28,100 of 40,777 um2). Most of it falls in edge preparation,
+       whose region (68 x 22 um on the plan's core, about 2,100 um2 scaled)
+       cannot hold it at 62%.
+     - medium
+     - Correct the count, resize the edge-preparation region or move the
+       forwarding to the lanes, and record the reason for the change after
+       RTL freeze.
+     - A trial placement and route on the locked outline reporting
+       utilization, the density of the edge-preparation region and routing
+       overflow.
+     - open: RTL of the change not yet on the layout

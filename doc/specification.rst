@@ -393,12 +393,41 @@ sequencer decision                              1     1
 margin                                          2     3
 =============================================== ===== =============
 
-The design does not meet this budget yet. Edge preparation redoes the steps
-that the last beat touches by reading the stores again, which adds the
-request, the three-cycle store latency and the redone steps to the loop, so
-the bench measures up to 27 cycles. Meeting 16 would need a copy of the raw
-edge inside edge preparation, updated from the beats, so that nothing is read
-again after the last beat (about 11,000 cells by estimate).
+The design does not meet this budget yet. The table below sets the loops
+measured on the frozen RTL beside the budget. They come from the bench runs of
+commit d69605f, test +test=workload +seed=1 (lane blocks B and C of the runs
+record wbloop-3, 26 and 25 cycles) and test +test=filter +seed=5 (filter-intra
+blocks 4, 8 and 16 wide, 20 and 21 cycles), traced cycle by cycle.
+
+=============================================== ===== ============= ==================== ========================
+Stage                                           Lanes Filter intra  Measured, lanes B, C Measured, filter D to F
+=============================================== ===== ============= ==================== ========================
+writeback input register and bypass             2     2             1 to 2               2
+substitution and strength filter                2     1             7 (redone steps)     3 to 5 (redone steps)
+upsampling and edge-store write                 1
+stores read again                                                   5                    3 to 4
+edge-store read and output register             2                   2
+operand load                                          1                                  1
+crossbar                                        1                   1
+lane arithmetic, or two cell loops              3     6             3                    6
+tap register and second lane group                                  2
+output writer bypass and east output register   2     2             2                    2
+sequencer decision (with prep_done)             1     1             2                    2
+margin                                          2     3
+total                                           16    16            25 to 26             20 to 21
+=============================================== ===== ============= ==================== ========================
+
+A late beat restarts the steps by reading both sides from the stores again,
+which costs the request, the three-cycle latency and the queue (3 to 5
+cycles), and the steps are then redone one a cycle (3 to 7 cycles) against
+the budget's 3. The lane pipeline also holds two stages that have no budget
+row, the tap register and the second lane group of an east group with 8
+lanes, so the lane margin is spent before edge preparation adds a cycle. The
+bench's worst loop, 27 cycles, is a block at a superblock origin: it redoes no
+step, but waits 13 cycles for the corner-store load that edge preparation runs
+before it reports the block done. Blocks whose edge was already complete take
+14 cycles (lanes) and 13 (filter intra), which is the floor of the present
+pipeline.
 
 Floorplan
 ---------
