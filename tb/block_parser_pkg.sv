@@ -105,6 +105,7 @@ package block_parser_pkg;
     int wb_cycle;
     int prlow_first;
     int alarm_first;
+    int alarm_accept;
     bit back_to_back;
   } block_rec_t;
 

@@ -226,8 +226,9 @@ module intra_pred_tb;
   int fi32_blocks = 0;
   int loop_max = -1;
   int loop_blocks = 0;
-  int loop_filter_max [4] = '{-1, -1, -1, -1};
-  int loop_filter_count [4] = '{0, 0, 0, 0};
+  // Writeback loop by engine (lanes, filter intra), plane and log2 width minus 2
+  int loop_case_max [2][3][5];
+  int loop_case_count [2][3][5];
   int alarm_stall_max = -1;
   string lane_worst = "";
   string fi32_worst = "";
@@ -258,6 +259,10 @@ module intra_pred_tb;
   int dr7_bad = 0;
   int dr5_blocks = 0;
   int corner_seen [2];
+  bit count_held = 1'b0;
+  int held_filter = 0;
+  int held_filter_above = 0;
+  int held_filter_bad = 0;
   int corner_bad = 0;
   int tile_edges_seen = 0;
   int tile_edges_bad = 0;
@@ -280,7 +285,21 @@ module intra_pred_tb;
     for (int i = 0; i < 6; i++) avail_class[i] = 0;
     for (int l = 0; l < 4; l++) for (int o = 0; o < 2; o++) dr1_seen[l][o] = 0;
     for (int i = 0; i < 8; i++) alarm_phase_bins[i] = 0;
+    for (int e = 0; e < 2; e++) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int wl = 0; wl < 5; wl++) begin
+          loop_case_max[e][p][wl] = -1;
+          loop_case_count[e][p][wl] = 0;
+        end
+      end
+    end
     for (int i = 0; i < 256; i++) seen[i] = 1'b0;
+  endfunction
+
+  // Lanes take every width in luma and up to 32 in chroma, filter intra luma up to 32
+  function automatic bit loop_case_exists(input int engine, input int plane, input int wlog);
+    if (engine == 1) return plane == 0 && wlog <= 3;
+    return plane == 0 || wlog <= 3;
   endfunction
 
   function automatic bit is_lane_mode(input int mode);
@@ -518,6 +537,11 @@ module intra_pred_tb;
       corner_seen[kind]++;
       if (b.failed) corner_bad++;
     end
+    if (count_held && b.mode == 14 && b.alarm_first != b.alarm_accept) begin
+      held_filter++;
+      if (b.above > 0) held_filter_above++;
+      if (b.failed) held_filter_bad++;
+    end
     if (b.tile_first || b.tile_last) begin
       tile_edges_seen++;
       if (b.failed) tile_edges_bad++;
@@ -570,11 +594,13 @@ module intra_pred_tb;
                                    next_out, b.plane, b.x, b.y, b.w, b.h, b.mode, b.above, b.left, prior, c);
           end
           loop_blocks++;
-          if (b.mode == 14) begin
+          begin
+            int engine;
             int bucket;
+            engine = b.mode == 14 ? 1 : 0;
             bucket = log2i(b.w) - 2;
-            loop_filter_count[bucket]++;
-            if (c - prior > loop_filter_max[bucket]) loop_filter_max[bucket] = c - prior;
+            loop_case_count[engine][b.plane][bucket]++;
+            if (c - prior > loop_case_max[engine][b.plane][bucket]) loop_case_max[engine][b.plane][bucket] = c - prior;
           end
         end
       end
@@ -747,6 +773,7 @@ module intra_pred_tb;
       desc_sent = 1'b1;
       rec[next_present].accepted = 1'b1;
       rec[next_present].accept_cycle = c;
+      rec[next_present].alarm_accept = alarm_count;
       accepted++;
       last_progress = c;
     end
@@ -1173,6 +1200,13 @@ module intra_pred_tb;
     parser.mode_profile = MODES_FILTER;
     parser.corner_hold_pct = 100;
     run_tile(512, 256);
+    // Lane blocks of every width and plane behind a writeback
+    parser.part_profile = PART_RANDOM;
+    parser.mode_profile = MODES_RANDOM;
+    parser.corner_hold_pct = 0;
+    run_tile(512, 256);
+    parser.part_profile = PART_LARGE;
+    run_tile(256, 256);
   endtask
 
   // Alarms at random phases against clk, half of them at the minimum width, inside streaming blocks
@@ -1254,6 +1288,17 @@ module intra_pred_tb;
       wait_idle();
     join
     wait_idle();
+
+    // Filter-intra blocks that reach the engine while the alarm holds it, so that the first cell
+    // issues from the engine's own stores rather than at the start
+    count_held = 1'b1;
+    add_tile(256, 128);
+    while (next_out < rec.size()) begin
+      wait_core_cycles(rng.range(2, 24));
+      raise_alarm(1'b0, rng.range(2, 24));
+    end
+    wait_idle();
+    count_held = 1'b0;
   endtask
 
   // Resets: alone in mid-traffic, at the minimum length, during the crossings, after odd and even writes
@@ -1749,6 +1794,10 @@ module intra_pred_tb;
       $display("CHECK DR-2 %s: %0d alarms measured, %0d phase bins of 8 empty, worst stall %0d cycles (limit 4)",
                !pass ? "FAIL" : alarm_stall_max <= 4 ? "PASS" : "MISS", alarm_measured, empty_bins, alarm_stall_max);
       if (!pass) fail("DR-2");
+      pass = held_filter >= 40 && held_filter_above >= 20 && held_filter_bad == 0;
+      $display("CHECK alarm_filter %s: %0d filter-intra blocks with an alarm between descriptor and first patch, %0d of them with the row above, %0d wrong",
+               pass ? "PASS" : "FAIL", held_filter, held_filter_above, held_filter_bad);
+      if (!pass) fail("filter intra held by the alarm");
       if (alarm_stall_max > 4) limit_miss("alarm_stall_cycles above 4");
     end
     if (test_name == "partition") begin
@@ -1768,16 +1817,35 @@ module intra_pred_tb;
       if (!pass) fail("DR-11");
     end
     if (test_name == "filter") begin
-      pass = 1;
-      in_limit = 1;
-      for (int i = 0; i < 4; i++) begin
-        if (loop_filter_count[i] == 0) pass = 0;
-        if (loop_filter_max[i] > 16) in_limit = 0;
+      int cases;
+      int cases_made;
+      int slowest;
+      string loop_table;
+      cases = 0;
+      cases_made = 0;
+      slowest = -1;
+      loop_table = "";
+      for (int e = 0; e < 2; e++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (e == 1 && p > 0) continue;
+          loop_table = {loop_table, e == 0 ? " | lanes " : " | filter ", p == 0 ? "Y" : p == 1 ? "U" : "V"};
+          for (int wl = 0; wl < 5; wl++) begin
+            if (!loop_case_exists(e, p, wl)) begin
+              loop_table = {loop_table, " -"};
+              continue;
+            end
+            cases++;
+            if (loop_case_count[e][p][wl] > 0) cases_made++;
+            if (loop_case_max[e][p][wl] > slowest) slowest = loop_case_max[e][p][wl];
+            loop_table = {loop_table, $sformatf(" %0d(%0d)", loop_case_max[e][p][wl], loop_case_count[e][p][wl])};
+          end
+        end
       end
-      $display("CHECK DR-3 %s: dependent filter-intra blocks behind a writeback, 4/8/16/32 wide: %0d/%0d/%0d/%0d, slowest loop %0d/%0d/%0d/%0d cycles (limit 16)",
-               !pass ? "FAIL" : in_limit ? "PASS" : "MISS", loop_filter_count[0], loop_filter_count[1], loop_filter_count[2],
-               loop_filter_count[3], loop_filter_max[0], loop_filter_max[1], loop_filter_max[2], loop_filter_max[3]);
-      if (!pass) fail("DR-3");
+      pass = cases_made == cases;
+      in_limit = slowest <= 16;
+      $display("CHECK DR-3 %s: dependent blocks behind a writeback, %0d of %0d width and plane cases measured, slowest loop %0d cycles (limit 16), slowest loop (blocks) for widths 4/8/16/32/64%s",
+               !pass ? "FAIL" : in_limit ? "PASS" : "MISS", cases_made, cases, slowest, loop_table);
+      if (!pass) fail("DR-3: a width and plane case was never measured");
       if (!in_limit) limit_miss("DR-3 writeback loop above 16");
     end
     if (test_name == "stress") begin
