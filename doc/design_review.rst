@@ -50,9 +50,11 @@ the last says where that stands, from the bench and the runs record
      - high
      - Filter intra takes its first operands straight from substitution and
        sends 4x4 patches of two cells.
-     - Testbench check DR-3 (dependent filter-intra blocks 4 to 32 wide behind
-       a writeback, figure wb_loop_cycles).
-     - open: loops of 20, 21, 21 and 13 cycles for blocks 4 to 32 wide (runs/signoff-2, filter run); edge preparation now starts before the last beat, but redoes the steps that beat touches by reading the stores again
+     - Testbench check DR-3: the slowest loop behind a writeback for lane
+       blocks of every width (4 to 64) and plane, and for filter-intra blocks
+       4 to 32 wide, each case measured at least once (figure
+       wb_loop_cycles).
+     - open: filter intra 20, 21, 21 and 13 cycles for 4 to 32 wide, lanes up to 29 in luma and 23 in chroma (bench run of commit cbd0d76, +test=filter +seed=5); the causes are measured in the runs record (wbloop-3), and the third design is under review fixes (below)
    * - DR-4
      - At 16 lanes the crossbar, lane registers and arithmetic need about
        3,900 um2 at 62% utilization, against 2,770 um2 in the first lane
