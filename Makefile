@@ -19,7 +19,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench \
 	check-scan check-fi-loop check-reset-x check-final own-checks signoff ci ci-function ci-flow ci-layout \
-	ci-own ci-early ci-views signoff-run view-checks clean FORCE
+	ci-own ci-early ci-views signoff-run view-checks sizing clean FORCE
 all: place
 
 # Content stamps
@@ -148,6 +148,10 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/inputs.sha
 	$(call orfs,final) do-finish do-gds
 
 final: $(BUILD)/final/6_final.gds
+
+# Synthesized cells by unit, the table of the specification's sizing section
+sizing: $(BUILD)/synth/intra_pred.v
+	python3 scripts/unit_cells.py $< --report $(BUILD)/synth/reports/cells.rpt
 
 # Pictures of the placed and the final layout
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -475,10 +475,56 @@ Sizing
 
 LANES started at 16 and is set from the cell count of the first full
 synthesis, to come nearest 80,000 placed cells. That synthesis (commit 67846c1)
-counted 106,950 cells at 16 lanes and 93,337 at 8, so LANES is 8. Only the
-lane array scales with LANES (about 33,600 cells at 16 lanes), while edge
-preparation, the output writer, filter intra, the neighbor stores and the
-sequencer together hold about 77,000 cells at either count.
+counted 106,950 cells at 16 lanes and 93,337 at 8, so LANES is 8, the bottom
+of its range. Only the lane array scales with LANES (about 33,600 cells at 16
+lanes).
+
+The plan's 80,000 cells were a first estimate, and the block does not come
+near it even at 8 lanes. The frozen RTL synthesizes to 92,880 standard cells
+and 35 macros, and the routed layout of run signoff-3 holds about 108,500
+standard cells with the taps, the clock tree, the port buffers and the setup
+and hold repair. The corrected planned size is therefore about 93,000
+synthesized and 108,000 placed cells at 8 lanes. Nothing was padded or cut to
+move the count.
+
+The table gives the synthesized netlist of the frozen RTL by unit. It is
+written by scripts/unit_cells.py from the flat netlist and the synthesis
+report, whose totals it must equal. Registers and macros carry their unit's
+name. A gate without one is counted with the unit whose registers, macros or
+ports it feeds, or with the single unit that feeds it where it feeds several,
+and otherwise between units. The register counts are exact and the gate
+counts follow that rule.
+
+================= ==================== ====== ========= ========
+Unit              Module                Cells Registers Area um2
+================= ==================== ====== ========= ========
+u_edge_prep       edge_prep            28,135     5,409  3,906.4
+u_output_writer   output_writer        18,637     4,193  2,624.0
+u_lane_array      lane_array           16,992     2,926  2,532.7
+u_filter_intra    filter_intra         15,331     3,194  2,306.7
+u_neighbor_stores neighbor_stores       9,695     2,325  1,456.0
+u_sequencer       descriptor_sequencer  2,462       583    341.3
+u_*_crossing      held_data_crossing      625       186     92.3
+u_apb_regs        apb_regs                201        45     27.1
+gen_edge_store    regfile_32x46           416         0     18.2
+u_sensor_ctrl     sensor_ctrl             115        39     17.3
+u_*_sync          sync_2ff                 14         8      2.6
+u_*_clock_gate    clock_gate               13         0      1.8
+top               intra_pred              212        34     24.6
+between units     (none)                   32         0      3.7
+macros            fakeram7_128x64          12         0  4,127.8
+macros            fakeram7_256x32          10         0  3,439.9
+macros            fakeram_32x46             4         0    247.2
+macros            fakeregfile_32x46         8         0    659.3
+macros            volt_temp_sensor          1         0    108.0
+Total                                  92,915    18,942 21,937.1
+================= ==================== ====== ========= ========
+
+Edge preparation is the largest unit. It holds the two side streams with
+their windows, filters and upsampling, the DC sum and the writeback snoop.
+The output writer's registers are the two-group buffers on each side of the
+prediction buffer and the tags, and filter intra holds its operand stores and
+two cell pipelines.
 
 With 8 lanes an east group holds two lane groups. The output writer sends it
 once its second lane group is done, so the second lane group of a group
