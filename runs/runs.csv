@@ -11,3 +11,9 @@ freeze-1,da4e422,detailed route on the trial core,8,107780,16,0,,381 edges +1 tr
 signoff-2,180d32f,whole sign-off,8,106623,9,0,8,406 edges +1 track,0,15600,60.9
 ci-3,99d817e,continuous integration to GDS,8,,11,0,8,372 edges +1 track,0,15768,61.3
 signoff-3,d69605f,whole sign-off,8,108484,11,0,8,,0,15768,61.3
+setup-base,d69605f,detailed route (placer seed 1),8,115051,8,,8,,0,,61.3
+setup-b1,d69605f,detailed route (placer seed 2),8,114792,7,,9,,0,,61.3
+setup-b4,d69605f,detailed route (placer seed 3),8,113819,18,,4,,0,,61.1
+setup-b2,d69605f,detailed route with the synthesis aim (seed 1),8,114100,21,,9,,0,,61.2
+setup-b3,d69605f,detailed route with the synthesis aim (seed 2),8,114960,18,,8,,0,,61.4
+setup-b5,d69605f,detailed route with the synthesis aim (seed 3),8,113398,16,,8,,0,,61.1
