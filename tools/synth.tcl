@@ -46,6 +46,17 @@ set_keep_registers
 
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesis misses the clock by about 140 ps on the tap crossbar's k0 sums and read
+# address, and a missed clock has the whole design built for what is in reach. Those
+# endpoints alone get a looser aim of 890 ps here, so that the rest is built for 740 ps.
+# Layout, repair and sign-off still time them at one period.
+set tap_late {}
+foreach pattern {*u_tap_crossbar*k0_above_q2* *u_tap_crossbar*k0_left_q2* *u_tap_crossbar*es_raddr*} {
+    lappend tap_late {*}[get_cells -hierarchical $pattern]
+}
+set_max_delay 890 -to $tap_late
+
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 synthesize -stages [file join [file dirname $report_dir] stages]
