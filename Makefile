@@ -25,6 +25,10 @@ all: place
 # Content stamps
 # A stage runs again only when the sum of its inputs changes, not their dates.
 # The stamp is rewritten only then, so make sees a new date exactly in that case.
+# Once the layout is built, steps that run side by side set STAGES_DONE, so that
+# none of them sums the stages' inputs again while another reads the results.
+RESTAMP = $(if $(STAGES_DONE),,FORCE)
+
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(2); echo '$(1)'; } > $@.new
@@ -46,7 +50,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 RTL_FILES = $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk views/volt_temp_sensor_ss.lib
 
-$(BUILD)/synth/inputs.sha: FORCE
+$(BUILD)/synth/inputs.sha: $(RESTAMP)
 	$(call stamp,$(SYNTH_VERSION),$(SYNTH_INPUTS))
 
 $(BUILD)/synth/intra_pred.v: $(BUILD)/synth/inputs.sha
@@ -65,7 +69,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/intra_pred.v $(FUNC_SDC) $(CONFIG) flow/floorp
 	flow/pdn.tcl flow/rc.tcl views/volt_temp_sensor.lef views/volt_temp_sensor_ss.lib \
 	views/volt_temp_sensor_ff.lib tools/tools.mk
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/intra_pred.v FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/intra_pred.v $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/floorplan/inputs.sha
@@ -81,7 +85,7 @@ floorplan: $(BUILD)/floorplan/2_floorplan.odb
 PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha $(CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl \
 	flow/rc.tcl tools/tools.mk
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/2_floorplan.odb FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/2_floorplan.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(PLACE_INPUTS))
 
 $(BUILD)/place/intra_pred.def: $(BUILD)/place/inputs.sha
@@ -100,7 +104,7 @@ place: $(BUILD)/place/intra_pred.def
 # Clock tree, with timing repair on the built tree
 CTS_INPUTS = $(BUILD)/place/inputs.sha $(CONFIG) flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/intra_pred.def FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/intra_pred.def $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(CTS_INPUTS))
 
 $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/inputs.sha
@@ -113,7 +117,7 @@ cts: $(BUILD)/cts/4_cts.odb
 # Global route, with repair on its parasitics
 GRT_INPUTS = $(BUILD)/cts/inputs.sha $(CONFIG) tools/tools.mk
 
-$(BUILD)/grt/inputs.sha: $(BUILD)/cts/4_cts.odb FORCE
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/4_cts.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(GRT_INPUTS))
 
 $(BUILD)/grt/5_1_grt.odb: $(BUILD)/grt/inputs.sha
@@ -126,7 +130,7 @@ grt: $(BUILD)/grt/5_1_grt.odb
 # Detailed route and fill cells
 ROUTE_INPUTS = $(BUILD)/grt/inputs.sha $(CONFIG) tools/tools.mk
 
-$(BUILD)/route/inputs.sha: $(BUILD)/grt/5_1_grt.odb FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/5_1_grt.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(ROUTE_INPUTS))
 
 $(BUILD)/route/5_route.odb: $(BUILD)/route/inputs.sha
@@ -139,7 +143,7 @@ route: $(BUILD)/route/5_route.odb
 # Final report, netlist, DEF and GDS
 FINAL_INPUTS = $(BUILD)/route/inputs.sha $(CONFIG) tools/tools.mk
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/5_route.odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route/5_route.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(FINAL_INPUTS))
 
 $(BUILD)/final/6_final.gds: $(BUILD)/final/inputs.sha
@@ -239,7 +243,7 @@ own-checks: check-scan check-fi-loop check-reset-x check-final
 signoff: $(BUILD)/final/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory -j1 views || status=1; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target -k signoff-run ci-own || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target -k STAGES_DONE=1 signoff-run ci-own || status=1; \
 	$(SUB_MAKE) -f scripts/layout_checks.mk ir-sensor ir-sensor-fault || status=1; \
 	$(MAKE) --no-print-directory -j1 -k view-checks || status=1; \
 	exit $$status
@@ -256,7 +260,7 @@ view-checks: views
 # Each step keeps its own output folder, and make prints a step's log when it ends.
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
-	$(MAKE) --no-print-directory -j6 --output-sync=target -k ci-layout ci-own ci-early ci-views equivalence
+	$(MAKE) --no-print-directory -j6 --output-sync=target -k STAGES_DONE=1 ci-layout ci-own ci-early ci-views equivalence
 
 ci-function:
 	signoff run signoff/intra_pred.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
