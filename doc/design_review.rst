@@ -175,9 +175,10 @@ corner-store load moved after ``prep_done``. The plan was reviewed as the
 first one was, by working concrete cases through the specification and the
 interface alone, before its RTL was written. The review found seven serious
 and ten minor problems, listed below with the fix that the RTL takes and the
-test that covers each. The plan with these fixes is being built, and the
-frozen RTL stays on the layout until the change has passed the bench, the
-flow and sign-off.
+test that covers each. A first build of the plan with these fixes stands on
+the branch edge-prep-raw-copy (runs record, wbloop-3), and the frozen RTL stays
+on the layout until the change has passed the bench, the flow and sign-off.
+Findings R3-8 to R3-17 are open on it.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +190,6 @@ flow and sign-off.
      - Fix
      - Covered by
      - Status
-   * - ID
-     - Case
-     - medium
-     - Fix
-     - Test
-     - open: RTL of the change not yet on the layout
    * - R3-1
      - Edge-store write clash between the two sides. A 16 x 16 D203_PRED luma
        block with both counts 32 gets its penultimate beat on AboveRow[16..31]
@@ -218,7 +213,7 @@ flow and sign-off.
        two writes in a cycle and that every issued step is written or dropped
        by a covering restart. The directed case on the left, checking every
        pixel and the loop.
-     - open: RTL of the change not yet on the layout
+     - open: the branch build redoes one step a cycle, so the sides keep the bank rule; assertion sides_never_meet in edge preparation, not yet seen to fail on a bad input
    * - R3-2
      - Lost redo range. A 16 x 16 D45_PRED block with an above count of 32
        gets AboveRow[16..31] (holds the last available sample, steps 1 to 4)
@@ -237,7 +232,7 @@ flow and sign-off.
      - The case on the left and its reverse order, all 256 pixels checked. A
        simulation check that, when the half is handed on, every step in the
        union of the landed beats' ranges was written after the last landing.
-     - open: RTL of the change not yet on the layout
+     - open: the redo-range check reports misses in every run while every pixel matches (branch edge-prep-raw-copy); not explained
    * - R3-3
      - Read and write of one word at one edge. In the walk the last double
        step's result is at the edge-store pins in cycle 4 + ceil(n / 2), and
@@ -256,7 +251,7 @@ flow and sign-off.
        one word without the forward. The 16 x 16 late-beat case run with the
        macro model returning unknown data on a collision, if it has that
        mode.
-     - open: RTL of the change not yet on the layout
+     - open: the edge-store wrapper forwards a word read at the edge it is written; its store-shadow check passes in all 10 runs on the branch
    * - R3-4
      - Corner-store load reads overwritten sources. A 4 x 4 luma block at
        superblock origin (X, Y), not on a tile edge. The load now follows
@@ -280,7 +275,7 @@ flow and sign-off.
        blocks at (X + 4, Y) and (X, Y + 4), pixels checked. An assertion that
        no beat of the new superblock is written to a load source not yet read
        unless that diagonal's bit is set.
-     - open: RTL of the change not yet on the layout
+     - open: write-back is held while the load still reads (assertion load_reads_first on the branch); the directed origin case is not written
    * - R3-5
      - The load delays the next block past the loop. The same 4 x 4 origin
        block is followed by a waiting 4 x 4 block at (X + 4, Y) already in
@@ -299,7 +294,7 @@ flow and sign-off.
        first group can reach pix_* and state the bound.
      - The R3-4 bench case with wb_loop_cycles checked for the block at
        (X + 4, Y), in all three planes.
-     - open: RTL of the change not yet on the layout
+     - open: the next block is accepted during the load on the branch; no directed test yet
    * - R3-6
      - Two DC update paths. The snoop adds new less old to the total, and a
        redone step replaces its own partial sum. For a settled 16 x 16
@@ -317,7 +312,7 @@ flow and sign-off.
        last beats on each side and with short counts. A simulation assertion
        that at release the DC total equals the sum taken from the copy with
        substitution.
-     - open: RTL of the change not yet on the layout
+     - open: the branch updates DC only through redone steps, each replacing its own sum; no DC assertion yet
    * - R3-7
      - The alarm does not stop a held group. With 8 lanes, a waiting 16 x 16
        block has its first lane group in the tap register and the second in
@@ -333,7 +328,7 @@ flow and sign-off.
      - An assertion that no group leaves the tap register while the
        synchronized alarm is high. Bench alarm pulses placed while a first
        group is held and while a redo runs, with alarm_stall_cycles checked.
-     - open: RTL of the change not yet on the layout
+     - open: the branch holds the group in the issue register behind the alarm gate (assertions alarm_stops_issue and mark_keeps_group)
    * - R3-8
      - Clock gates and the new waiting states. Edge preparation and the lane
        array are gated when idle. A settled block that watches beats for
