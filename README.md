@@ -8,57 +8,59 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside, with 8 pixel lanes.
 
-![Routed layout, run ci-3](doc/figures/routed.png)
+![Routed layout of commit 6364686, run signoff-4](doc/figures/routed.png)
 
 The design is not signed off. The RTL is frozen and the outline is fixed
 (die 252.72 x 168.48 um). The block is routed to GDS, and the whole sign-off
-run passes every check but two: the writeback loop misses its limit (27
-cycles against 16), which is listed in signoff/pending, and a port without a
-buffer, which the flow now mends (see below).
+run signoff-4 ends in SIGNOFF OPEN: 28 checks pass, and the only open row is
+the writeback loop (29 cycles against 16), listed in signoff/pending. A third
+design of edge preparation that brings the loop to 18 cycles on the bench
+stands on the branch edge-prep-raw-copy and is not yet timing-closed (runs
+record, wbloop-3).
 
 ## Targets and results
 
-Figures come from the whole sign-off run signoff-2 (commit 180d32f, 64
-minutes) unless the row names run ci-3, the continuous-integration run on a
-clean checkout of commit 99d817e (40 minutes); later commits change only
-runs/ and this README.
+Figures come from the whole sign-off run signoff-4, ``make signoff
+SIGNOFF_ARGS=--record`` on commit 6364686, unless the row names another run.
+CI run ci-5 on a clean checkout of commit 9435ba0, the same layout, passed in
+30 minutes. Later commits change only documents, runs/ and this README.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | 26 checks pass; electrical fails, goals shows the open writeback loop | open |
-| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +8.6 ps (func), +58.3 ps (shift); ci-3: +10.6 ps, +66.7 ps | met |
-| Hold slack, FF | at least 0 | +8.0 ps; ci-3: +8.1 ps | met |
-| Port buffers (electrical) | a buffer at every switching port | pix_ready unbuffered in signoff-2; ci-3: passes | met in ci-3, not yet in a whole run |
-| Router and DRC violations | none | 0 and 0 | met |
-| Static drop, typical corner | at most 3% | 2.08% (14.6 mV) | met |
-| Drop at the sensor's supply pins (own check of sign-off's voltage report) | at most 1.5% | 0.05% (0.35 mV) | met |
-| Testbench against the reference model | every run passes | 10 of 10 runs, BENCH PASS | met |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 28 pass, writeback loop open | open |
+| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +26.4 ps (func); three placements +17.9 to +27.1 ps (setup-1) | met |
+| Hold slack, FF | at least 0 | +8.7 ps | met |
+| Router and DRC violations | none | 0 and 0 (DRC on sampled windows) | met |
+| Static drop, typical corner | at most 3% | 2.08% VDD, 1.89% VSS | met |
+| Drop at the sensor's supply pins (own check) | at most 1.5% | 0.05% | met |
+| Outline | 42,578.3 um2, 3:2 | 42,578.3 um2, 1.500 | met |
+| Testbench against the reference model | every run passes | 10 of 10 runs | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | met |
-| Lane rate under back-pressure | at least 100% | 100% | met |
-| 32x32 filter intra, descriptor to last group | at most 160 cycles | 114 cycles | met |
-| Writeback loop | at most 16 cycles | 27 cycles | open, pending |
-| Alarm to stall, seen at the ports | at most 4 cycles | 4 cycles | met |
-| Planned size | about 80,000 placed cells | 106,623 placed, 92,880 synthesized | over |
-| Utilization at the fixed outline | 62% | 60.9%; ci-3: 61.3% | met |
-| Power in the workload | none set | 230 mW, 190 mW of it in the SRAMs | recorded |
-| SLVT cells (own check) | at most 25% | ci-3: 8.6% | met |
-| Scan chains (own simulation) | every chain shifts | 20 chains, 18,942 flops | met |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; survivors argued in runs/mutants-2.rst | met |
+| Writeback loop | at most 16 cycles | 29 cycles over every width and plane | open, pending |
+| Alarm to stall at the ports | at most 4 cycles | 4 in the RTL bench; 4 in sign-off's gate-level runs of the synthesized and final netlists (signoff-3) | met |
+| 32x32 filter intra | at most 160 cycles | 114 cycles | met |
+| Planned size | about 80,000 placed cells (first estimate) | 92,885 synthesized, about 108,500 placed; by unit in the specification | over |
+| Hand-off views and their checks | abstract keeps reserved M7 tracks free; model within 2 ps or 2% | pass, with fault cases; rebuilt views equal the committed ones | met |
+| Power in the workload | none set | 231 mW | recorded |
 
-The open items are listed in signoff/pending and in runs/signoff-2.rst, which
-records the run; runs/signoff-1.rst records the first whole run and what it
-found. Flat timing across a hierarchy does not apply: the block is flat and
+The open item is listed in signoff/pending. runs/signoff-4.rst records the
+latest whole run, and runs/signoff-1.rst to signoff-3.rst the earlier ones
+with what each found. Other open points: the rtl check rests 144 points on
+random cycles (runs/rtl-proof-1.rst), hold margin is 8.7 ps, and the release
+run has not been made. Flat timing across a hierarchy does not apply: the block is flat and
 has no partitions.
 
 ## Documents
 
 - doc/specification.rst: the plan, with its units, memories, floorplan, clock tree, power grid and the RTL freeze
 - doc/interface.rst: ports, descriptor, writeback, tags, registers and resets
+- doc/integration.rst: outline, pins, reserved M7 tracks, power, clocks, scan and views for chip integration
 - doc/design_review.rst: the review findings, the tests that cover them and where each stands
 - runs/: the table of runs and a record of each run that decided something
 - tools/README.rst: the tools that run each step of the flow
 
-![Routing congestion of the placed layout, make regions on the frozen outline](doc/figures/congestion.png)
+![Routing congestion of the placed layout, make regions on the frozen outline at commit 180d32f](doc/figures/congestion.png)
 
 ## Tools
 
@@ -79,5 +81,7 @@ grid, routing, slack, electrical and clock checks on the routed layout, the
 project's own checks (scan shift simulation, four-state reset check,
 filter-intra loop check and the layout checks, each with its fault case), the
 early sign-off checks on the placed layout and the equivalence proof of the
-routed netlist. `make signoff` rebuilds the layout and runs the whole sign-off
-command with the own checks and the drop check at the sensor.
+routed netlist, and the hand-off views with the abstract and timing-model
+checks. `make signoff` rebuilds the layout and the views (`make views`) and
+runs the whole sign-off command with the own checks, the drop check at the
+sensor and the view checks.
