@@ -175,10 +175,12 @@ corner-store load moved after ``prep_done``. The plan was reviewed as the
 first one was, by working concrete cases through the specification and the
 interface alone, before its RTL was written. The review found seven serious
 and ten minor problems, listed below with the fix that the RTL takes and the
-test that covers each. A first build of the plan with these fixes stands on
-the branch edge-prep-raw-copy (runs record, wbloop-3), and the frozen RTL stays
-on the layout until the change has passed the bench, the flow and sign-off.
-Findings R3-8 to R3-17 are open on it.
+test that covers each. A first build of the plan with these fixes stood on
+the working branch edge-prep-raw-copy (runs record, wbloop-3). That branch was
+never merged and did not survive the replacement of the working checkout, so
+the statuses below describe that build as it was last run, and none of its
+checks exists on main. The frozen RTL stays on the layout and in the release.
+Findings R3-8 to R3-17 were open on it.
 
 .. list-table::
    :header-rows: 1
