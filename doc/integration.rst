@@ -17,12 +17,12 @@ intra predictor), and how the design works in the specification (Intra
 predictor specification). These notes give what the chip's integration needs
 to place, connect, time and test the block.
 
-Figures are read from the routed layout of commit d69605f and its sign-off
-run signoff-3, unless a sentence or table names run signoff-2 (commit 180d32f)
-or the continuous-integration run ci-3 (commit 99d817e), which the runs record
-describes. Pin positions come from the pin placer and move from one layout to
-the next, so the abstract of the layout that is handed off is the reference
-for them.
+Figures are read from the routed layout of commit 05ae2d6 and its release
+sign-off run release-1, unless a sentence or table names run signoff-4
+(commit 6364686), the previous whole sign-off run, which the runs record
+describes. The flow's inputs are the same at both commits. Pin positions come
+from the pin placer and move from one layout to the next, so the abstract of
+the layout that is handed off is the reference for them.
 
 Outline
 -------
@@ -52,22 +52,22 @@ pin is one rectangle on the die's edge, 0.084 um deep and 0.024 um wide, on
 M4 on the east and west edges and on M5 on the north and south edges. The pin
 script (flow/pins.tcl) gives each group a stretch of its edge, and the pin
 placer orders the pins inside it by the block's own wiring, not by bit. For
-example ``wb_data[94]`` lies at y 138.636 and ``wb_data[95]`` at y 108.684.
+example ``wb_data[94]`` lies at y 144.588 and ``wb_data[95]`` at y 107.436.
 We give the pins of the routed layout's DEF by group.
 
 ====== =========== ==================================================== ===== =================== =====
 Edge   Group       Ports                                                Layer Span along the edge Count
 ====== =========== ==================================================== ===== =================== =====
 west   descriptors desc_valid, desc_ready, desc_data[63:0]              M4    y 0.780 to 167.628  66
-east   pixels      pix_data[159:0], pix_valid, pix_ready                M4    y 46.188 to 61.644  162
-east   pixel tags  pix_tag[15:0]                                        M4    y 82.764 to 84.204  16
-east   writeback   wb_valid, wb_ready, wb_addr[23:0], wb_data[159:0]    M4    y 91.596 to 160.620 186
+east   pixels      pix_data[159:0], pix_valid, pix_ready                M4    y 46.188 to 62.700  162
+east   pixel tags  pix_tag[15:0]                                        M4    y 52.332 to 63.180  16
+east   writeback   wb_valid, wb_ready, wb_addr[23:0], wb_data[159:0]    M4    y 92.364 to 158.796 186
 north  APB         apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],  M5    x 0.780 to 39.948   81
                    apb_pwdata[31:0], apb_prdata[31:0], apb_pready,
                    apb_pslverr
-south  clocks and  clk, pclk, sens_clk, rst_n, presetn, sens_rst_n      M5    x 35.532 to 117.324 6
+south  clocks and  clk, pclk, sens_clk, rst_n, presetn, sens_rst_n      M5    x 2.604 to 115.308  6
        resets
-south  scan        scan_en, scan_mode, scan_in[19:0], scan_out[19:0]    M5    x 7.980 to 228.684  42
+south  scan        scan_en, scan_mode, scan_in[19:0], scan_out[19:0]    M5    x 3.756 to 239.148  42
 ====== =========== ==================================================== ===== =================== =====
 
 The stretches that the pin script allows are wider than the spans above. The
@@ -75,30 +75,33 @@ descriptors may take the whole west edge and the south group the whole south
 edge. On the east edge the writeback takes the upper half (y 84.24 to 168.48)
 and the pixels the part from 2 um above the prediction buffer to the half
 (y 46.16 to 84.24), so that the output registers sit beside their pins. The
-APB pins keep to x 0 to 40 on the north edge. The scan pins are listed by
-chain under Scan, and the single pins of the south edge are as follows.
+tags share that stretch with the other pixel pins and lie among them in this
+layout. The APB pins keep to x 0 to 40 on the north edge. The scan pins are
+listed by chain under Scan, and the single pins of the south edge are as
+follows.
 
 =========== ===== =========
 Port        Dir   x (um)
 =========== ===== =========
-pclk        in    35.532
-sens_rst_n  in    40.620
-presetn     in    41.388
-scan_mode   in    41.772
-rst_n       in    42.156
-sens_clk    in    45.516
-scan_en     in    104.364
-clk         in    117.324
+presetn     in    2.604
+rst_n       in    2.700
+sens_rst_n  in    2.796
+scan_mode   in    3.756
+pclk        in    9.420
+sens_clk    in    21.708
+scan_en     in    104.556
+clk         in    115.308
 =========== ===== =========
 
 Every signal port that the design uses meets exactly one buffer inside the
 block, which the port buffer hook (flow/port_buffers.tcl) keeps from placement
 onward, and each clock port drives its clock tree. The constraints drive every
 input with a BUFx4_ASAP7_75t_L and load every output with 10 fF, so a weaker
-driver or a larger load at the chip is outside what was signed off. Sign-off
-lists 26 inputs that the design does not read (``apb_pwdata[7:1]``,
-``apb_pwdata[31:16]``, ``desc_data[40:39]`` and ``desc_data[63]``). They have
-a pin and nothing behind it.
+driver or a larger load at the chip is outside what was signed off. In
+release-1 the structure check of sign-off found 26 inputs that the design does
+not read (``apb_pwdata[7:1]``, ``apb_pwdata[31:16]``, ``desc_data[40:39]`` and
+``desc_data[63]``), all of them listed with their reason in the sign-off
+configuration. They have a pin and nothing behind it.
 
 Reserved M7 tracks
 ------------------
@@ -125,7 +128,7 @@ Two free tracks lie between two reserved ones. The block's M7 power straps sit
 midway between reserved tracks, so a pair takes 4 of every 14 free tracks, and
 the block's M7 signals use the other 10. The layout check of the routed layout
 (check ``m7_reserved``) found no signal shape on a reserved track among the
-19,413 M7 signal shapes. Its fault case, a copy with one signal wire added on
+27,614 M7 signal shapes. Its fault case, a copy with one signal wire added on
 the reserved track at x 132.880, fails it as it must.
 
 The chip may run its buses across the block on the reserved tracks, from
@@ -143,6 +146,11 @@ ones, and its check fails when any M7 obstruction or pin shape overlaps a
 reserved track or comes closer to it than the M7 spacing. This is the fix of
 DR-12 in the design review (Design review). An abstract that blocked the
 tracks would pass every check of the block and still stop the chip's buses.
+The check (``make check-abstract``) is built and passed in release-1, with the
+1,317 reserved tracks clear and 1,316 M7 obstructions between them, and a
+chip net routed on the reserved track at x 21.136 crossed the block with no
+violation. Its fault case, an abstract with the whole of M7 obstructed,
+failed it.
 
 Note that the block's parasitics were extracted with the reserved tracks
 empty. The coupling between a chip wire on a reserved track and the block's
@@ -179,19 +187,19 @@ the project's own check reads from sign-off's voltage files. The chip's own
 grid must therefore bring the M9 pins within its budget less 3%. Sign-off
 computes the drop statically at the typical corner, for the power of the
 workload bench, with each net fed at its 12 M9 pin shapes as ideal sources.
-The worst drop of run signoff-3 lies at a register file of the edge store, at
-(82.798, 101.424) on VDD.
+The worst drop of release-1 lies at register files of the edge store, at
+(82.798, 101.424) on VDD (``gen_edge_store[1]``) and at (102.076, 100.656) on
+VSS (``gen_edge_store[3]``).
 
 ================================== ========= =============================== ========================
-Figure                             Limit     signoff-3 (d69605f)             signoff-2 (180d32f)
+Figure                             Limit     release-1 (05ae2d6)             signoff-4 (6364686)
 ================================== ========= =============================== ========================
-static drop in the block, VDD      3%        2.08% (14.6 mV of 0.70 V)       2.08% (14.6 mV), worst
-                                                                             net
-static drop in the block, VSS      3%        1.89% (13.2 mV)
-drop at the sensor's supply pins   1.5%      VDD 0.32 mV, VSS 0.34 mV        0.05% (0.35 mV)
+static drop in the block, VDD      3%        2.08% (14.6 mV of 0.70 V)       2.08%
+static drop in the block, VSS      3%        1.89% (13.2 mV)                 1.89%
+drop at the sensor's supply pins   1.5%      VDD 0.32 mV, VSS 0.35 mV        0.05%
                                              (0.05%)
-power in the workload              none      230 mW                          230 mW, 190 mW of it in
-                                                                             the SRAMs
+power in the workload              none      230.6 mW, 189.8 mW of it in     231 mW
+                                             the macros
 ================================== ========= =============================== ========================
 
 Clocks
@@ -212,26 +220,27 @@ sens_clk    sens_clk   20 ns               10 ns        always-on domain
 The tree builder bounds skew to 25 ps, and the SRAMs' and the sensor's clock
 pins are sinks of the register trees like the flops. The port budgets below
 count from the mean clock arrival at the block's registers, midway between
-early and late, and sign-off run signoff-3 gives that arrival at each corner
-with the constraints' driving cell on the clock port.
+early and late, and the clocks check of release-1 gives that arrival at each
+corner with the constraints' driving cell on the clock port.
 
 ========= =========== =========== ===========
 Clock     SS (ps)     TT (ps)     FF (ps)
 ========= =========== =========== ===========
-clk       302.2       219.2       171.7
-pclk      163.6       121.9       97.1
-sens_clk  163.3       117.4       91.7
+clk       333.9       241.7       188.9
+pclk      149.6       110.8       88.0
+sens_clk  177.8       131.8       104.8
 ========= =========== =========== ===========
 
 A chip register that talks to the block on clk sees the budgets as given only
 when its own clock arrives about as late as this mean, and any difference
 comes out of the budget or adds to it. The registers on port paths lie close
-to the mean. Sign-off found them at most 8.2 ps (SS), 8.9 ps (TT) and 9.1 ps
-(FF) away from it for clk, against its limit of 37 ps. The boundary Liberty
-views carry each clock's latency at their corner for the chip's tree.
+to the mean. Sign-off found them at most 6.6 ps (SS), 6.9 ps (TT) and 9.0 ps
+(FF) away from it for clk in release-1, against its limit of 37 ps. The
+boundary Liberty views carry each clock's latency at their corner for the
+chip's tree.
 
 The clock report of the routed layout (``make check-final``, run in the whole
-sign-off of signoff-3) gives the spread over all register clock pins. It
+sign-off of release-1) gives the spread over all register clock pins. It
 takes the late rising arrival from the clock port with the constraints'
 derates, at the flow's two corners, so its figures lie above sign-off's
 mean.
@@ -239,21 +248,30 @@ mean.
 ====== ========= ====== ======== ======== ========= =========
 Corner Clock     Sinks  Min (ps) Max (ps) Mean (ps) Skew (ps)
 ====== ========= ====== ======== ======== ========= =========
-SS     clk       18,753 318.1    335.3    327.0     17.2
-SS     pclk      140    175.8    177.5    176.7     1.7
-SS     sens_clk  84     173.9    177.7    176.8     3.8
-FF     clk       18,753 173.2    201.2    184.7     27.9
-FF     pclk      140    102.6    104.0    103.4     1.4
-FF     sens_clk  84     96.7     99.6     98.9      2.9
+SS     clk       18,753 344.0    382.3    360.1     38.4
+SS     pclk      140    162.3    163.8    163.3     1.5
+SS     sens_clk  84     189.0    191.6    191.2     2.7
+FF     clk       18,753 189.4    213.7    202.3     24.3
+FF     pclk      140    94.3     96.9     95.6      2.6
+FF     sens_clk  84     106.8    111.8    111.1     5.0
 ====== ========= ====== ======== ======== ========= =========
 
 The sinks of clk are 18,719 flops and the 34 SRAMs, whose clock pins lie
-between 7.6 ps before and 7.7 ps after the flops' mean at SS, and between
-0.1 ps before and 16.4 ps after it at FF. The sinks of sens_clk are 83 flops
-and the sensor's clock pin. Sign-off counts skew over every pair of
-registers, clock-gate enables included, and read 22.0 ps in run signoff-3.
-The worst clock slew at a register is 28.2 ps at TT, against sign-off's limit
-of 60 ps.
+between 8.1 ps before and 3.9 ps after the flops' mean at SS, and between
+8.5 ps before and 9.6 ps after it at FF. The sinks of sens_clk are 83 flops
+and the sensor's clock pin. The spread of clk at SS (38.4 ps) lies above the
+tree builder's 25 ps. The tree builder bounds its own estimate of the tree,
+which it put at 8.2 ps with up to 25.4 ps more expected from routing, while
+the report holds the routed wires and the derates. Sign-off counts skew over
+every pair of registers, clock-gate enables included, and read 32.1 ps in
+release-1. It sets no limit on that figure. The worst clock slew at a register
+is 29.3 ps at TT, against sign-off's limit of 60 ps.
+
+The views' own clock reports (build/views/reports) count from the block's
+clock pins without the driving cell, at all three corners. In release-1 they
+put the mean arrival of clk at 328.1 ps (SS), 241.7 ps (TT) and 191.2 ps (FF),
+of pclk at 140.1, 106.7 and 86.8 ps, and of sens_clk at 158.8, 122.4 and
+100.1 ps.
 
 Resets
 ------
@@ -327,16 +345,20 @@ Sign-off fails the SDC if a minimum lies above the first number or a maximum
 below the second.
 
 The worst setup path of the functional mode starts at a port. It runs from
-``wb_data[1]`` into the writeback input register in signoff-3, with 10.6 ps
-to spare, so the writeback inputs have almost nothing beyond their 370 ps.
+``wb_data[3]`` into the writeback input register
+(``u_neighbor_stores.beat_data[3]``) in release-1, with 26.4 ps to spare, so
+the writeback inputs have little beyond their 370 ps. The worst setup path of
+the shift mode is the alarm wire inside the block (see Sensor).
 
-================================= ========= ============= ============= =============
-Slack                             Corner    signoff-3     signoff-2     ci-3
-================================= ========= ============= ============= =============
-setup, functional                 SS        +10.6 ps      +8.6 ps       +10.6 ps
-setup, shift                      SS        +66.7 ps      +58.3 ps      +66.7 ps
-hold                              FF        +8.1 ps       +8.0 ps       +8.1 ps
-================================= ========= ============= ============= =============
+================================= ========= ============= =============
+Slack                             Corner    release-1     signoff-4
+================================= ========= ============= =============
+setup, functional                 SS        +26.4 ps      +26.4 ps
+setup, shift                      SS        +55.0 ps      not recorded
+hold                              FF        +8.7 ps       +8.7 ps
+================================= ========= ============= =============
+
+The record of signoff-4 does not give its shift slack.
 
 Scan
 ----
@@ -359,26 +381,26 @@ netlist finds the same.
 ===== ========= ===== ============ ============= =========
 Chain Clock     Flops scan_in x    scan_out x    Inverting
 ===== ========= ===== ============ ============= =========
-0     clk       1,039 7.980        14.316        yes
-1     clk       1,040 16.044       25.068        no
-2     clk       1,040 29.004       32.172        no
-3     clk       1,040 39.276       42.828        no
-4     clk       1,040 48.684       54.828        no
-5     clk       1,040 58.284       64.140        no
-6     clk       1,040 67.596       71.148        no
-7     clk       1,040 74.124       80.460        no
-8     clk       1,040 85.548       127.596       no
-9     clk       1,040 93.132       117.036       no
-10    clk       1,040 103.404      109.740       no
-11    clk       1,040 115.212      182.220       no
-12    clk       1,040 139.500      178.092       no
-13    clk       1,040 161.292      164.844       no
-14    clk       1,040 176.940      187.788       no
-15    clk       1,040 192.204      197.292       no
-16    clk       1,040 210.924      219.660       no
-17    clk       1,040 228.684      224.556       no
-18    pclk      140   33.612       38.028        no
-19    sens_clk  83    35.436       41.484        yes
+0     clk       1,039 7.116        9.900         yes
+1     clk       1,040 19.884       22.092        no
+2     clk       1,040 26.892       33.420        no
+3     clk       1,040 43.308       47.340        no
+4     clk       1,040 48.780       57.516        no
+5     clk       1,040 60.492       65.004        no
+6     clk       1,040 65.772       72.972        no
+7     clk       1,040 75.468       81.900        no
+8     clk       1,040 84.204       90.540        no
+9     clk       1,040 92.940       98.604        no
+10    clk       1,040 105.612      111.660       no
+11    clk       1,040 113.484      122.412       no
+12    clk       1,040 136.332      188.748       no
+13    clk       1,040 154.668      165.228       no
+14    clk       1,040 178.764      203.628       no
+15    clk       1,040 190.188      208.044       no
+16    clk       1,040 205.836      222.156       no
+17    clk       1,040 225.708      239.148       no
+18    pclk      140   8.652        12.108        no
+19    sens_clk  83    10.956       30.924        yes
 ===== ========= ===== ============ ============= =========
 
 A full load takes 1,040 shift cycles, which is 10.4 us at the 10 ns shift
@@ -390,10 +412,13 @@ The shift SDC times every chain at 10 ns with 2.0 ns (20%) of input and output
 delay on the scan ports, against the clock of the chain's domain, and holds
 the functional ports to the same budget against their interface's clock. The
 scan shift simulation (tests/scan_shift) shifts a random stream through all
-20 chains of the routed layout's netlist, and in the whole sign-off of
-signoff-3 every bit came out as expected. With the scan input of chain 5's
-middle flop tied low, it fails chain 5 alone, as it must. Sign-off times two modes, functional and shift. No capture mode
-is constrained, and the simulation runs no capture cycles.
+20 chains of the routed layout's netlist. In release-1 it ran 1,104 shift
+cycles, no known bit left a chain before the chain was full, and every bit
+after that came out as expected (64 or 65 bits on each chain of clk, 964 on
+chain 18 and 1,021 on chain 19). With the scan input of chain 5's middle flop
+tied low, it fails chain 5 alone, as it must. Sign-off times two modes,
+functional and shift. No capture mode is constrained, and the simulation runs
+no capture cycles.
 
 Sensor
 ------
@@ -419,16 +444,19 @@ Figure                                       Limit     Measured
 ============================================ ========= ====================================
 first cycle without lane group issue         3 cycles
 first cycle without filter-intra cell issue  4 cycles
-alarm to stall at the ports                  4 cycles  4 cycles (signoff-2)
+alarm to stall at the ports                  4 cycles  4 cycles (release-1)
 minimum alarm width                          2 cycles
-wire from the alarm pin to the first stage   100 ps    met with 64.8 ps to spare (signoff-1)
+wire from the alarm pin to the first stage   100 ps    met with 55.0 ps to spare (release-1)
 ============================================ ========= ====================================
 
 Cycles are clk cycles, counted from the first edge after the alarm rises. The
 stall at the ports is the bench's ``alarm_stall_cycles``, the cycle of the
 first missing group at ``pix_*`` less the 9 cycles of the issue pipeline, so
 reconstruction sees the first missing group at most 13 cycles after the
-alarm. STATUS.ALARM is set from the synchronized alarm.
+alarm. In release-1 it was 4 cycles in the RTL bench and in sign-off's
+gate-level runs of the synthesized and the routed netlist, from each of their
+four start states. The wire's slack of 55.0 ps is that of SS, and TT and FF
+leave 65.8 ps and 69.5 ps. STATUS.ALARM is set from the synchronized alarm.
 
 The sensor's views are written by the project and were not characterized. Its
 LEF gives the outline, the pins and obstructions over M1 to M4. Its Liberty
@@ -448,7 +476,10 @@ stage alone (its database build/final/6_final.odb, with the GDS and the SPEF
 beside it), the two SDCs and the sensor's views. It never rebuilds the
 layout. The step is content stamped like the flow's stages, so it reruns only
 when one of these changes. The abstract and the boundary Liberty are also
-committed under views/, and a rebuild must reproduce them.
+committed under views/, and a rebuild must reproduce them. In release-1 the
+rebuilt check of sign-off compared the committed views with the rebuilt ones
+and found the abstract identical and no entry of the SS, TT or FF Liberty
+different.
 
 ======================================= ================================================
 View                                    Content
@@ -475,7 +506,9 @@ the chip's own drivers count once. Its clock pins carry the latency of their
 trees at that corner. Its check compares, for every port, the setup and hold
 requirement of the input paths and the clock-to-output delay of the output
 paths with the flat routed timing at the same corner, within 2% or 2 ps,
-whichever is larger.
+whichever is larger. In release-1 all 1,050 values agreed at every corner,
+the largest difference being 0.79 ps at SS, and its fault case, a model with
+the setup of ``desc_valid`` moved by 10 ps, failed it.
 
 Estimates and open items
 ------------------------
@@ -488,31 +521,41 @@ Some figures rest on estimates:
 * The sensor's views are the project's own and give the same numbers at every
   corner.
 * One set of RC rules serves every corner, so the SPEF of each extraction
-  corner has the same wire capacitance (148.8 pF at SS and at FF in run
-  signoff-3).
+  corner has the same wire capacitance (147.5 pF at SS, TT and FF in
+  release-1).
 * The SRAMs' and the sensor's power is only what their Liberty states, so the
   power and the drop are estimates. The drop is static, and dynamic drop and
   current density were not judged.
-* The DRC deck ran on 89 of the die's 442 windows of 10 um in run signoff-3,
-  as sign-off draws them. The rest of the die was not checked.
+* The DRC deck ran on 89 of the die's 442 windows of 10 um in release-1, as
+  sign-off draws them. The rest of the die was not checked. Inside those
+  windows, 83,643 markers of 13 rules that stock blocks also break were not
+  judged.
 * LVS traced the GDS's metal and vias to the cells' pins and extracted no
   device, with the SRAMs and the sensor as black boxes.
 * The clock report reads one SPEF for both of its corners.
 
 Still open:
 
-* Run signoff-3 ended in SIGNOFF FAIL. Its goals check shows the writeback
-  loop open, and its record check fails because the die's aspect ratio is not
-  yet among the recorded figures. Every other check passed or had nothing to
-  judge, the port buffer check included, which had failed in run signoff-2.
-* The writeback loop takes 27 cycles against the specification's 16. This is
-  the one row of the pending list, and the specification (section Writeback
-  loop) explains it.
-* The design review lists the abstract check of DR-12 as not built, and no
-  sign-off run has compared the committed views with rebuilt ones yet.
+* Run release-1 ended in SIGNOFF FAIL with 29 checks passed, the goals check
+  failed, and the frozen, antenna, levels and faults checks not applicable.
+  The goals check fails on the writeback loop alone. The loop is the one row
+  of the pending list, which sign-off quotes, but a release run fails on it.
+  Every own check of the run and of the views passed, and each of their fault
+  cases failed as it must.
+* The writeback loop takes 29 cycles against the specification's 16, the
+  worst over every block width and plane. The specification (section
+  Writeback loop) explains it.
+* The rtl check passed, but 144 of its 59,377 compare points rest on 64
+  random runs of 20,000 cycles rather than a proof (registers of the edge
+  filter in edge preparation, such as ``u_edge_prep.u_above_filter.base``).
+  The rtl and equivalence checks compare the design with ``scan_en`` and
+  ``scan_mode`` at 0 and leave out the scan outputs, so only the scan shift
+  simulation exercises the chains.
 * The coupling of chip wires on the reserved M7 tracks to the block's wires is
   not in the block's timing (see Reserved M7 tracks).
-* Hold at FF has 8.1 ps of slack in run signoff-3, which leaves little for
-  the chip's flat timing.
-* Five mutants survive the testbench and need better tests (the record of run
-  signoff-2, section Mutant survivors). They do not change the layout.
+* Hold at FF has 8.7 ps of slack in release-1, which leaves little for the
+  chip's flat timing.
+* Four mutants of sign-off's mutants check survive the testbench (19, 95, 101
+  and 109, 29 of 30 and 17 of 20 control caught in release-1). None changes a
+  port, and the runs record (mutants-2) gives the reason for each. They do not
+  change the layout.

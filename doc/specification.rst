@@ -427,7 +427,11 @@ bench's worst loop, 27 cycles, is a block at a superblock origin: it redoes no
 step, but waits 13 cycles for the corner-store load that edge preparation runs
 before it reports the block done. Blocks whose edge was already complete take
 14 cycles (lanes) and 13 (filter intra), which is the floor of the present
-pipeline.
+pipeline. The DR-3 check, which measures every block width and plane, finds
+up to 29 cycles (a 32-wide luma block), and that is the figure that sign-off
+judges (run release-1). A third design of edge preparation, with a raw copy of
+the edge, reached 18 cycles on the testbench but was never timing-closed or
+merged (runs record, wbloop-3).
 
 Floorplan
 ---------

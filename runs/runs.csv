@@ -19,3 +19,5 @@ setup-b3,d69605f,detailed route with the synthesis aim (seed 2),8,114960,18,,8,,
 setup-b5,d69605f,detailed route with the synthesis aim (seed 3),8,113398,16,,8,,0,,61.1
 ci-5,9435ba0,continuous integration to GDS (30 minutes),8,,26,0,9,,0,,61.2
 signoff-4,6364686,whole sign-off,8,,26,0,9,,0,15723,
+ci-6,fa40cc4,continuous integration to GDS (61 minutes),8,,26,0,9,,0,,61.2
+release-1,05ae2d6,whole sign-off with the release bars,8,,26,0,9,,0,15723,61.2

@@ -8,48 +8,62 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside, with 8 pixel lanes.
 
-![Routed layout of commit 6364686, run signoff-4](doc/figures/routed.png)
+![Routed layout of release 1.0, commit 05ae2d6, run release-1](doc/figures/routed.png)
 
-The design is not signed off. The RTL is frozen and the outline is fixed
-(die 252.72 x 168.48 um). The block is routed to GDS, and the whole sign-off
-run signoff-4 ends in SIGNOFF OPEN: 28 checks pass, and the only open row is
-the writeback loop (29 cycles against 16), listed in signoff/pending. A third
-design of edge preparation that brings the loop to 18 cycles on the bench
-stands on the branch edge-prep-raw-copy and is not yet timing-closed (runs
-record, wbloop-3).
+This is release 1.0. The block is not signed off. The RTL is frozen, the
+outline is fixed (die 252.72 x 168.48 um), and the layout is routed to GDS
+with its hand-off views: the GDS, the routed netlists, SPEF, the SDC of each
+mode, an abstract that keeps the reserved M7 tracks free, a boundary Liberty
+view for SS, TT and FF, and the sensor's views (`make views`). Everything the
+specification asks for is met except the writeback loop, which takes 29
+cycles against 16 and is the one row of signoff/pending. Three designs of
+edge preparation have missed it (runs record, wbloop-3). The release run of
+the sign-off command, which allows no open item, therefore ends in SIGNOFF
+FAIL on that goal alone:
+
+```
+SIGNOFF FAIL intra_pred (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+```
 
 ## Targets and results
 
-Figures come from the whole sign-off run signoff-4, ``make signoff
-SIGNOFF_ARGS=--record`` on commit 6364686, unless the row names another run.
-CI run ci-5 on a clean checkout of commit 9435ba0, the same layout, passed in
-30 minutes. Later commits change only documents, runs/ and this README.
+Figures come from the release run release-1, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 05ae2d6, unless the row
+names another run. The release commit adds only documents and runs records to
+it. CI run ci-6 on a clean checkout of commit fa40cc4, the same layout, passed
+in 61 minutes.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 28 pass, writeback loop open | open |
-| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +26.4 ps (func); three placements +17.9 to +27.1 ps (setup-1) | met |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | 29 checks pass; goals fails on the writeback loop; SIGNOFF FAIL under the release bars (SIGNOFF OPEN in signoff-4) | open |
+| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +26.4 ps (func), +55.0 ps (shift); three placements +17.9 to +27.1 ps (setup-1) | met |
 | Hold slack, FF | at least 0 | +8.7 ps | met |
-| Router and DRC violations | none | 0 and 0 (DRC on sampled windows) | met |
+| Router and DRC violations | none | 0 and 0 (DRC on 89 of 442 sampled windows) | met |
+| LVS | clean | passes (metal and vias traced; SRAMs and sensor as black boxes) | met |
 | Static drop, typical corner | at most 3% | 2.08% VDD, 1.89% VSS | met |
 | Drop at the sensor's supply pins (own check) | at most 1.5% | 0.05% | met |
+| SLVT share | at most 25% of cells | 9.2% | met |
 | Outline | 42,578.3 um2, 3:2 | 42,578.3 um2, 1.500 | met |
-| Testbench against the reference model | every run passes | 10 of 10 runs | met |
+| Testbench against the reference model | every run passes | 10 of 10 runs, RTL, synthesized and final netlists | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | met |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; survivors argued in runs/mutants-2.rst | met |
-| Writeback loop | at most 16 cycles | 29 cycles over every width and plane | open, pending |
-| Alarm to stall at the ports | at most 4 cycles | 4 in the RTL bench; 4 in sign-off's gate-level runs of the synthesized and final netlists (signoff-3) | met |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; survivors 19, 95, 101, 109 (runs record, mutants-2) | met |
+| Writeback loop | at most 16 cycles | 29 cycles over every width and plane; 18 on the testbench with a third design that was never merged (wbloop-3) | open, pending |
+| Alarm to stall at the ports | at most 4 cycles | 4 in the RTL bench and in sign-off's gate-level runs of the synthesized and final netlists | met |
 | 32x32 filter intra | at most 160 cycles | 114 cycles | met |
 | Planned size | about 80,000 placed cells (first estimate) | 92,885 synthesized, about 108,500 placed; by unit in the specification | over |
 | Hand-off views and their checks | abstract keeps reserved M7 tracks free; model within 2 ps or 2% | pass, with fault cases; rebuilt views equal the committed ones | met |
-| Power in the workload | none set | 231 mW | recorded |
+| Power in the workload | none set | 230.6 mW (189.8 mW in the macros) | recorded |
 
-The open item is listed in signoff/pending. runs/signoff-4.rst records the
-latest whole run, and runs/signoff-1.rst to signoff-3.rst the earlier ones
-with what each found. Other open points: the rtl check rests 144 points on
-random cycles (runs/rtl-proof-1.rst), hold margin is 8.7 ps, and the release
-run has not been made. Flat timing across a hierarchy does not apply: the block is flat and
-has no partitions.
+What is open: the writeback loop (29 cycles; at a superblock origin the
+corner-store load of 13 cycles runs before edge preparation reports the block
+done, and elsewhere a late beat restarts the steps by reading the stores
+again and redoing up to 7 steps), listed in signoff/pending. Other weak
+points: the rtl check rests 144 of 59,377 compare points on random cycles
+(runs record, rtl-proof-1), hold margin is 8.7 ps, the SRAM timing is
+typical-only and the sensor views are the project's own, so those paths are
+estimates. runs/release-1.rst records the release run, and runs/signoff-1.rst
+to signoff-4.rst the earlier whole runs with what each found. Flat timing
+across a hierarchy does not apply: the block is flat and has no partitions.
 
 ## Documents
 
