@@ -18,7 +18,7 @@ BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench \
-	check-scan check-fi-loop check-reset-x check-final own-checks signoff ci ci-function ci-flow ci-layout \
+	check-scan check-fi-loop check-reset-x check-clock-gating check-final own-checks signoff ci ci-function ci-flow ci-layout \
 	ci-own ci-early ci-views signoff-run view-checks sizing clean FORCE
 all: place
 
@@ -231,11 +231,14 @@ check-fi-loop:
 check-reset-x:
 	$(SUB_MAKE) -f tests/reset_x/reset_x.mk check-reset-x check-reset-x-fault BUILD=$(abspath $(BUILD))/reset_x
 
+check-clock-gating:
+	$(SUB_MAKE) -f tests/clock_gating/clock_gating.mk check-clock-gating check-clock-gating-fault BUILD=$(abspath $(BUILD))/clock_gating
+
 check-final: $(BUILD)/final/6_final.gds
 	$(SUB_MAKE) -k -f scripts/layout_checks.mk check-layout check-layout-fault clock-report \
 		LAYOUT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/final/6_final.spef
 
-own-checks: check-scan check-fi-loop check-reset-x check-final
+own-checks: check-scan check-fi-loop check-reset-x check-clock-gating check-final
 
 # Whole sign-off from a clean checkout: the layout to GDS and its views, our own
 # checks beside the sign-off command, then the drop at the sensor from the

@@ -93,9 +93,9 @@ This runs the testbench, coverage and the mutants through sign-off, the flow
 to GDS, the floorplan check and its fault case, sign-off's constraint, macro,
 grid, routing, slack, electrical and clock checks on the routed layout, the
 project's own checks (scan shift simulation, four-state reset check,
-filter-intra loop check and the layout checks, each with its fault case), the
-early sign-off checks on the placed layout and the equivalence proof of the
-routed netlist, and the hand-off views with the abstract and timing-model
-checks. `make signoff` rebuilds the layout and the views (`make views`) and
-runs the whole sign-off command with the own checks, the drop check at the
-sensor and the view checks.
+filter-intra loop check, clock gate check and the layout checks, each with its
+fault case), the early sign-off checks on the placed layout and the
+equivalence proof of the routed netlist, and the hand-off views with the
+abstract and timing-model checks. `make signoff` rebuilds the layout and the
+views (`make views`) and runs the whole sign-off command with the own checks,
+the drop check at the sensor and the view checks.
