@@ -557,5 +557,7 @@ Still open:
   chip's flat timing.
 * Four mutants of sign-off's mutants check survive the testbench (19, 95, 101
   and 109, 29 of 30 and 17 of 20 control caught in release-1). None changes a
-  port, and the runs record (mutants-2) gives the reason for each. They do not
-  change the layout.
+  port. Mutant 19, a clock gate held open by its test enable, is caught by the
+  project's clock gate check, which runs beside sign-off and was added after
+  release-1. The runs record (mutants-3) gives the reasons for the other
+  three. They do not change the layout.

@@ -31,7 +31,8 @@ Figures come from the release run release-1, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of commit 05ae2d6, unless the row
 names another run. The release commit adds only documents and runs records to
 it. CI run ci-6 on a clean checkout of commit fa40cc4, the same layout, passed
-in 61 minutes.
+in 61 minutes. The commit after the release adds the clock gate check, an own
+check that release-1 did not run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -46,7 +47,7 @@ in 61 minutes.
 | Outline | 42,578.3 um2, 3:2 | 42,578.3 um2, 1.500 | met |
 | Testbench against the reference model | every run passes | 10 of 10 runs, RTL, synthesized and final netlists | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | met |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; survivors 19, 95, 101, 109 (runs record, mutants-2) | met |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; survivors 19, 95, 101, 109 (runs record, mutants-2); after the release, the own clock gate check catches 19 (mutants-3) | met |
 | Writeback loop | at most 16 cycles | 29 cycles over every width and plane; 18 on the testbench with a third design that was never merged (wbloop-3) | open, pending |
 | Alarm to stall at the ports | at most 4 cycles | 4 in the RTL bench and in sign-off's gate-level runs of the synthesized and final netlists | met |
 | 32x32 filter intra | at most 160 cycles | 114 cycles | met |
