@@ -10,6 +10,23 @@ voltage and temperature sensor inside, with 8 pixel lanes.
 
 ![Routed layout of release 1.0, commit 05ae2d6, run release-1](doc/figures/routed.png)
 
+## Between releases
+
+Main is between releases. Release 1.0 stands: tag v1.0, commit 45e0e8f,
+which carries the RTL and layout of commit 05ae2d6. Work towards release 1.1,
+which is to bring the writeback loop within 16 cycles, lands on main step by
+step, each step once the testbench passes on it, with a row in signoff/pending
+for whatever it leaves open. The figures below are those of release 1.0
+unless a row names another commit. Release 1.0 is rebuilt and judged from its
+own checkout:
+
+```
+git checkout v1.0        # or commit 45e0e8f
+make signoff SIGNOFF_ARGS=--release
+```
+
+## Release 1.0
+
 This is release 1.0. The block is not signed off. The RTL is frozen, the
 outline is fixed (die 252.72 x 168.48 um), and the layout is routed to GDS
 with its hand-off views: the GDS, the routed netlists, SPEF, the SDC of each
