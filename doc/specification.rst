@@ -563,7 +563,11 @@ area            42,578.3 um2        40,777.3 um2
 origin          (0, 0)              (2.16, 2.16)
 =============== =================== ===================
 
-The die area to lock is ``die_area_um2 = 42578.3``. On this outline the routed
+The die area to lock is ``die_area_um2 = 42578.3``. The outline stays as
+frozen whatever the RTL adds later, because chip integration places the block
+from it. The layout check therefore holds the die and the core to the boxes
+above and reports the utilization that a run reaches on them, with no bound
+of its own. On this outline the routed
 layout reaches 60.9% (run signoff-2), a little below the estimate, because
 the larger core needs less timing repair.
 

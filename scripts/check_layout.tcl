@@ -1,6 +1,7 @@
 # Checks of the finished layout that sign-off does not make. Environment:
 # LAYOUT_DB (.odb, or .def with FLOW_HOME set for the LEFs), LAYOUT_PDN (the grid
-# script), UTIL_TARGET and SLVT_LIMIT in percent, PLACEMENT_ONLY=1 before routing.
+# script), FROZEN_DIE and FROZEN_CORE (boxes in um), SLVT_LIMIT in percent,
+# PLACEMENT_ONLY=1 before routing.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -11,7 +12,8 @@ proc setting {name default} {
 
 set layout [setting LAYOUT_DB ""]
 set pdn_script [setting LAYOUT_PDN [file dirname [file normalize [info script]]]/../flow/pdn.tcl]
-set util_target [setting UTIL_TARGET 62]
+set frozen_die [setting FROZEN_DIE "0 0 252.72 168.48"]
+set frozen_core [setting FROZEN_CORE "2.16 2.16 250.56 166.32"]
 set slvt_limit [setting SLVT_LIMIT 25]
 set placement_only [setting PLACEMENT_ONLY 0]
 set sensor_name [setting SENSOR_INST u_sensor]
@@ -108,12 +110,36 @@ if {$cells == 0} {
         $slvt_cells $cells $share [expr {100.0 * $slvt_area / $cell_area}] $slvt_limit]
 }
 
-# Utilization
+# Outline and utilization
+# The outline was frozen with the RTL and chip integration places the block from
+# it, so the die and the core must equal the frozen boxes. Utilization on that
+# outline is reported, not bounded.
+proc box_um {box} {
+    upvar #0 dbu dbu
+    set corners {}
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        lappend corners [format %.3f [expr {double($value) / $dbu}]]
+    }
+    return $corners
+}
+
+proc same_box {box frozen} {
+    upvar #0 dbu dbu
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] limit $frozen {
+        if {$limit eq "" || abs($value - round($limit * $dbu)) > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set die [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-check utilization [expr {$cells > 0 && $utilization <= $util_target}] \
-    [format "%.2f%% of the %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), target at most %s%%" \
-        $utilization [um2 $core_area] [um2 $cell_area] [um2 $tap_area] [um2 $macro_area] $util_target]
+check outline [expr {$cells > 0 && [same_box $die $frozen_die] && [same_box $core $frozen_core]}] \
+    [format "die {%s} core {%s} um, frozen die {%s} core {%s}; utilization %.2f%% of the %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2)" \
+        [box_um $die] [box_um $core] $frozen_die $frozen_core \
+        $utilization [um2 $core_area] [um2 $cell_area] [um2 $tap_area] [um2 $macro_area]]
 
 # Sensor keep-out
 set sensor [$block findInst $sensor_name]

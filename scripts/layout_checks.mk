@@ -20,7 +20,9 @@ IR_DEF ?= $(IR_DIR)/../layout/final.def
 
 # Before routing, PLACEMENT_ONLY=1 lets the wire checks pass with nothing to judge.
 PLACEMENT_ONLY ?= 0
-UTIL_TARGET ?= 62
+# The outline frozen with the RTL, die and core, in um
+FROZEN_DIE ?= 0 0 252.72 168.48
+FROZEN_CORE ?= 2.16 2.16 250.56 166.32
 SLVT_LIMIT ?= 25
 IR_LIMIT_PCT ?= 1.5
 
@@ -28,7 +30,7 @@ IR_LIMIT_PCT ?= 1.5
 
 check-layout check-layout-fault clock-report: FLOW_THREADS = $(CHECK_THREADS)
 
-check_env = PLACEMENT_ONLY=$(PLACEMENT_ONLY) UTIL_TARGET=$(UTIL_TARGET) SLVT_LIMIT=$(SLVT_LIMIT) \
+check_env = PLACEMENT_ONLY=$(PLACEMENT_ONLY) FROZEN_DIE='$(FROZEN_DIE)' FROZEN_CORE='$(FROZEN_CORE)' SLVT_LIMIT=$(SLVT_LIMIT) \
 	LAYOUT_PDN=flow/pdn.tcl FLOW_HOME=$(FLOW_HOME)
 
 # Checks of the finished layout
@@ -43,7 +45,7 @@ check-layout:
 # One bad copy of the layout a check, each of which must fail its own check. Where
 # the layout itself already fails that check, the copy must at least move its figure,
 # and the line says so.
-LAYOUT_FAULTS = slvt:slvt crowd:utilization keepout:keepout rail:keepout m7:m7_reserved m8:layers
+LAYOUT_FAULTS = slvt:slvt shrink:outline keepout:keepout rail:keepout m7:m7_reserved m8:layers
 
 check-layout-fault:
 	@test -f $(FAULT_DB) || { echo "check-layout-fault: no layout $(FAULT_DB)"; exit 1; }

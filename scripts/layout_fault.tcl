@@ -1,5 +1,5 @@
 # Bad copies of a layout for the fault cases of check_layout.tcl. Environment:
-# FAULT_IN and FAULT_OUT (databases), FAULT (slvt, crowd, keepout, rail, m7 or m8).
+# FAULT_IN and FAULT_OUT (databases), FAULT (slvt, shrink, keepout, rail, m7 or m8).
 
 foreach name {FAULT_IN FAULT_OUT FAULT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -96,18 +96,14 @@ switch $::env(FAULT) {
         set net [lay_wire M8 $x $y [expr {$x + round(10 * $dbu)}] $y]
         puts "layout_fault: $net routed on M8 at y [expr {double($y) / $dbu}]"
     }
-    crowd {
-        # Buffers stacked at the core's origin, 5% of the core area in all
-        set master [$db findMaster BUFx2_ASAP7_75t_R]
-        set core [$block getCoreArea]
-        set size [expr {double([$master getWidth]) * [$master getHeight]}]
-        set count [expr {int(ceil(0.05 * [$core dx] * [$core dy] / $size))}]
-        for {set index 0} {$index < $count} {incr index} {
-            set inst [odb::dbInst_create $block $master crowd_$index]
-            $inst setLocation [$core xMin] [$core yMin]
-            $inst setPlacementStatus PLACED
-        }
-        puts "layout_fault: $count buffers added"
+    shrink {
+        # The die one row pitch narrower on the east side
+        set die [$block getDieArea]
+        set step [expr {round(2.16 * $dbu)}]
+        set narrow [odb::Rect]
+        $narrow init [$die xMin] [$die yMin] [expr {[$die xMax] - $step}] [$die yMax]
+        $block setDieArea $narrow
+        puts "layout_fault: die narrowed by 2.16 um"
     }
     default {
         puts "layout_fault: unknown fault $::env(FAULT)"
