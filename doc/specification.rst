@@ -135,13 +135,26 @@ third quadrants have written their edges). Every writeback beat of the
 current superblock updates the diagonals that pass through its pixels at
 column and row 3 mod 4. Beats of another superblock are ignored.
 
-At a superblock origin the store is loaded before the first block is
+At a superblock origin the store is loaded once the origin block is
 prepared: diagonal d > 0 from line-buffer column X + 4d - 1, which still holds
 row Y - 1, diagonal d < 0 from left-store row Y - 4d - 1 (the right column
 of the superblock to the left), and diagonal 0 from the saved pixel. The
 saved pixel of each plane is taken from line-buffer column X + 127 (luma) or
 X + 63 (chroma) in the same load, before the superblock's own bottom rows
 overwrite it, and it is the corner of the next superblock to the right.
+
+The origin block takes its own corner from the saved pixel, so it needs
+nothing from the load and is reported done before the load starts. The load
+reads the 8 line-buffer groups and left-store words of the superblock (4 for
+chroma) in its first 8 cycles, and writeback is held (``wb_ready`` low) from
+the load's start until its last read is in the command register. No beat of
+the origin block can arrive that early, but the hold makes sure that a
+boundary diagonal (w / 4 above, -h / 4 on the left) is never loaded from a
+place that a beat of the new superblock has already overwritten. Each
+diagonal also has a bit that a beat of the load's plane sets, and a load
+response leaves such a diagonal alone. Edge preparation takes the next
+block during the load. Its reads wait behind the load's reads, and its first
+step, which takes the corner, waits until the cycle after the load is done.
 
 Edge store and its layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~

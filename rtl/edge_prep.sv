@@ -5,7 +5,8 @@
 // registers and the DC value of the block's half. A block with the wait bit or at a superblock
 // origin starts before its neighbors' writeback is in, and every beat that lands on its edge sends
 // the steps back to the first one that reads it. The block is done once the last owed beat has
-// been seen and the steps after it are taken again, and an origin block then loads the corner store.
+// been seen and the steps after it are taken again. An origin block takes its corner from the saved
+// pixel, so it reports done first and loads the corner store behind it while the next block starts.
 module edge_prep
   import intra_pred_pkg::*;
 (
@@ -55,17 +56,17 @@ module edge_prep
   output logic busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_SETUP,
-    STATE_CORNER_REQUEST,
-    STATE_CORNER_WAIT,
     STATE_RUN,
     STATE_DRAIN
   } state_t;
 
   state_t state;
   logic accept;
+  logic load_pending;
+  logic corner_ready;
 
   assign prep_ready = state == STATE_IDLE;
   assign accept = prep_valid && prep_ready;
@@ -451,10 +452,6 @@ module edge_prep
   assign left_req_plane = block.plane;
   assign left_req_row16 = (block.plane == 2'd0 ? block.y4[4:2] : {1'b0, block.y4[3:2]}) + 3'(left_index);
 
-  assign corner_load_valid = state == STATE_CORNER_REQUEST;
-  assign corner_load_plane = block.plane;
-  assign corner_load_x4 = block.x4;
-  assign corner_load_y4 = block.y4;
   assign corner_rd_plane = block.plane;
   assign corner_rd_diag = diagonal;
 
@@ -613,7 +610,7 @@ module edge_prep
   // A restart drops the steps in flight and goes back to the oldest of them at the latest.
   assign restart = hit && !extend;
   assign extend = hit && !hit_late && state == STATE_RUN && hit_step >= step;
-  assign step_go = state == STATE_RUN && above_step_ready && left_step_ready && !restart;
+  assign step_go = state == STATE_RUN && above_step_ready && left_step_ready && !restart && (corner_ready || origin);
 
   // Oldest step not written, and the end of the pass
   // A pass still under way keeps its own end.
@@ -859,7 +856,43 @@ module edge_prep
   assign dc_done = params.pred_class != CLASS_DC || dc_near;
   assign settled = state == STATE_DRAIN && edge_done && dc_done && (prep_clear || !(block.wait_wb || origin)) &&
                    !hit && !corner_moved;
-  assign finish = (settled && !origin) || (state == STATE_CORNER_WAIT && corner_load_done);
+  assign finish = settled;
+
+  // Corner-store load behind an origin block
+  // The load keeps its own copy of the superblock, since the next block is taken in the cycle after.
+  assign corner_load_valid = load_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_pending <= 1'b0;
+    end else if (settled && origin) begin
+      load_pending <= 1'b1;
+    end else if (corner_load_ready) begin
+      load_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settled && origin) begin
+      corner_load_plane <= block.plane;
+      corner_load_x4 <= block.x4;
+      corner_load_y4 <= block.y4;
+    end
+  end
+
+  // A block taken while the load runs reads its corner only once the load is through. The flops
+  // hold the loaded diagonals from the done pulse on and the corner sample a cycle later, which is
+  // the first step's edge at the earliest.
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      corner_ready <= 1'b1;
+    end else if (accept) begin
+      corner_ready <= !(load_pending || !corner_load_ready);
+    end else if (corner_load_done) begin
+      corner_ready <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -888,16 +921,6 @@ module edge_prep
         STATE_SETUP: begin
           state <= STATE_RUN;
         end
-        STATE_CORNER_REQUEST: begin
-          if (corner_load_ready) begin
-            state <= STATE_CORNER_WAIT;
-          end
-        end
-        STATE_CORNER_WAIT: begin
-          if (corner_load_done) begin
-            state <= STATE_IDLE;
-          end
-        end
         STATE_RUN: begin
           if (step_go && step == stop_step && !(extend && hit_stop > stop_step)) begin
             state <= STATE_DRAIN;
@@ -907,7 +930,7 @@ module edge_prep
           if (restart) begin
             state <= STATE_RUN;
           end else if (settled) begin
-            state <= origin ? STATE_CORNER_REQUEST : STATE_IDLE;
+            state <= STATE_IDLE;
           end
         end
       endcase
@@ -923,6 +946,6 @@ module edge_prep
   // The done pulse needs one more clock edge to fall, and the last write and the DC value still
   // run after it, so busy covers them
   assign busy = state != STATE_IDLE || prep_done || window_valid || sample_valid || filter_valid || es_wen != '0 ||
-                dc_busy;
+                dc_busy || load_pending || !corner_ready;
 
 endmodule

@@ -3,7 +3,8 @@
 // diagonal in flops. We drive every macro straight from a command register that takes a writeback
 // beat in the cycle after it arrives and a read otherwise, so reads wait while writeback uses their
 // store. A short row segment reads its group and writes the merged group back in the next cycle, and
-// a corner load walks the superblock's groups and left-store words side by side.
+// a corner load walks the superblock's groups and left-store words side by side while writeback
+// waits, so that no beat of the new superblock overwrites a place the load has still to read.
 module neighbor_stores
   import intra_pred_pkg::*;
 (
@@ -70,13 +71,14 @@ module neighbor_stores
 
   wire wb_take = wb_valid && wb_ready;
   wire wb_short_row = !wb_addr[20] && !wb_addr[19];
+  logic load_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      wb_ready <= !(wb_take && wb_short_row);
+      wb_ready <= !(wb_take && wb_short_row) && !load_hold;
       beat_valid <= wb_take;
     end
   end
@@ -190,6 +192,9 @@ module neighbor_stores
   wire corner_rsp_last = corner_rsp_valid && corner_rsp_step == corner_last_step;
 
   assign corner_load_ready = !corner_active;
+
+  // Writeback waits from the load's start until its last read is in the command register
+  assign load_hold = corner_start || (corner_issuing && !(corner_step_go && corner_step == corner_last_step));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -513,6 +518,23 @@ module neighbor_stores
     corner_wb_pixels <= beat_corner_pixels;
   end
 
+  // Diagonals that a beat has written since the load started, which the load leaves alone
+  logic [62:0] beat_written;
+
+  always_ff @(posedge clk) begin
+    if (reset || corner_start) begin
+      beat_written <= '0;
+    end else if (corner_wb_valid && corner_wb_plane == corner_plane) begin
+      for (int i = 0; i < 63; i++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (i >= m && corner_wb_lowest == 6'(i - m) && corner_wb_mask[m]) begin
+            beat_written[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // Corner store
   pixel_t [62:0] luma_diag;
   pixel_t [1:0][30:0] chroma_diag;
@@ -552,12 +574,12 @@ module neighbor_stores
 
     if (corner_rsp_valid && corner_plane == 2'd0) begin
       for (int i = 32; i < 63; i++) begin
-        if (corner_rsp_hot[(i - 32) / 4]) begin
+        if (corner_rsp_hot[(i - 32) / 4] && !beat_written[i]) begin
           luma_diag[i] <= line_rdata[40*((i - 32) % 4) + 30 +: 10];
         end
       end
       for (int i = 0; i < 31; i++) begin
-        if (corner_rsp_hot[(30 - i) / 4]) begin
+        if (corner_rsp_hot[(30 - i) / 4] && !beat_written[i]) begin
           luma_diag[i] <= left_rdata[40*((30 - i) % 4) + 30 +: 10];
         end
       end
@@ -568,12 +590,12 @@ module neighbor_stores
     for (int c = 0; c < 2; c++) begin
       if (corner_rsp_valid && corner_plane == 2'(c + 1)) begin
         for (int i = 16; i < 31; i++) begin
-          if (corner_rsp_hot[(i - 16) / 4]) begin
+          if (corner_rsp_hot[(i - 16) / 4] && !beat_written[i]) begin
             chroma_diag[c][i] <= line_rdata[40*((i - 16) % 4) + 30 +: 10];
           end
         end
         for (int i = 0; i < 15; i++) begin
-          if (corner_rsp_hot[(14 - i) / 4]) begin
+          if (corner_rsp_hot[(14 - i) / 4] && !beat_written[i]) begin
             chroma_diag[c][i] <= left_rdata[40*((14 - i) % 4) + 30 +: 10];
           end
         end
@@ -618,5 +640,10 @@ module neighbor_stores
       end
     end
   end
+
+  // No beat of the superblock being loaded reaches its plane's stores before the load has read them
+  load_reads_first: assert property (@(posedge clk) disable iff (reset)
+                                     corner_issuing && beat_in_superblock && beat_plane == corner_plane |->
+                                     !(line_write_now || left_busy));
 
 endmodule
