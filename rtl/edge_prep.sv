@@ -1,10 +1,11 @@
 // Edge preparation
 //
-// We stream a block's above row and left column through one edge_side each, both sides one step
-// of eight edge-store samples a cycle, and write the filtered or upsampled edge, the side
-// registers and the DC value of the block's half. A block with the wait bit or at a superblock
-// origin starts before its neighbors' writeback is in, and every beat that lands on its edge sends
-// the steps back to the first one that reads it. The block is done once the last owed beat has
+// We read a block's above row and left column once into the raw copies of two edge_side units and
+// step through both sides, one step of eight edge-store samples a cycle, writing the filtered or
+// upsampled edge, the side registers and the DC value of the block's half. A block with the wait
+// bit or at a superblock origin starts before its neighbors' writeback is in. Every beat that lands
+// on its edge is written into the copy from the snoop register, and in the same cycle the steps go
+// back to the first one whose window reaches it. The block is done once the last owed beat has
 // been seen and the steps after it are taken again. An origin block takes its corner from the saved
 // pixel, so it reports done first and loads the corner store behind it while the next block starts.
 module edge_prep
@@ -44,6 +45,7 @@ module edge_prep
   input  logic corner_hit,
   input  logic snoop_valid,
   input  logic [22:0] snoop_addr,
+  input  logic [159:0] snoop_data,
   output logic [7:0] es_wen,
   output logic [7:0][4:0] es_waddr,
   output logic [7:0][39:0] es_wdata,
@@ -289,8 +291,8 @@ module edge_prep
 
   // Writeback beats on the edge
   // A beat that arrives during setup is written before the first read, so watching starts after
-  // it. A beat in a group not yet read, whose steps are all still to come, only extends the pass.
-  // Any other beat restarts the steps at the first one whose 12-sample window reaches it.
+  // it. A beat whose steps are all still to come only extends the pass, and any other beat restarts
+  // the steps at the first one whose 12-sample window reaches it.
   wire snoop_column = snoop_addr[20];
   wire [1:0] snoop_plane = snoop_addr[22:21];
   wire [1:0] snoop_count = snoop_addr[19:18];
@@ -305,14 +307,8 @@ module edge_prep
   logic signed [11:0] snoop_above_last;
   logic signed [9:0] snoop_left_first;
   logic signed [9:0] snoop_left_last;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [7:0] snoop_above_reach;
-  logic [7:0] snoop_left_reach;
-  // verilator lint_on UNUSEDSIGNAL
   logic snoop_above_hit;
   logic snoop_left_hit;
-  logic snoop_above_read;
-  logic snoop_left_read;
   logic [4:0] snoop_above_step;
   logic [4:0] snoop_left_step;
   logic [4:0] snoop_above_stop;
@@ -323,7 +319,6 @@ module edge_prep
   logic snoop_left_holds_end;
   logic corner_moved;
   logic seen;
-  logic seen_late;
   logic [4:0] seen_step;
   logic [4:0] seen_stop;
 
@@ -348,12 +343,6 @@ module edge_prep
     snoop_left_hit = watching && snoop_valid && have_left && snoop_column && snoop_plane == block.plane &&
                      snoop_x4 == block.x4 - 10'd1 && snoop_left_last >= -10'sd1 &&
                      snoop_left_first < signed'({2'd0, left_valid});
-
-    // Group already read
-    snoop_above_reach = 8'(snoop_above_first) + {4'd0, block.x4[1:0], 2'b00};
-    snoop_left_reach = 8'(snoop_left_first) + {4'd0, block.y4[1:0], 2'b00};
-    snoop_above_read = snoop_above_first < 12'sd0 || snoop_above_reach[7:4] < above_index;
-    snoop_left_read = snoop_left_first < 10'sd0 || snoop_left_reach[7:4] < left_index;
 
     // First and last step that see the beat
     // The last available and the end sample are copied into later samples, so a beat that holds
@@ -395,16 +384,13 @@ module edge_prep
     corner_moved = watching && !origin && corner_hit;
     seen_step = 5'd0;
     seen_stop = last_step;
-    seen_late = 1'b1;
     if (!corner_moved) begin
       if (snoop_above_hit) begin
         seen_step = snoop_above_step;
         seen_stop = snoop_above_stop;
-        seen_late = snoop_above_read;
       end else begin
         seen_step = snoop_left_step;
         seen_stop = snoop_left_stop;
-        seen_late = snoop_left_read;
       end
     end
     if (seen_stop > last_step) begin
@@ -414,9 +400,42 @@ module edge_prep
     seen = (snoop_above_hit || snoop_left_hit || corner_moved) && seen_step <= seen_stop;
   end
 
-  // Beat acted on a cycle later
+  // Quarters of each copy that the beat writes, and its pixels turned to their place in a group
+  logic [9:0] snoop_above_quarter;
+  logic [7:0] snoop_left_quarter;
+  logic [35:0] snoop_above_quarters_next;
+  logic [35:0] snoop_left_quarters_next;
+  logic [1:0] snoop_rotation;
+  logic [2:0] snoop_quarter_count;
+  pixel_t [15:0] snoop_pixels_next;
+
+  always_comb begin
+    snoop_above_quarter = snoop_x4 - {block.x4[9:2], 2'b00};
+    snoop_left_quarter = snoop_y4 - {block.y4[7:2], 2'b00};
+    case (snoop_count)
+      2'd0: snoop_quarter_count = 3'd1;
+      2'd1: snoop_quarter_count = 3'd2;
+      default: snoop_quarter_count = 3'd4;
+    endcase
+    for (int q = 0; q < 36; q++) begin
+      snoop_above_quarters_next[q] = snoop_above_hit && 10'(10'(q) - snoop_above_quarter) < 10'(snoop_quarter_count);
+      snoop_left_quarters_next[q] = snoop_left_hit && 8'(8'(q) - snoop_left_quarter) < 8'(snoop_quarter_count);
+    end
+    snoop_rotation = snoop_column ? snoop_y4[1:0] : snoop_x4[1:0];
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        snoop_pixels_next[4 * q + p] = snoop_data[40 * 32'(2'(2'(q) - snoop_rotation)) + 10 * p +: 10];
+      end
+    end
+  end
+
+  // Snoop register: the beat's pixels and its decoded hit, acted on a cycle later
   logic hit;
-  logic hit_late;
+  logic snoop_above_write;
+  logic snoop_left_write;
+  logic [35:0] snoop_above_quarters;
+  logic [35:0] snoop_left_quarters;
+  pixel_t [15:0] snoop_pixels;
   logic [4:0] hit_step;
   logic [4:0] hit_stop;
   logic restart;
@@ -427,12 +446,18 @@ module edge_prep
   always_ff @(posedge clk) begin
     if (reset || accept) begin
       hit <= 1'b0;
+      snoop_above_write <= 1'b0;
+      snoop_left_write <= 1'b0;
     end else begin
       hit <= seen;
+      snoop_above_write <= snoop_above_hit;
+      snoop_left_write <= snoop_left_hit;
     end
-    hit_late <= seen_late;
     hit_step <= seen_step;
     hit_stop <= seen_stop;
+    snoop_above_quarters <= snoop_above_quarters_next;
+    snoop_left_quarters <= snoop_left_quarters_next;
+    snoop_pixels <= snoop_pixels_next;
   end
 
   // Beats of earlier blocks end before a watched block settles
@@ -442,9 +467,9 @@ module edge_prep
   // Neighbor requests
   logic fetch;
   logic [3:0] above_index;
-  // verilator lint_off UNUSEDSIGNAL
   logic [3:0] left_index;
-  // verilator lint_on UNUSEDSIGNAL
+  logic above_owed;
+  logic left_owed;
 
   assign fetch = state == STATE_SETUP || state == STATE_RUN;
   assign above_req_plane = block.plane;
@@ -495,13 +520,14 @@ module edge_prep
   end
 
   logic [4:0] step;
+  logic [4:0] issue_step;
   pixel_t corner_unfiltered;
   pixel_t corner_value;
 
   always_ff @(posedge clk) begin
     corner_sample <= origin ? corner_saved : corner_rd_data;
     corner_times_six <= {1'b0, corner_sample, 2'b00} + {2'b00, corner_sample, 1'b0};
-    if (step == 5'd0) begin
+    if (issue_step == 5'd0) begin
       corner_unfiltered <= corner_unfiltered_next;
       corner_value <= corner_value_next;
     end
@@ -524,9 +550,6 @@ module edge_prep
     .clk(clk),
     .reset(reset),
     .start(accept),
-    .start_quarter(prep_block.x4[1:0]),
-    .restart(restart),
-    .restart_step(restart_from),
     .fetch(fetch),
     .quarter(block.x4[1:0]),
     .groups(above_groups),
@@ -547,10 +570,14 @@ module edge_prep
     .req_index(above_index),
     .rsp_valid(above_rsp_valid),
     .rsp_data(above_rsp_data),
+    .owed(above_owed),
+    .snoop_write(snoop_above_write),
+    .snoop_quarters(snoop_above_quarters),
+    .snoop_data(snoop_pixels),
     .first_value(above_first),
     .first_times_five(above_first_times_five),
     .last_value(above_last_value),
-    .step(step),
+    .step(issue_step),
     .step_ready(above_step_ready),
     .step_go(step_go),
     .tap(above_tap),
@@ -563,9 +590,6 @@ module edge_prep
     .clk(clk),
     .reset(reset),
     .start(accept),
-    .start_quarter(prep_block.y4[1:0]),
-    .restart(restart),
-    .restart_step(restart_from),
     .fetch(fetch),
     .quarter(block.y4[1:0]),
     .groups(left_groups),
@@ -586,10 +610,14 @@ module edge_prep
     .req_index(left_index),
     .rsp_valid(left_rsp_valid),
     .rsp_data(left_rsp_data),
+    .owed(left_owed),
+    .snoop_write(snoop_left_write),
+    .snoop_quarters(snoop_left_quarters),
+    .snoop_data(snoop_pixels),
     .first_value(left_first),
     .first_times_five(left_first_times_five),
     .last_value(left_last_value),
-    .step(step),
+    .step(issue_step),
     .step_ready(left_step_ready),
     .step_go(step_go),
     .tap(left_tap),
@@ -607,10 +635,14 @@ module edge_prep
   logic [4:0] filter_step;
 
   // Restart and extension
-  // A restart drops the steps in flight and goes back to the oldest of them at the latest.
+  // A restart drops the steps in flight, goes back to the oldest of them at the latest and issues
+  // its first step in its own cycle, since the copy already holds the beat when that window reads it.
+  logic [4:0] stop_next;
+
   assign restart = hit && !extend;
-  assign extend = hit && !hit_late && state == STATE_RUN && hit_step >= step;
-  assign step_go = state == STATE_RUN && above_step_ready && left_step_ready && !restart && (corner_ready || origin);
+  assign extend = hit && state == STATE_RUN && hit_step >= step;
+  assign issue_step = restart ? restart_from : step;
+  assign step_go = (state == STATE_RUN || restart) && above_step_ready && left_step_ready && (corner_ready || origin);
 
   // Oldest step not written, and the end of the pass
   // A pass still under way keeps its own end.
@@ -637,13 +669,20 @@ module edge_prep
     end
   end
 
+  always_comb begin
+    stop_next = stop_step;
+    if (restart) begin
+      stop_next = restart_to;
+    end else if (extend && hit_stop > stop_step) begin
+      stop_next = hit_stop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == STATE_SETUP) begin
       stop_step <= setup_above_steps > setup_left_steps ? setup_above_steps : setup_left_steps;
-    end else if (restart) begin
-      stop_step <= restart_to;
-    end else if (extend && hit_stop > stop_step) begin
-      stop_step <= hit_stop;
+    end else begin
+      stop_step <= stop_next;
     end
   end
 
@@ -662,12 +701,12 @@ module edge_prep
   always_ff @(posedge clk) begin
     if (accept) begin
       step <= '0;
+    end else if (step_go) begin
+      step <= issue_step + 5'd1;
     end else if (restart) begin
       step <= restart_from;
-    end else if (step_go) begin
-      step <= step + 5'd1;
     end
-    window_step <= step;
+    window_step <= issue_step;
     sample_step <= window_step;
     filter_step <= sample_step;
   end
@@ -855,7 +894,7 @@ module edge_prep
   assign edge_done = last_sampled || (sample_valid && sample_step == stop_step);
   assign dc_done = params.pred_class != CLASS_DC || dc_near;
   assign settled = state == STATE_DRAIN && edge_done && dc_done && (prep_clear || !(block.wait_wb || origin)) &&
-                   !hit && !corner_moved;
+                   !hit && !corner_moved && !above_owed && !left_owed;
   assign finish = settled;
 
   // Corner-store load behind an origin block
@@ -922,12 +961,14 @@ module edge_prep
           state <= STATE_RUN;
         end
         STATE_RUN: begin
-          if (step_go && step == stop_step && !(extend && hit_stop > stop_step)) begin
+          if (step_go && issue_step == stop_next) begin
             state <= STATE_DRAIN;
           end
         end
         default: begin
-          if (restart) begin
+          if (step_go && issue_step == stop_next) begin
+            state <= STATE_DRAIN;
+          end else if (restart) begin
             state <= STATE_RUN;
           end else if (settled) begin
             state <= STATE_IDLE;

@@ -1,11 +1,12 @@
-// One side of the edge, above or left: reads, response queue, window and substitution
+// One side of the edge, above or left: reads, raw copy, window and substitution
 //
-// The side's 16-pixel responses go into a four-entry queue, and each step takes a 12-sample
-// window from its two oldest entries at the step's offset, 8 samples on from the last step (4
-// when the side is upsampled). The window is substituted and clamped here, so the filter only
-// adds. Requests are held back while the queue could overflow, because responses cannot wait.
-// A restart takes the side back to an earlier step, drops the responses still owed to the old
-// stream and reads again from the window's first group.
+// Every 16-pixel response of the first pass is kept in a raw copy of the side (9 groups, from the
+// group of the block's first sample), and a landing writeback beat is written into the same copy,
+// so the stores are read only once a block. Each step takes a 12-sample window from the copy at the
+// step's offset, 8 samples on from the last step (4 when the side is upsampled), and substitutes
+// and clamps it here, so the filter only adds. A quarter that a beat has written keeps the beat's
+// pixels against any later response, since that response may come from a read taken before the
+// beat's store write.
 module edge_side
   import intra_pred_pkg::*;
 #(
@@ -14,9 +15,6 @@ module edge_side
   input  logic clk,
   input  logic reset,
   input  logic start,
-  input  logic [1:0] start_quarter,
-  input  logic restart,
-  input  logic [4:0] restart_step,
   input  logic fetch,
   input  logic [1:0] quarter,
   input  logic [3:0] groups,
@@ -37,6 +35,10 @@ module edge_side
   output logic [3:0] req_index,
   input  logic rsp_valid,
   input  logic [159:0] rsp_data,
+  output logic owed,
+  input  logic snoop_write,
+  input  logic [35:0] snoop_quarters,
+  input  pixel_t [15:0] snoop_data,
   output pixel_t first_value,
   output logic [12:0] first_times_five,
   output pixel_t last_value,
@@ -51,65 +53,26 @@ module edge_side
 
   localparam int OFFSET = LEFT != 0 ? 2 : 3;
 
+  localparam int COPY = 144;
+
   pixel_t [15:0] samples;
 
   assign samples = rsp_data;
 
-  // Request and response counts
+  // Requests and responses of the first pass
   logic [3:0] sent;
   logic [3:0] received;
-  logic [2:0] fill_level;
-  logic pop;
-  logic signed [5:0] window_group;
-  logic signed [5:0] next_group;
-
-  // Group of a restart step's window, -1 when it starts on the corner side
-  logic [5:0] restart_quad;
-  logic signed [5:0] restart_group;
-  logic restart_before;
-  logic [3:0] restart_index;
-  logic [2:0] owed;
-  logic [2:0] discard;
-  logic [2:0] discard_next;
-  logic keep;
   logic response;
 
-  always_comb begin
-    restart_quad = upsample ? 6'(restart_step) + 6'(quarter) : {restart_step, 1'b0} + 6'(quarter);
-    restart_group = signed'({2'b00, restart_quad[5:2]}) - 6'(restart_quad[1:0] == 2'd0);
-    restart_before = restart_group < 6'sd0;
-    restart_index = restart_group >= signed'({2'b00, groups}) ? groups : 4'(restart_group);
-    if (restart_before) begin
-      restart_index = 4'd0;
-    end
-  end
-
-  // A request taken in the restart cycle still belongs to the old stream
-  assign owed = 3'(sent - received) + 3'(req_valid && req_ready) - 3'(response);
-  assign response = rsp_valid && keep;
+  assign response = rsp_valid;
   assign req_index = sent;
-  assign req_valid = fetch && sent != groups && 4'(sent - received) + 4'(fill_level) < 4'd3;
-
-  // Responses of an old stream
-  // The discard count has a flag of its own, since it gates every response.
-  always_comb begin
-    discard_next = discard - 3'(rsp_valid && !keep);
-    if (reset || start) begin
-      discard_next = '0;
-    end else if (restart) begin
-      discard_next = discard + owed - 3'(rsp_valid && !keep);
-    end
-  end
+  assign req_valid = fetch && sent != groups;
+  assign owed = sent != received;
 
   always_ff @(posedge clk) begin
-    discard <= discard_next;
-    keep <= discard_next == 3'd0;
     if (start) begin
       sent <= '0;
       received <= '0;
-    end else if (restart) begin
-      sent <= restart_index;
-      received <= restart_index;
     end else begin
       if (req_valid && req_ready) begin
         sent <= sent + 4'd1;
@@ -120,89 +83,99 @@ module edge_side
     end
   end
 
-  // Response queue, entry 0 the oldest group of the window
-  // The pop and the write slot are decided a cycle ahead and kept once an entry, so that no
-  // wide enable waits for the fill count.
-  pixel_t [15:0] entry [3];
-  logic [2:0] fill_next;
-  logic pop_next;
-  logic [2:0] pop_entry;
-  logic [2:0] write_entry;
+  // Raw copy and the quarters that beats have written
+  pixel_t [COPY-1:0] copy;
+  logic [COPY/4-1:0] beat_quarter;
+  logic [COPY/4-1:0] response_quarter;
 
-  assign fill_next = fill_level + 3'(response) - 3'(pop);
-  assign pop_next = step_go && next_group != window_group && fill_next != 3'd0;
+  always_comb begin
+    for (int q = 0; q < COPY / 4; q++) begin
+      response_quarter[q] = response && received == 4'(q / 4) && !beat_quarter[q] &&
+                            !(snoop_write && snoop_quarters[q]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      fill_level <= start_quarter == 2'd0 ? 3'd1 : 3'd0;
-      pop <= 1'b0;
-      pop_entry <= '0;
-      write_entry <= start_quarter == 2'd0 ? 3'b010 : 3'b001;
-    end else if (restart) begin
-      fill_level <= restart_before ? 3'd1 : 3'd0;
-      pop <= 1'b0;
-      pop_entry <= '0;
-      write_entry <= restart_before ? 3'b010 : 3'b001;
-    end else begin
-      fill_level <= fill_next;
-      pop <= pop_next;
-      pop_entry <= {3{pop_next}};
-      for (int slot = 0; slot < 3; slot++) begin
-        write_entry[slot] <= fill_next - 3'(pop_next) == 3'(slot);
-      end
+      beat_quarter <= '0;
+    end else if (snoop_write) begin
+      beat_quarter <= beat_quarter | snoop_quarters;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      if (response && write_entry[slot]) begin
-        entry[slot] <= samples;
-      end else if (pop_entry[slot] && slot < 2) begin
-        entry[slot] <= entry[(slot + 1) % 3];
+    for (int q = 0; q < COPY / 4; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (snoop_write && snoop_quarters[q]) begin
+          copy[4 * q + p] <= snoop_data[4 * (q % 4) + p];
+        end else if (response_quarter[q]) begin
+          copy[4 * q + p] <= samples[4 * (q % 4) + p];
+        end
       end
     end
   end
 
-  // Captured samples
-  // The first sample is shown in the cycle it arrives, for the corner taken with the first step
+  // First, last and end sample, each taken with the write of its quarter
+  // The first sample is shown in the cycle it is written, for the corner taken with the first step.
   pixel_t end_value;
   pixel_t first_kept;
-  logic [12:0] first_kept_five;
+  logic first_snooped;
   logic first_arrives;
+  logic [7:0] last_index;
+  logic [7:0] end_index;
+  logic last_snooped;
+  logic last_arrives;
+  logic end_snooped;
+  logic end_arrives;
 
-  assign first_arrives = response && received == 4'd0;
-  assign first_value = first_arrives ? samples[{quarter, 2'b00}] : first_kept;
-  assign first_times_five = first_arrives ? 13'(samples[{quarter, 2'b00}]) + {1'b0, samples[{quarter, 2'b00}], 2'b00} :
-                                            first_kept_five;
+  assign last_index = {last_group, last_position};
+  assign end_index = {end_group, end_position};
+  assign first_snooped = snoop_write && snoop_quarters[quarter];
+  assign first_arrives = response_quarter[quarter];
+  assign last_snooped = snoop_write && snoop_quarters[last_index[7:2]];
+  assign last_arrives = response_quarter[last_index[7:2]];
+  assign end_snooped = snoop_write && snoop_quarters[end_index[7:2]];
+  assign end_arrives = response_quarter[end_index[7:2]];
+
+  always_comb begin
+    if (first_snooped) begin
+      first_value = snoop_data[{quarter, 2'b00}];
+    end else if (first_arrives) begin
+      first_value = samples[{quarter, 2'b00}];
+    end else begin
+      first_value = first_kept;
+    end
+    first_times_five = 13'(first_value) + {1'b0, first_value, 2'b00};
+  end
 
   always_ff @(posedge clk) begin
-    if (first_arrives) begin
-      first_kept <= first_value;
-      first_kept_five <= first_times_five;
-    end
-    if (response && received == last_group) begin
+    first_kept <= first_value;
+    if (last_snooped) begin
+      last_value <= snoop_data[last_position];
+    end else if (last_arrives) begin
       last_value <= samples[last_position];
     end
-    if (response && received == end_group) begin
+    if (end_snooped) begin
+      end_value <= snoop_data[end_position];
+    end else if (end_arrives) begin
       end_value <= samples[end_position];
     end
   end
 
   // Step issue: window place, readiness and per-sample flags
   logic [5:0] window_quad;
-  logic [5:0] next_quad;
   logic signed [8:0] window_first;
   logic [11:0] corner_side_next;
   logic [11:0] beyond_next;
   logic [11:0] past_next;
   logic [7:0] dc_next;
 
+  logic signed [5:0] window_group;
+
   always_comb begin
     window_quad = upsample ? 6'(step) + 6'(quarter) : {step, 1'b0} + 6'(quarter);
-    next_quad = window_quad + (upsample ? 6'd1 : 6'd2);
     window_group = signed'({2'b00, window_quad[5:2]}) - 6'(window_quad[1:0] == 2'd0);
-    next_group = signed'({2'b00, next_quad[5:2]}) - 6'(next_quad[1:0] == 2'd0);
-    // Response taken in its own cycle
+    // A response or beat written in this cycle is in the copy when the window reads it
     step_ready = window_group + 6'sd2 <= signed'({2'b00, received}) + 6'(response) || received == groups;
 
     window_first = upsample ? signed'({2'b00, step, 2'b00}) - signed'(9'(OFFSET))
@@ -233,7 +206,7 @@ module edge_side
   logic [11:0] beyond;
   logic [11:0] past;
   logic [7:0] dc_flag;
-  logic [1:0] alignment;
+  logic [5:0] window_base;
   logic window_live;
 
   always_ff @(posedge clk) begin
@@ -242,7 +215,7 @@ module edge_side
       beyond <= beyond_next;
       past <= past_next;
       dc_flag <= dc_next;
-      alignment <= window_quad[1:0];
+      window_base <= window_quad;
     end
   end
 
@@ -255,21 +228,19 @@ module edge_side
   end
 
 
-  // Window from the two oldest entries, then substitution and the tap clamp
-  pixel_t [31:0] pair;
+  // Window from the copy, then substitution and the tap clamp
+  // Samples before the copy or past it are always replaced by the corner, the last or the end sample.
   pixel_t [11:0] raw;
   pixel_t end_final;
 
-  assign pair = {entry[1], entry[0]};
-
   always_comb begin
     for (int index = 0; index < 12; index++) begin
-      case (alignment)
-        2'd0: raw[index] = pair[16 - OFFSET + index];
-        2'd1: raw[index] = pair[4 - OFFSET + index];
-        2'd2: raw[index] = pair[8 - OFFSET + index];
-        default: raw[index] = pair[12 - OFFSET + index];
-      endcase
+      raw[index] = '0;
+      for (int base = 0; base < COPY / 4 + 2; base++) begin
+        if (window_base == 6'(base) && 4 * base - OFFSET + index >= 0 && 4 * base - OFFSET + index < COPY) begin
+          raw[index] = copy[4 * base - OFFSET + index];
+        end
+      end
     end
     if (!have) begin
       end_final = fill;

@@ -135,6 +135,7 @@ module intra_pred #(
   logic corner_hit;
   logic snoop_valid;
   logic [22:0] snoop_addr;
+  logic [159:0] snoop_data;
 
   logic [7:0] es_wen;
   logic [7:0][4:0] es_waddr;
@@ -227,6 +228,7 @@ module intra_pred #(
     .wb_block_seen(wb_block_seen),
     .snoop_valid(snoop_valid),
     .snoop_addr(snoop_addr),
+    .snoop_data(snoop_data),
     .above_req_ready(above_req_ready),
     .above_req_valid(above_req_valid),
     .above_req_plane(above_req_plane),
@@ -288,6 +290,7 @@ module intra_pred #(
     .corner_hit(corner_hit),
     .snoop_valid(snoop_valid),
     .snoop_addr(snoop_addr),
+    .snoop_data(snoop_data),
     .es_wen(es_wen),
     .es_waddr(es_waddr),
     .es_wdata(es_wdata),

@@ -19,6 +19,7 @@ module neighbor_stores
   output logic wb_block_seen,
   output logic snoop_valid,
   output logic [22:0] snoop_addr,
+  output logic [159:0] snoop_data,
 
   output logic above_req_ready,
   input  logic above_req_valid,
@@ -93,6 +94,7 @@ module neighbor_stores
   // Beats shown to edge preparation
   assign snoop_valid = beat_valid;
   assign snoop_addr = beat_addr[22:0];
+  assign snoop_data = beat_data;
   assign wb_block_seen = beat_valid && beat_addr[23];
 
   wire beat_last = beat_addr[23];
