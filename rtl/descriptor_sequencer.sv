@@ -6,7 +6,9 @@
 // owed by earlier blocks have all been seen. Prepared blocks issue strictly in order, a lane block as
 // one lane group a cycle and a filter-intra block as one start pulse. We keep the group in the issue
 // register and the group after it in a second register, so the issue register only ever selects
-// between the two and all stepping logic sits in front of the second one.
+// between the two and all stepping logic sits in front of the second one. A directional block that
+// waits for writebacks issues as soon as its half is staged, and the lanes hold each of its groups
+// in the tap register until the steps it reads are written.
 module descriptor_sequencer
   import intra_pred_pkg::*;
 #(
@@ -30,6 +32,9 @@ module descriptor_sequencer
   input  logic prep_done_half,
   output logic iss_valid,
   output issue_t iss,
+  input  logic tap_hold,
+  output logic [1:0] half_settled,
+  output logic clear_seen,
   input  logic lane_done,
   input  logic lane_done_half,
   output logic fi_start,
@@ -274,6 +279,9 @@ module descriptor_sequencer
   // Preparation request
   logic [1:0] half_busy;
   logic [1:0] half_ready;
+  logic [1:0] half_early;
+  logic prep_clear_before;
+  logic head_origin;
   logic [1:0] half_queued;
   slot_t staged [2];
 
@@ -292,6 +300,31 @@ module descriptor_sequencer
       staged[prep_half] <= first_slot(prep_half, queue_block[0], head_params);
     end
   end
+
+  // Halves whose groups the lanes check against the written steps
+  always_comb begin
+    if (queue_block[0].plane == 2'd0) begin
+      head_origin = queue_block[0].x4[4:0] == 5'd0 && queue_block[0].y4[4:0] == 5'd0;
+    end else begin
+      head_origin = queue_block[0].x4[3:0] == 4'd0 && queue_block[0].y4[3:0] == 4'd0;
+    end
+  end
+
+  // prep_done comes while the last step is still a cycle from the edge-store pins, so a held group
+  // takes the half as settled only from the cycle after, when a read meets that write at the forward
+  assign half_settled = half_ready;
+
+  // The last beat's restart lowers the written mark in prep_clear's first cycle, and a corner hit
+  // one cycle later, so the lanes take prep_clear once it has been high for a whole cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prep_clear_before <= 1'b0;
+    end else begin
+      prep_clear_before <= prep_clear;
+    end
+  end
+
+  assign clear_seen = prep_clear && prep_clear_before;
 
   // Group selection
   slot_t current;
@@ -338,7 +371,8 @@ module descriptor_sequencer
   logic issue_possible;
   logic start_possible;
 
-  assign candidate_ready = half_ready[candidate.group.half] || (prep_done && prep_done_half == candidate.group.half);
+  assign candidate_ready = half_ready[candidate.group.half] || (prep_done && prep_done_half == candidate.group.half) ||
+                           half_early[candidate.group.half];
   assign filter_busy = (fi_running && !fi_done) || fi_start;
   assign lanes_idle = lane_blocks == 2'd0 && !iss_valid;
   assign issue_possible = candidate_present && !candidate.filter && candidate_ready && ow_space && !filter_busy;
@@ -350,7 +384,7 @@ module descriptor_sequencer
   // stop just after a completed east group of two lane groups shows at the port a cycle late.
   logic issue_loaded;
 
-  assign iss_valid = issue_loaded && !alarm;
+  assign iss_valid = issue_loaded && !alarm && !tap_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -383,6 +417,7 @@ module descriptor_sequencer
       half_busy <= 2'b00;
       half_ready <= 2'b00;
       half_queued <= 2'b00;
+      half_early <= 2'b00;
       fi_running <= 1'b0;
       fi_active_half <= 1'b0;
       lane_blocks <= 2'd0;
@@ -398,6 +433,7 @@ module descriptor_sequencer
           half_busy[h] <= 1'b1;
           half_ready[h] <= 1'b0;
           half_queued[h] <= 1'b1;
+          half_early[h] <= (queue_block[0].wait_wb || head_origin) && head_params.pred_class == CLASS_DIRECTIONAL;
         end
         if (prep_done && prep_done_half == 1'(h)) begin
           half_ready[h] <= 1'b1;

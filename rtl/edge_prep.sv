@@ -55,6 +55,9 @@ module edge_prep
   output pixel_t [1:0] side_above_last,
   output pixel_t [1:0] side_left_last,
   output pixel_t [1:0] side_dc,
+  output logic [5:0] written,
+  output logic [4:0] above_last_step,
+  output logic [4:0] left_last_step,
   output logic busy
 );
 
@@ -710,6 +713,37 @@ module edge_prep
     sample_step <= window_step;
     filter_step <= sample_step;
   end
+
+  // Written mark: the count of steps, from step 0, whose results are at the edge-store pins
+  // A restart takes the mark back to its first redone step in its own cycle, and the step in the
+  // filter stage then is not counted, since its window was read before the beat. Once the redo
+  // writes the end of its range, the steps after it stand as an earlier pass wrote them.
+  logic [5:0] written_count;
+  logic [5:0] written_high;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      written_count <= '0;
+      written_high <= '0;
+    end else if (restart) begin
+      if (6'(restart_from) < written_count) begin
+        written_count <= 6'(restart_from);
+      end
+    end else if (filter_valid && 6'(filter_step) == written_count) begin
+      if (filter_step == stop_step && written_high > 6'(filter_step) + 6'd1) begin
+        written_count <= written_high;
+      end else begin
+        written_count <= 6'(filter_step) + 6'd1;
+      end
+      if (6'(filter_step) + 6'd1 > written_high) begin
+        written_high <= 6'(filter_step) + 6'd1;
+      end
+    end
+  end
+
+  assign written = restart && 6'(restart_from) < written_count ? 6'(restart_from) : written_count;
+  assign above_last_step = above_steps;
+  assign left_last_step = left_steps;
 
   pixel_t [7:0] above_result;
   pixel_t [7:0] left_result;

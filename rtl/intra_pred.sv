@@ -96,6 +96,12 @@ module intra_pred #(
   logic prep_done;
   logic prep_done_half;
   logic prep_busy;
+  logic tap_hold;
+  logic [1:0] half_settled;
+  logic clear_seen;
+  logic [5:0] prep_written;
+  logic [4:0] prep_above_last_step;
+  logic [4:0] prep_left_last_step;
   logic iss_valid;
   issue_t iss;
   logic lane_done;
@@ -206,6 +212,9 @@ module intra_pred #(
     .prep_done_half(prep_done_half),
     .iss_valid(iss_valid),
     .iss(iss),
+    .tap_hold(tap_hold),
+    .half_settled(half_settled),
+    .clear_seen(clear_seen),
     .lane_done(lane_done),
     .lane_done_half(lane_done_half),
     .fi_start(fi_start),
@@ -300,6 +309,9 @@ module intra_pred #(
     .side_above_last(side_above_last),
     .side_left_last(side_left_last),
     .side_dc(side_dc),
+    .written(prep_written),
+    .above_last_step(prep_above_last_step),
+    .left_last_step(prep_left_last_step),
     .busy(prep_busy)
   );
 
@@ -328,6 +340,13 @@ module intra_pred #(
     .reset(core_reset),
     .iss_valid(iss_valid),
     .iss(iss),
+    .alarm(alarm),
+    .half_settled(half_settled),
+    .clear_seen(clear_seen),
+    .written(prep_written),
+    .above_last_step(prep_above_last_step),
+    .left_last_step(prep_left_last_step),
+    .hold(tap_hold),
     .es_ren(es_ren),
     .es_raddr(es_raddr),
     .es_rdata(es_rdata),

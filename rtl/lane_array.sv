@@ -1,7 +1,8 @@
 // Lane group pipeline: taps, edge-store window, lanes, Paeth and DC
 //
-// One lane group enters in every cycle with iss_valid and leaves exactly seven
-// cycles later, with no stall anywhere in between. The tap crossbar covers the
+// One lane group enters in every cycle with iss_valid and leaves seven cycles later.
+// The only stall is the tap register (t+1), which holds a group under the alarm or
+// while edge preparation has not yet written the steps that the group reads. The tap crossbar covers the
 // cycles up to its crossbar register (t+4), the lanes and the Paeth/DC unit the
 // three after it, and the group's valid bit and description travel beside the
 // data. The groups of a block must arrive in order from the one with
@@ -16,6 +17,13 @@ module lane_array
 
   input  logic iss_valid,
   input  issue_t iss,
+  input  logic alarm,
+  input  logic [1:0] half_settled,
+  input  logic clear_seen,
+  input  logic [5:0] written,
+  input  logic [4:0] above_last_step,
+  input  logic [4:0] left_last_step,
+  output logic hold,
 
   output logic [7:0] es_ren,
   output logic [7:0][4:0] es_raddr,
@@ -58,13 +66,15 @@ module lane_array
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= {valid[6:1], iss_valid};
+      valid <= {valid[6:2], valid[1] && !hold, hold ? valid[1] : iss_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    info[1] <= iss_info;
-    pred_class[1] <= iss.params.pred_class;
+    if (!hold) begin
+      info[1] <= iss_info;
+      pred_class[1] <= iss.params.pred_class;
+    end
     for (int s = 2; s <= 7; s++) begin
       info[s] <= info[s - 1];
     end
@@ -108,6 +118,14 @@ module lane_array
     .reset(reset),
     .iss_valid(iss_valid),
     .iss(iss),
+    .group_valid_q1(valid[1]),
+    .alarm(alarm),
+    .half_settled(half_settled),
+    .clear_seen(clear_seen),
+    .written(written),
+    .above_last_step(above_last_step),
+    .left_last_step(left_last_step),
+    .hold(hold),
     .es_ren(es_ren),
     .es_raddr(es_raddr),
     .es_rdata(es_rdata),

@@ -19,6 +19,16 @@ module tap_crossbar
   input  logic iss_valid,
   input  issue_t iss,
 
+  // Hold of the tap register (t+1) for a group of a half still in preparation
+  input  logic group_valid_q1,
+  input  logic alarm,
+  input  logic [1:0] half_settled,
+  input  logic clear_seen,
+  input  logic [5:0] written,
+  input  logic [4:0] above_last_step,
+  input  logic [4:0] left_last_step,
+  output logic hold,
+
   output logic [7:0] es_ren,
   output logic [7:0][4:0] es_raddr,
   input  logic [7:0][39:0] es_rdata,
@@ -236,17 +246,23 @@ module tap_crossbar
   end
 
   // Edge-store read address (t+1)
+  // A held group keeps reading, and the read at the edge that releases it is the one it uses.
+  logic [6:0] window_quad_q1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       es_ren <= '0;
-    end else begin
+    end else if (!hold) begin
       es_ren <= {8{iss_valid && iss.params.pred_class != CLASS_DC}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      es_raddr[b] <= {iss.half, window_quad[6:3] + 4'(3'(b) < window_quad[2:0])};
+    if (!hold) begin
+      for (int b = 0; b < 8; b++) begin
+        es_raddr[b] <= {iss.half, window_quad[6:3] + 4'(3'(b) < window_quad[2:0])};
+      end
+      window_quad_q1 <= window_quad;
     end
   end
 
@@ -287,21 +303,57 @@ module tap_crossbar
   logic [GB-1:0] group_q1;
 
   always_ff @(posedge clk) begin
-    sum_above_q1 <= lane0_above;
-    sum_left_q1 <= lane0_left;
-    column_q1 <= column;
-    run_log_q1 <= run_log;
-    wlog2_q1 <= wlog2;
-    hlog2_q1 <= hlog2;
-    zone2_q1 <= zone2;
-    left_only_q1 <= left_only;
-    directional_q1 <= directional;
-    up_above_q1 <= up_above;
-    up_left_q1 <= up_left;
-    kmax_q1 <= kmax;
-    half_q1 <= iss.half;
-    group_q1 <= iss.first_pixel[11:LB];
+    if (!hold) begin
+      sum_above_q1 <= lane0_above;
+      sum_left_q1 <= lane0_left;
+      column_q1 <= column;
+      run_log_q1 <= run_log;
+      wlog2_q1 <= wlog2;
+      hlog2_q1 <= hlog2;
+      zone2_q1 <= zone2;
+      left_only_q1 <= left_only;
+      directional_q1 <= directional;
+      up_above_q1 <= up_above;
+      up_left_q1 <= up_left;
+      kmax_q1 <= kmax;
+      half_q1 <= iss.half;
+      group_q1 <= iss.first_pixel[11:LB];
+    end
   end
+
+  // Steps that the window reads
+  // Above step s holds k = 256 + 8s to 263 + 8s and left step s k = 248 - 8s to 255 - 8s, and each
+  // side's step is capped at the last one that side writes. The group leaves once every such step
+  // is at the edge-store pins, where a read at the same edge takes it through the forward.
+  logic [9:0] window_low;
+  logic [9:0] window_high;
+  logic [5:0] above_need;
+  logic [5:0] left_need;
+  logic [5:0] need;
+  logic checked;
+
+  always_comb begin
+    window_low = {1'b0, window_quad_q1, 2'b00};
+    window_high = window_low + 10'd31;
+    above_need = 6'((window_high - 10'd256) >> 3);
+    if (above_need > 6'(above_last_step)) begin
+      above_need = 6'(above_last_step);
+    end
+    left_need = 6'((10'd255 - window_low) >> 3);
+    if (left_need > 6'(left_last_step)) begin
+      left_need = 6'(left_last_step);
+    end
+    need = 6'd0;
+    if (window_high >= 10'd256) begin
+      need = above_need + 6'd1;
+    end
+    if (window_low <= 10'd255 && left_need + 6'd1 > need) begin
+      need = left_need + 6'd1;
+    end
+    checked = group_valid_q1 && !half_settled[half_q1];
+    hold = alarm || (checked && (!clear_seen || need > written));
+  end
+
 
   // Group controls carried to the crossbar
   logic zone2_q2;
@@ -401,8 +453,10 @@ module tap_crossbar
       end
 
       always_ff @(posedge clk) begin
-        dx_part_q1 <= dx_part;
-        dy_part_q1 <= dy_part;
+        if (!hold) begin
+          dx_part_q1 <= dx_part;
+          dy_part_q1 <= dy_part;
+        end
       end
     end
 
