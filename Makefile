@@ -163,17 +163,15 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram7_128x64 fakeram_32x46 fakeregfile_32x46 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(PROJECT)/views/volt_temp_sensor.lef
 
-# The viewer here writes no PNG itself, so it saves a JPEG that ImageMagick turns into one.
+# Macros by store, the sensor's keep-out, where each unit's registers sit and the
+# pins by edge, with the power straps faint and no signal wires
 define picture_recipe
 	mkdir -p $(@D)/logs
-	{ for lef in $(LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def $(abspath $<)"; \
-	  echo "save_image -resolution 0.1 $(abspath $(@:.png=.jpg))"; } > $(@:.png=.tcl)
-	rm -f $(@:.png=.jpg)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(@:.png=.tcl) \
-		> $(@D)/logs/picture.log 2>&1 || { tail -5 $(@D)/logs/picture.log; exit 1; }
-	@test -s $(@:.png=.jpg) || { echo "picture: no image written"; exit 1; }
-	magick $(@:.png=.jpg) $@
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/floorplan_picture.py -rd layout_def=$(abspath $<) \
+		-rd lefs="$(LEFS)" -rd out=$(abspath $@) > $(@D)/logs/picture.log 2>&1 \
+		|| { grep -v '^Warning' $(@D)/logs/picture.log | tail -5; exit 1; }
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
 endef
 
 $(BUILD)/place/intra_pred.png: $(BUILD)/place/intra_pred.def
