@@ -24,7 +24,10 @@
   "rtl/filter_intra.sv",
   "rtl/output_writer.sv",
   "rtl/descriptor_sequencer.sv",
-  "rtl/intra_pred.sv"
+  "rtl/intra_pred.sv",
+  "rtl/edge_prep_checks.sv",
+  "rtl/regfile_checks.sv",
+  "rtl/checks_bind.sv"
  ],
  "inc": [
   "rtl"

@@ -184,4 +184,7 @@ module lane_array
     .out_pixels(out_pixels)
   );
 
+  // No group leaves the tap register while the synchronized alarm is high
+  tap_stops_under_alarm: assert property (@(posedge clk) disable iff (reset) alarm && valid[1] |=> valid[1] && !valid[2]);
+
 endmodule

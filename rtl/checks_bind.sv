@@ -1,0 +1,3 @@
+// Simulation checks bound into the design, not part of the synthesized RTL
+bind edge_prep edge_prep_checks u_edge_prep_checks (.*);
+bind regfile_32x46 regfile_checks u_regfile_checks (.*);
