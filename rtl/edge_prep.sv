@@ -411,6 +411,10 @@ module edge_prep
   logic [1:0] snoop_rotation;
   logic [2:0] snoop_quarter_count;
   pixel_t [15:0] snoop_pixels_next;
+  logic snoop_above_takes_first_next;
+  logic snoop_left_takes_first_next;
+  pixel_t snoop_above_first_value_next;
+  pixel_t snoop_left_first_value_next;
 
   always_comb begin
     snoop_above_quarter = snoop_x4 - {block.x4[9:2], 2'b00};
@@ -430,6 +434,10 @@ module edge_prep
         snoop_pixels_next[4 * q + p] = snoop_data[40 * 32'(2'(2'(q) - snoop_rotation)) + 10 * p +: 10];
       end
     end
+    snoop_above_takes_first_next = snoop_above_quarters_next[block.x4[1:0]];
+    snoop_left_takes_first_next = snoop_left_quarters_next[block.y4[1:0]];
+    snoop_above_first_value_next = snoop_pixels_next[{block.x4[1:0], 2'b00}];
+    snoop_left_first_value_next = snoop_pixels_next[{block.y4[1:0], 2'b00}];
   end
 
   // Snoop register: the beat's pixels and its decoded hit, acted on a cycle later
@@ -439,6 +447,12 @@ module edge_prep
   logic [35:0] snoop_above_quarters;
   logic [35:0] snoop_left_quarters;
   pixel_t [15:0] snoop_pixels;
+  logic snoop_above_takes_first;
+  logic snoop_left_takes_first;
+  pixel_t snoop_above_first_value;
+  pixel_t snoop_left_first_value;
+  logic [12:0] snoop_above_first_five;
+  logic [12:0] snoop_left_first_five;
   logic [4:0] hit_step;
   logic [4:0] hit_stop;
   logic restart;
@@ -451,11 +465,19 @@ module edge_prep
       hit <= 1'b0;
       snoop_above_write <= 1'b0;
       snoop_left_write <= 1'b0;
+      snoop_above_takes_first <= 1'b0;
+      snoop_left_takes_first <= 1'b0;
     end else begin
       hit <= seen;
       snoop_above_write <= snoop_above_hit;
       snoop_left_write <= snoop_left_hit;
+      snoop_above_takes_first <= snoop_above_takes_first_next;
+      snoop_left_takes_first <= snoop_left_takes_first_next;
     end
+    snoop_above_first_value <= snoop_above_first_value_next;
+    snoop_left_first_value <= snoop_left_first_value_next;
+    snoop_above_first_five <= 13'(snoop_above_first_value_next) + {1'b0, snoop_above_first_value_next, 2'b00};
+    snoop_left_first_five <= 13'(snoop_left_first_value_next) + {1'b0, snoop_left_first_value_next, 2'b00};
     hit_step <= seen_step;
     hit_stop <= seen_stop;
     snoop_above_quarters <= snoop_above_quarters_next;
@@ -577,6 +599,9 @@ module edge_prep
     .snoop_write(snoop_above_write),
     .snoop_quarters(snoop_above_quarters),
     .snoop_data(snoop_pixels),
+    .snoop_first(snoop_above_takes_first),
+    .snoop_first_value(snoop_above_first_value),
+    .snoop_first_five(snoop_above_first_five),
     .first_value(above_first),
     .first_times_five(above_first_times_five),
     .last_value(above_last_value),
@@ -617,6 +642,9 @@ module edge_prep
     .snoop_write(snoop_left_write),
     .snoop_quarters(snoop_left_quarters),
     .snoop_data(snoop_pixels),
+    .snoop_first(snoop_left_takes_first),
+    .snoop_first_value(snoop_left_first_value),
+    .snoop_first_five(snoop_left_first_five),
     .first_value(left_first),
     .first_times_five(left_first_times_five),
     .last_value(left_last_value),

@@ -39,6 +39,9 @@ module edge_side
   input  logic snoop_write,
   input  logic [35:0] snoop_quarters,
   input  pixel_t [15:0] snoop_data,
+  input  logic snoop_first,
+  input  pixel_t snoop_first_value,
+  input  logic [12:0] snoop_first_five,
   output pixel_t first_value,
   output logic [12:0] first_times_five,
   output pixel_t last_value,
@@ -87,6 +90,11 @@ module edge_side
   pixel_t [COPY-1:0] copy;
   logic [COPY/4-1:0] beat_quarter;
   logic [COPY/4-1:0] response_quarter;
+  logic [63:0] snoop_quarters_wide;
+  logic [63:0] response_quarters_wide;
+
+  assign snoop_quarters_wide = 64'(snoop_quarters);
+  assign response_quarters_wide = 64'(response_quarter);
 
   always_comb begin
     for (int q = 0; q < COPY / 4; q++) begin
@@ -116,10 +124,11 @@ module edge_side
   end
 
   // First, last and end sample, each taken with the write of its quarter
-  // The first sample is shown in the cycle it is written, for the corner taken with the first step.
+  // The first sample is shown in the cycle it is written, for the corner taken with the first step,
+  // and a snooped one comes with its multiple of five already formed.
   pixel_t end_value;
   pixel_t first_kept;
-  logic first_snooped;
+  logic [12:0] first_kept_five;
   logic first_arrives;
   logic [7:0] last_index;
   logic [7:0] end_index;
@@ -130,26 +139,28 @@ module edge_side
 
   assign last_index = {last_group, last_position};
   assign end_index = {end_group, end_position};
-  assign first_snooped = snoop_write && snoop_quarters[quarter];
   assign first_arrives = response_quarter[quarter];
-  assign last_snooped = snoop_write && snoop_quarters[last_index[7:2]];
-  assign last_arrives = response_quarter[last_index[7:2]];
-  assign end_snooped = snoop_write && snoop_quarters[end_index[7:2]];
-  assign end_arrives = response_quarter[end_index[7:2]];
+  assign last_snooped = snoop_write && snoop_quarters_wide[last_index[7:2]];
+  assign last_arrives = response_quarters_wide[last_index[7:2]];
+  assign end_snooped = snoop_write && snoop_quarters_wide[end_index[7:2]];
+  assign end_arrives = response_quarters_wide[end_index[7:2]];
 
   always_comb begin
-    if (first_snooped) begin
-      first_value = snoop_data[{quarter, 2'b00}];
+    if (snoop_first) begin
+      first_value = snoop_first_value;
+      first_times_five = snoop_first_five;
     end else if (first_arrives) begin
       first_value = samples[{quarter, 2'b00}];
+      first_times_five = 13'(samples[{quarter, 2'b00}]) + {1'b0, samples[{quarter, 2'b00}], 2'b00};
     end else begin
       first_value = first_kept;
+      first_times_five = first_kept_five;
     end
-    first_times_five = 13'(first_value) + {1'b0, first_value, 2'b00};
   end
 
   always_ff @(posedge clk) begin
     first_kept <= first_value;
+    first_kept_five <= first_times_five;
     if (last_snooped) begin
       last_value <= snoop_data[last_position];
     end else if (last_arrives) begin

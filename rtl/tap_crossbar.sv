@@ -350,6 +350,11 @@ module tap_crossbar
     if (window_low <= 10'd255 && left_need + 6'd1 > need) begin
       need = left_need + 6'd1;
     end
+    // Smooth and Paeth groups also read side registers that the last step writes (the tails and
+    // the corner), so they wait for every step
+    if (!directional_q1) begin
+      need = 6'(above_last_step > left_last_step ? above_last_step : left_last_step) + 6'd1;
+    end
     checked = group_valid_q1 && !half_settled[half_q1];
     hold = alarm || (checked && (!clear_seen || need > written));
   end
