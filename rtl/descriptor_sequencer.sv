@@ -30,6 +30,7 @@ module descriptor_sequencer
   output logic prep_clear,
   input  logic prep_done,
   input  logic prep_done_half,
+  input  logic prep_settled,
   output logic iss_valid,
   output issue_t iss,
   input  logic tap_hold,
@@ -376,7 +377,10 @@ module descriptor_sequencer
   assign filter_busy = (fi_running && !fi_done) || fi_start;
   assign lanes_idle = lane_blocks == 2'd0 && !iss_valid;
   assign issue_possible = candidate_present && !candidate.filter && candidate_ready && ow_space && !filter_busy;
-  assign start_possible = candidate_present && candidate.filter && candidate_ready && !filter_busy && lanes_idle;
+  // The filter-intra engine reads only the side registers, which the last step has written in the
+  // cycle that edge preparation settles, so its start register loads then rather than after prep_done
+  assign start_possible = candidate_present && candidate.filter && !filter_busy && lanes_idle &&
+                          (candidate_ready || (prep_settled && prep_half != candidate.group.half));
 
   // Issue register
   // The synchronized alarm gates both sides of the issue register. The output gate drops the group

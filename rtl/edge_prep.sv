@@ -20,6 +20,7 @@ module edge_prep
   input  logic prep_clear,
   output logic prep_done,
   output logic prep_done_half,
+  output logic prep_settled,
   output logic above_req_valid,
   input  logic above_req_ready,
   output logic [1:0] above_req_plane,
@@ -958,6 +959,7 @@ module edge_prep
   assign settled = state == STATE_DRAIN && edge_done && dc_done && (prep_clear || !(block.wait_wb || origin)) &&
                    !hit && !corner_moved && !above_owed && !left_owed;
   assign finish = settled;
+  assign prep_settled = settled;
 
   // Corner-store load behind an origin block
   // The load keeps its own copy of the superblock, since the next block is taken in the cycle after.

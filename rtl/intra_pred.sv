@@ -96,6 +96,7 @@ module intra_pred #(
   logic prep_done;
   logic prep_done_half;
   logic prep_busy;
+  logic prep_settled;
   logic tap_hold;
   logic [1:0] half_settled;
   logic clear_seen;
@@ -210,6 +211,7 @@ module intra_pred #(
     .prep_clear(prep_clear),
     .prep_done(prep_done),
     .prep_done_half(prep_done_half),
+    .prep_settled(prep_settled),
     .iss_valid(iss_valid),
     .iss(iss),
     .tap_hold(tap_hold),
@@ -274,6 +276,7 @@ module intra_pred #(
     .prep_clear(prep_clear),
     .prep_done(prep_done),
     .prep_done_half(prep_done_half),
+    .prep_settled(prep_settled),
     .above_req_valid(above_req_valid),
     .above_req_ready(above_req_ready),
     .above_req_plane(above_req_plane),
