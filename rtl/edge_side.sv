@@ -90,11 +90,15 @@ module edge_side
   pixel_t [COPY-1:0] copy;
   logic [COPY/4-1:0] beat_quarter;
   logic [COPY/4-1:0] response_quarter;
+  logic [COPY/4-1:0] response_open;
   logic [63:0] snoop_quarters_wide;
-  logic [63:0] response_quarters_wide;
+  logic [63:0] response_open_wide;
 
+  // The first, last and end samples give a snooped pixel priority in their own muxes, so their
+  // response terms leave out the snoop and keep it off the corner-value path
+  assign response_open = {(COPY / 4){response}} & ~beat_quarter;
   assign snoop_quarters_wide = 64'(snoop_quarters);
-  assign response_quarters_wide = 64'(response_quarter);
+  assign response_open_wide = 64'(response_open);
 
   always_comb begin
     for (int q = 0; q < COPY / 4; q++) begin
@@ -139,11 +143,11 @@ module edge_side
 
   assign last_index = {last_group, last_position};
   assign end_index = {end_group, end_position};
-  assign first_arrives = response_quarter[quarter];
+  assign first_arrives = response_open[quarter] && received == 4'd0;
   assign last_snooped = snoop_write && snoop_quarters_wide[last_index[7:2]];
-  assign last_arrives = response_quarters_wide[last_index[7:2]];
+  assign last_arrives = response_open_wide[last_index[7:2]] && received == last_group;
   assign end_snooped = snoop_write && snoop_quarters_wide[end_index[7:2]];
-  assign end_arrives = response_quarters_wide[end_index[7:2]];
+  assign end_arrives = response_open_wide[end_index[7:2]] && received == end_group;
 
   always_comb begin
     if (snoop_first) begin
