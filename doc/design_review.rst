@@ -180,7 +180,11 @@ the working branch edge-prep-raw-copy (runs record, wbloop-3). That branch was
 never merged and did not survive the replacement of the working checkout, so
 the statuses below describe that build as it was last run, and none of its
 checks exists on main. The frozen RTL stays on the layout and in the release.
-Findings R3-8 to R3-17 were open on it.
+Findings R3-8 to R3-17 were open on it. The plan was built again on the frozen
+RTL, and the runs record wbloop-4 gives the state of each finding in that
+build: R3-1 to R3-5, R3-7, R3-9 (a, b), R3-10, R3-13 (on the whole window)
+and R3-15 are built, R3-1, R3-2, R3-3 and R3-7 have checks, and R3-6, R3-11,
+R3-12, R3-14, R3-16 and R3-17 remain open.
 
 .. list-table::
    :header-rows: 1

@@ -252,6 +252,16 @@ where w is over 128, so every weight fits four radix-4 digits and the
 product stage needs no carry chain. DC passes through the lane as the base
 alone.
 
+The tap register is the one place where a group can wait. It holds its group
+while the synchronized alarm is high, and it holds a group of a half that is
+still in preparation until ``prep_clear`` has been high for a whole cycle and
+the written mark covers every step that the group's 32-sample window reads.
+Above step s holds k = 256 + 8s to 263 + 8s and left step s k = 248 - 8s to
+255 - 8s, and each side's step is capped at the last step that side writes,
+so that a window past the edge cannot hold a group for ever. A group read at
+the edge that releases it takes the new words through the edge-store
+forward. The issue register holds the next group behind it.
+
 Edge preparation
 ----------------
 
@@ -271,17 +281,46 @@ filter type and the angle's distance to 90 or 180 degrees, as in the AV1
 specification. The DC value follows from the sums of AboveRow[0..w-1] and
 LeftCol[0..h-1] and is computed by exact division.
 
+Each side keeps a raw copy of its edge as the stores returned it, 9 groups
+of 16 samples from the group of the block's first sample, and every step
+takes its window from the copy. The stores are read once a block.
+
 A block that waits for writebacks is prepared from what the stores hold when
-it arrives, and edge preparation watches every writeback beat while it holds
-the block. A beat that lands on the block's edge or corner restarts the
-steps from the first one whose filter window reaches the beat, and the rerun
-ends at the step after the beat, or at the side's last step when the beat
-holds the last available sample or the end sample. Each step's DC partial sum
-is kept, so a rerun step replaces its own sum. The sequencer counts last
-beats and releases the block with ``prep_clear``, and ``prep_done`` rises when
-the last step has passed the filter's first stage. Every restart reads the
-stores again, which costs about 6 cycles before the first redone step; an
-upsampled side or a changed corner redoes the whole edge.
+it arrives, and edge preparation watches every writeback beat from the cycle
+after the block's setup until it releases the block. Reads in the setup
+cycle already wait behind a beat that is in the writeback input register, so
+earlier beats need no watching. A beat lands on the block when it is in the
+block's plane and is a row segment of row y - 1 that overlaps the above
+count, or a column segment of column x - 1 that overlaps the left count
+(rows modulo 256). At the end of its input-register cycle the beat's pixels
+and its decoded hit go into the snoop register, and in the next cycle the
+copy takes the pixels of the quarters (4 samples) that the beat holds. Each
+quarter has a bit that a landing beat sets, and a store response leaves
+such quarters alone, also in the snoop register's own cycle, because it may
+answer a read taken before the beat's store write.
+
+A landing beat restarts the steps in the snoop register's cycle from the
+first one whose filter window reaches the beat, and that step issues in the
+same cycle, since its window reads the copy in the next one. Both sides share
+one step counter, so the reach is taken on k across both sides (a beat on
+AboveRow[0] redoes left step 0 too). The rerun ends at the step after the
+beat, or at the side's last step when the beat holds the last available
+sample or the end sample, and a restart while steps are still pending lowers
+the start and keeps the larger end. Steps in flight inside the range are
+dropped and issued again. A beat whose steps are all still to come only
+extends the pass. Each step's DC partial sum is kept, so a rerun step replaces
+its own sum. A beat that changes the corner in the corner store, an upsampled
+side and a first pixel that fills a missing side redo the whole edge.
+
+Edge preparation shows a written mark, the number of steps from step 0 whose
+results are at the edge-store pins. A restart sets it back to the first
+redone step in the snoop register's cycle, and once the redo has written the
+end of its range the mark returns to its earlier height. The edge store
+forwards a word that is read at the edge it is written, so a read in the
+cycle in which a step counts in the mark sees that step. The sequencer counts
+last beats in the writeback input register and releases the block with
+``prep_clear`` in the next cycle, and ``prep_done`` rises when the last step
+has passed the filter's first stage.
 
 Filter intra
 ------------
@@ -320,12 +359,16 @@ Sequencer and the droop alarm
 -----------------------------
 
 The sequencer counts the last writeback beats and compares the count with
-each block's position in the descriptor stream. The alarm's first
+each block's position in the descriptor stream. A directional block that
+waits for writebacks or sits at a superblock origin issues as soon as its
+half is staged, and the lanes hold each of its groups in the tap register as
+described under Lane pipeline. Other blocks issue after ``prep_done``. The alarm's first
 synchronizer stage sits at the sensor's alarm pin, with a maximum delay of
 0.1 ns on that wire, and its second stage stops the issue register directly
 through a buffer tree, with no register between. The synchronized alarm also
 gates the issue register's output, so a group already loaded is held back
-rather than issued, and issues once the alarm falls. An alarm just after an
+rather than issued, and issues once the alarm falls. It stops the tap register
+in the same way. An alarm just after an
 edge is caught at the next edge, or one later when the first stage resolves
 low, so the first cycle without lane issue starts at most 3 core cycles after
 the alarm (4 for filter-intra cells). Assertions in the sequencer check that
@@ -445,6 +488,16 @@ up to 29 cycles (a 32-wide luma block), and that is the figure that sign-off
 judges (run release-1). A third design of edge preparation, with a raw copy of
 the edge, reached 18 cycles on the testbench but was never timing-closed or
 merged (runs record, wbloop-3).
+
+The figures above are those of the frozen RTL. The raw copy, the restart in
+the snoop register's cycle, the corner-store load after ``prep_done`` and the
+tap-register hold described in this document were built again on it, and on
+the whole bench the slowest loop is now 18 cycles over every width and plane
+(bench run of commit cc2c56c, test +test=filter +seed=5 and +test=workload
++seed=1). The slowest lane blocks left are DC blocks, whose value still comes
+through the redone steps, and the slowest filter-intra loop is 17 cycles (16
+wide), since the engine still starts from ``prep_done``. Edge preparation
+misses the clock in synthesis with these changes (runs record, wbloop-4).
 
 Floorplan
 ---------

@@ -1,0 +1,191 @@
+Writeback loop, fourth build of the raw-copy plan
+=================================================
+
+We rebuilt the reviewed plan of the runs record wbloop-3 (The changed plan as
+reviewed) on the frozen RTL, one step at a time, and ran the whole bench (the
+10 runs of ``design.json``, through sign-off's ``design`` and ``bench`` checks
+in Verilator, 3 or 4 jobs) on each step before committing it. The loop falls
+from 29 to 18 cycles over every width and plane, but the limit of 16 is not
+met yet, and edge preparation misses the clock in synthesis.
+
+What each step does
+-------------------
+
+========= ==================================================================
+Commit    Change
+========= ==================================================================
+f6b2a3e   The corner-store load follows ``prep_done`` of the origin block.
+          Writeback is held from the load's start until its last read is in
+          the command register (R3-4), each diagonal has a bit that a beat
+          sets so the load leaves it alone, and edge preparation takes the
+          next block during the load. That block's first step, which takes
+          the corner, waits for the cycle after the load is done (R3-5).
+789937f   Raw copy of each side (9 groups of 16 samples) in place of the
+          response queues. A landing beat goes into the snoop register at the
+          end of its input-register cycle and into the copy in the next one.
+          Quarter bits keep a response off the quarters that a beat wrote,
+          also in the snoop register's own cycle (R3-9 a and b). The restart
+          issues its first step in the snoop register's cycle, one step a
+          cycle, with one shared step counter for both sides (R3-10), one
+          pending range (R3-2) and in-flight steps in the range dropped.
+6ffbe80   A waiting directional block issues as soon as its half is staged.
+          The tap register holds each of its groups until ``prep_clear`` has
+          been high for a whole cycle and the written mark covers every step
+          that the group's 32-sample window reads, capped at each side's last
+          step (R3-13). The edge-store wrapper forwards a word read at the
+          edge it is written (R3-3), the alarm stops the tap register (R3-7),
+          and ``prep_clear`` comes from the last flag in the input register
+          (R3-15, unchanged).
+99e9856   Simulation checks bound into the design (not synthesized):
+          ``redo_range_written`` (R3-2), ``sides_never_meet`` (R3-1),
+          ``store_shadow`` on every edge-store bank (R3-3), and
+          ``tap_stops_under_alarm`` in the lane array (R3-7).
+cc2c56c   Smooth and Paeth blocks also issue early and wait in the tap
+          register for every step, because the tails and the corner of the
+          side registers are written by the last step. A snooped first sample
+          comes with its multiple of five from the snoop register.
+========= ==================================================================
+
+Bench figures
+-------------
+
+Every row is the whole bench of that commit, all 10 runs passing. The loop
+is the largest ``wb_loop_cycles`` of the two runs that print it (workload
+seed 1 and filter seed 5), and DR-3 is the filter run's slowest loop by
+width (4/8/16/32/64). The stimulus depends on the design's timing, so the
+blocks measured differ from row to row.
+
+========= ==== ==== ======================== =========== =========== ============== ===== ===== =====
+Commit    Loop DR-3 Lanes Y                  Lanes U     Lanes V     Filter Y       Lane  fi32  Alarm
+                                                                                    rate
+========= ==== ==== ======================== =========== =========== ============== ===== ===== =====
+de0f7b6   29   29   23 25 26 29 27           14 14 23 23 14 14 23 23 20 21 21 13    100   114   4
+f6b2a3e   28   26   23 25 23 26 14           14 14 14 14 14 14 14 14 20 21 21 15    100   101   4
+789937f   23   23   18 20 19 23 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    4
+6ffbe80   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+99e9856   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+cc2c56c   18   18   17 18 18 18 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+========= ==== ==== ======================== =========== =========== ============== ===== ===== =====
+
+The slowest loops left are DC blocks (18 cycles, for example block 184 of
+workload seed 1, luma (208,80) 16x16 DC_PRED, counts 32/16) and 16-wide
+filter-intra blocks (17). Both still wait for ``prep_done``, since the beat
+reaches their side registers and the DC value only through the redone steps.
+The filter-intra loop stays at 3 cycles, because the engine is unchanged.
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a broken copy in a scratch folder, with the
+whole bench. The copies were not committed.
+
+============================ ====================================== ==================================
+Check                        Broken copy                            Result
+============================ ====================================== ==================================
+``redo_range_written``       the step counter skips the step after  fails in all 10 runs (first at
+                             a restart's first step                 453 ns of workload seed 1, step 1
+                                                                    owed) and stops each run before
+                                                                    a pixel is compared wrong
+``store_shadow``             the edge-store forward never taken     fails in all 10 runs (first at
+                                                                    344 ns of workload seed 1)
+============================ ====================================== ==================================
+
+The first version of ``redo_range_written`` compared the owed steps at the
+cycle in which the block settles, when the last one or two redone steps are
+still in the sample and filter stages, and failed in every run while every
+pixel matched. The check now counts the steps in flight then, since no
+restart can drop them after that cycle. The lost branch's check reported
+misses in every run in the same way, and this may have been its cause, but
+that build cannot be looked at again. ``sides_never_meet``,
+``tap_stops_under_alarm`` and ``load_reads_first`` (the neighbor stores) were
+not run on a broken copy.
+
+Synthesis
+---------
+
+The project's synthesis at SS (``make synth``, 2 threads), on a copy of each
+commit whose synthesis script also reports the worst path of each group:
+
+========= ======= ================ ========= ========= ========= ========= ========= ===============
+Commit    Cells   Clock missed by  (a)       (b)       (c)       (d)       (e)       Edge
+          total   (estimate)       decode    snoop     copy      result    mark and  preparation
+                                             fanout    window    to store  hold      worst
+========= ======= ================ ========= ========= ========= ========= ========= ===============
+99e9856   111,092 83 ps            -9.1      -110.1    +241.1    +312.9    -37.1     -120.9
+cc2c56c   110,307 137 ps           -99.8     -67.8     +170.0    +307.6    +6.3      -155.9
+========= ======= ================ ========= ========= ========= ========= ========= ===============
+
+Slacks are report_checks figures in ps. The whole design's worst slack is
+-341 ps at 99e9856 and -306 ps at cc2c56c, both on the tap crossbar's
+``ahead_*`` registers, which the synthesis aim of 890 ps does not cover. The groups are (a) the writeback
+input register to the snoop register, (b) the snoop register to the rest of
+edge preparation, (c) the copy to the window and tap registers, (d) edge
+preparation's write registers to the edge-store banks (to the forward
+registers, which report_checks takes as the worst end), and (e) the mark,
+the hit and ``prep_clear`` to the tap register and the sequencer. At
+cc2c56c the worst path of edge preparation runs from ``params`` into the
+left edge filter's term registers, and the worst of the design is the tap
+crossbar's, as before. The frozen RTL missed by 94 ps (Tools, Synthesis
+settings).
+
+At cc2c56c the synthesized netlist holds 110,307 cells, 21,654 of them
+registers, and 24,159.4 um2 with the macros (scripts/unit_cells.py, totals
+equal to the synthesis report). Edge preparation has 43,033 cells (28,135
+frozen), the neighbor stores 10,151, the lane array 17,962, and the edge-store
+wrappers 1,404 with their forward registers. That is 17,392 cells more than
+the frozen 92,915, near the review's estimate of 18,000, and about 2,220 um2
+more cell area, which the locked core of 40,777 um2 has not been tried with.
+
+Mutants in the rewritten code
+-----------------------------
+
+========= ==================================================================
+Mutant    Code in this build
+========= ==================================================================
+95        ``dc_step`` in edge preparation is unchanged and still closes the
+          DC sum and clears the DC flag on a restart.
+101       The corner request is now ``load_pending``, and the busy flag is
+          read as ``corner_load_ready`` where ``load_pending`` is cleared. The
+          flag can now be high there (two origin blocks of two planes back to
+          back), so the argument of mutants-3 no longer holds.
+109       Gone: the first-snoop sign test belonged to the group-already-read
+          test (``snoop_above_read``), which the copy made unnecessary.
+========= ==================================================================
+
+Not done and weaknesses
+-----------------------
+
+- Forwarding the beat into the side registers and the DC sum (step 4 of the
+  plan, R3-6 and R3-11) is not built, so DC and filter-intra blocks still
+  wait for ``prep_done`` and the filter-intra start a cycle after
+  ``prep_clear`` (R3-14) is not possible. The double step, the second filter
+  slice and the corner's own quarter bit (R3-9 c) are not built either. A
+  corner change in the corner store redoes the whole edge as before.
+- Early issue uses the whole 32-sample window rather than the lowest k0 and
+  the highest k0 + 1 with non-zero weight, so a group can wait for a step it
+  does not read. No assertion checks R3-13 per lane, and the cap at each
+  side's last step rests on the argument that no lane reads past it with a
+  non-zero weight.
+- Smooth and Paeth groups wait for every step of the pass, and the loop
+  formula 13 + n has not been measured block by block, since the bench
+  prints only the slowest loop.
+- The tap register also stops under the alarm for groups that do not wait,
+  which moved the bench's alarm stall from 4 to 3 cycles. The alarm and the
+  hold reach the tap register's enables and the issue register from the
+  sequencer, path (e), which synthesis times at +6.3 ps.
+- Writeback is held for up to 8 cycles (4 for chroma) at every corner-store
+  load. A last beat that arrives then is delayed, and the bench did not show
+  it in the figures above.
+- A block taken during a corner-store load waits for the whole load before
+  its first step, not only for its own diagonal.
+- None of the directed cases of R3-1 to R3-15 were written, and the bench
+  runs were not traced. The clock gate enables were not changed. Edge
+  preparation's busy now also covers a pending load and the corner wait, and
+  the lane array's covers a held group through its valid bit. The clock gate
+  check (``make check-clock-gating`` on cc2c56c) passes, with 0 gated edges
+  while an enable is low and no gate open after the 18 quiet gaps, and its
+  fault case fails as it should, but it has no case with a held group or a
+  long wait (R3-8).
+- The layout, the flow on the locked outline (R3-17) and a whole sign-off run
+  were not run. The edge filter's term registers, which the rtl check cannot
+  decide, were left to their owner's change.
