@@ -146,8 +146,9 @@ overwrite it, and it is the corner of the next superblock to the right.
 The origin block takes its own corner from the saved pixel, so it needs
 nothing from the load and is reported done before the load starts. The load
 reads the 8 line-buffer groups and left-store words of the superblock (4 for
-chroma) in its first 8 cycles, and writeback is held (``wb_ready`` low) from
-the load's start until its last read is in the command register. No beat of
+chroma) one a cycle, after any beat that is already in the writeback input
+register, and writeback is held (``wb_ready`` low) from the load's start until
+its last read is in the command register. No beat of
 the origin block can arrive that early, but the hold makes sure that a
 boundary diagonal (w / 4 above, -h / 4 on the left) is never loaded from a
 place that a beat of the new superblock has already overwritten. Each
@@ -255,7 +256,9 @@ alone.
 The tap register is the one place where a group can wait. It holds its group
 while the synchronized alarm is high, and it holds a group of a half that is
 still in preparation until ``prep_clear`` has been high for a whole cycle and
-the written mark covers every step that the group's 32-sample window reads.
+the written mark covers every step that the group's 32-sample window reads
+(every step of the pass for smooth and Paeth groups, whose side registers the
+last step completes).
 Above step s holds k = 256 + 8s to 263 + 8s and left step s k = 248 - 8s to
 255 - 8s, and each side's step is capped at the last step that side writes,
 so that a window past the edge cannot hold a group for ever. A group read at
@@ -359,10 +362,13 @@ Sequencer and the droop alarm
 -----------------------------
 
 The sequencer counts the last writeback beats and compares the count with
-each block's position in the descriptor stream. A directional block that
-waits for writebacks or sits at a superblock origin issues as soon as its
-half is staged, and the lanes hold each of its groups in the tap register as
-described under Lane pipeline. Other blocks issue after ``prep_done``. The alarm's first
+each block's position in the descriptor stream. A directional, smooth or
+Paeth block that waits for writebacks or sits at a superblock origin issues
+as soon as its half is staged, and the lanes hold each of its groups in the tap register as
+described under Lane pipeline. DC blocks issue after ``prep_done``. The
+start register of a filter-intra block loads in the cycle in which edge
+preparation settles, a cycle before ``prep_done``, because the engine reads
+only side registers, and the last step has written them by then. The alarm's first
 synchronizer stage sits at the sensor's alarm pin, with a maximum delay of
 0.1 ns on that wire, and its second stage stops the issue register directly
 through a buffer tree, with no register between. The synchronized alarm also
@@ -492,12 +498,13 @@ merged (runs record, wbloop-3).
 The figures above are those of the frozen RTL. The raw copy, the restart in
 the snoop register's cycle, the corner-store load after ``prep_done`` and the
 tap-register hold described in this document were built again on it, and on
-the whole bench the slowest loop is now 18 cycles over every width and plane
-(bench run of commit cc2c56c, test +test=filter +seed=5 and +test=workload
-+seed=1). The slowest lane blocks left are DC blocks, whose value still comes
-through the redone steps, and the slowest filter-intra loop is 17 cycles (16
-wide), since the engine still starts from ``prep_done``. Edge preparation
-misses the clock in synthesis with these changes (runs record, wbloop-4).
+the whole bench the slowest loop is now 20 cycles over every width and plane
+(bench run of commit 8685fd8, test +test=filter +seed=5, a 32 x 32 DC block).
+The slowest blocks left are all DC blocks, whose value still comes through
+the redone steps. Every filter-intra width meets the limit (16 cycles at
+most), because the filter-intra engine starts in the cycle in which edge
+preparation settles. The design misses the clock in synthesis with these
+changes (runs record, wbloop-4).
 
 Floorplan
 ---------

@@ -44,6 +44,13 @@ cc2c56c   Smooth and Paeth blocks also issue early and wait in the tap
           register for every step, because the tails and the corner of the
           side registers are written by the last step. A snooped first sample
           comes with its multiple of five from the snoop register.
+8685fd8   The filter-intra start register loads in the cycle in which edge
+          preparation settles, a cycle before ``prep_done``. The engine's
+          operand load in the next cycle reads side registers that the last
+          step wrote in the settling cycle.
+7c331c3   The first, last and end samples of each side take a response
+          without the snoop term, which their own muxes already put first,
+          to take the snoop register's fanout off the corner-value path.
 ========= ==================================================================
 
 Bench figures
@@ -65,13 +72,19 @@ f6b2a3e   28   26   23 25 23 26 14           14 14 14 14 14 14 14 14 20 21 21 15
 6ffbe80   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
 99e9856   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
 cc2c56c   18   18   17 18 18 18 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+8685fd8   20   20   17 18 18 20 12           14 14 14 12 14 14 14 12 14 15 16 12    100   98    3
+7c331c3   20   20   17 18 18 20 12           14 14 14 12 14 14 14 12 14 15 16 12    100   98    3
 ========= ==== ==== ======================== =========== =========== ============== ===== ===== =====
 
-The slowest loops left are DC blocks (18 cycles, for example block 184 of
-workload seed 1, luma (208,80) 16x16 DC_PRED, counts 32/16) and 16-wide
-filter-intra blocks (17). Both still wait for ``prep_done``, since the beat
-reaches their side registers and the DC value only through the redone steps.
-The filter-intra loop stays at 3 cycles, because the engine is unchanged.
+The slowest loops left are all DC blocks, which still wait for ``prep_done``
+because the beat reaches the DC value only through the redone steps and the
+DC pipeline. At 8685fd8 the filter run's slowest is block 3127, luma (32,160)
+32x32 DC_PRED with counts 32/32, at 20 cycles, and the workload run's is block
+184, luma (208,80) 16x16 DC_PRED, at 18. At cc2c56c the filter run had met no
+DC block as slow as that, so its 18 is the luck of the stimulus, not a
+change of the DC path. Every filter-intra width now meets the limit (16 cycles
+at most), and the filter-intra cell loop stays at 3 cycles, because the engine
+is unchanged.
 
 Checks seen to fail
 -------------------
@@ -106,35 +119,47 @@ Synthesis
 The project's synthesis at SS (``make synth``, 2 threads), on a copy of each
 commit whose synthesis script also reports the worst path of each group:
 
-========= ======= ================ ========= ========= ========= ========= ========= ===============
-Commit    Cells   Clock missed by  (a)       (b)       (c)       (d)       (e)       Edge
-          total   (estimate)       decode    snoop     copy      result    mark and  preparation
-                                             fanout    window    to store  hold      worst
-========= ======= ================ ========= ========= ========= ========= ========= ===============
-99e9856   111,092 83 ps            -9.1      -110.1    +241.1    +312.9    -37.1     -120.9
-cc2c56c   110,307 137 ps           -99.8     -67.8     +170.0    +307.6    +6.3      -155.9
-========= ======= ================ ========= ========= ========= ========= ========= ===============
+========= ======= ================ ========= ========= ========= ========= ========= ========= ===============
+Commit    Cells   Clock missed by  (a)       (b)       (c)       (d)       (e)       (f)       Edge
+          total   (estimate)       decode    snoop     copy      result    mark and  settled   preparation
+                                             fanout    window    to store  hold      to start  worst
+========= ======= ================ ========= ========= ========= ========= ========= ========= ===============
+de0f7b6   92,920  94 ps            -26.8                         +528.0    +387.6              -147.4
+99e9856   111,092 83 ps            -9.1      -110.1    +241.1    +312.9    -37.1               -120.9
+cc2c56c   110,307 137 ps           -99.8     -67.8     +170.0    +307.6    +6.3                -155.9
+8685fd8   110,256 154 ps           -58.3     -346.7    +177.9    +317.3    -2.1      -5.8      -346.7
+7c331c3   107,965 119 ps           -109.5    -132.0    +179.6    +312.9    -5.5      -12.8     -162.7
+========= ======= ================ ========= ========= ========= ========= ========= ========= ===============
 
-Slacks are report_checks figures in ps. The whole design's worst slack is
+Slacks are report_checks figures in ps. The figures of one path move by up
+to 100 ps between runs whose RTL differs elsewhere, because synthesis leaves
+the buffering of wide fanouts to layout. The frozen RTL's row uses the same
+groups on its own names (its snoop decode ends at ``hit``). The whole design's worst slack is
 -341 ps at 99e9856 and -306 ps at cc2c56c, both on the tap crossbar's
 ``ahead_*`` registers, which the synthesis aim of 890 ps does not cover. The groups are (a) the writeback
 input register to the snoop register, (b) the snoop register to the rest of
 edge preparation, (c) the copy to the window and tap registers, (d) edge
 preparation's write registers to the edge-store banks (to the forward
-registers, which report_checks takes as the worst end), and (e) the mark,
-the hit and ``prep_clear`` to the tap register and the sequencer. At
-cc2c56c the worst path of edge preparation runs from ``params`` into the
-left edge filter's term registers, and the worst of the design is the tap
-crossbar's, as before. The frozen RTL missed by 94 ps (Tools, Synthesis
-settings).
+registers, which report_checks takes as the worst end), (e) the mark,
+the hit and ``prep_clear`` to the tap register and the sequencer, and (f)
+edge preparation to the filter-intra start register. At 8685fd8 path (b) ran
+from ``snoop_left_write`` through an unbuffered fanout of 41 into the
+response terms of the first sample and on to ``corner_value``, which 7c331c3
+removed. At 7c331c3 edge preparation's worst path runs from the left store's
+response valid through the first sample and the corner sum to
+``corner_value``, as in the frozen RTL, and (a) and (b) end at ``hit_stop``
+and at the window flags that the restart's own-cycle issue loads. The frozen
+RTL missed by 94 ps in this synthesis, as recorded under Tools, Synthesis
+settings.
 
-At cc2c56c the synthesized netlist holds 110,307 cells, 21,654 of them
-registers, and 24,159.4 um2 with the macros (scripts/unit_cells.py, totals
-equal to the synthesis report). Edge preparation has 43,033 cells (28,135
-frozen), the neighbor stores 10,151, the lane array 17,962, and the edge-store
-wrappers 1,404 with their forward registers. That is 17,392 cells more than
-the frozen 92,915, near the review's estimate of 18,000, and about 2,220 um2
-more cell area, which the locked core of 40,777 um2 has not been tried with.
+At 7c331c3 the synthesized netlist holds 107,965 cells, 21,654 of them
+registers, and 24,114.4 um2 with the macros (scripts/unit_cells.py, totals
+equal to the synthesis report). Edge preparation has 40,898 cells (28,135
+frozen), the neighbor stores 10,162, the lane array 17,736, and the edge-store
+wrappers 1,404 with their forward registers. That is 15,050 cells more than
+the frozen 92,915 (the review estimated 18,000 with parts not built here), and
+about 2,180 um2 more cell area, which the locked core of 40,777 um2 has not
+been tried with.
 
 Mutants in the rewritten code
 -----------------------------
@@ -156,9 +181,9 @@ Not done and weaknesses
 -----------------------
 
 - Forwarding the beat into the side registers and the DC sum (step 4 of the
-  plan, R3-6 and R3-11) is not built, so DC and filter-intra blocks still
-  wait for ``prep_done`` and the filter-intra start a cycle after
-  ``prep_clear`` (R3-14) is not possible. The double step, the second filter
+  plan, R3-6 and R3-11) is not built, so DC blocks still wait for
+  ``prep_done`` and filter-intra blocks for the end of the redo, and the
+  filter-intra start a cycle after ``prep_clear`` (R3-14) is not possible. The double step, the second filter
   slice and the corner's own quarter bit (R3-9 c) are not built either. A
   corner change in the corner store redoes the whole edge as before.
 - Early issue uses the whole 32-sample window rather than the lowest k0 and
@@ -172,7 +197,11 @@ Not done and weaknesses
 - The tap register also stops under the alarm for groups that do not wait,
   which moved the bench's alarm stall from 4 to 3 cycles. The alarm and the
   hold reach the tap register's enables and the issue register from the
-  sequencer, path (e), which synthesis times at +6.3 ps.
+  sequencer, path (e), which synthesis times at -5.5 ps.
+- The design's worst slack in synthesis is now on the tap crossbar's
+  ``ahead_*`` registers (-347 ps at 7c331c3, against -159 ps on
+  ``k0_above_q2`` in the frozen RTL). Their enable is the issue valid, which
+  now also waits for the tap-register hold. This was not examined further.
 - Writeback is held for up to 8 cycles (4 for chroma) at every corner-store
   load. A last beat that arrives then is delayed, and the bench did not show
   it in the figures above.
