@@ -499,7 +499,7 @@ The figures above are those of the frozen RTL. The raw copy, the restart in
 the snoop register's cycle, the corner-store load after ``prep_done`` and the
 tap-register hold described in this document were built again on it, and on
 the whole bench the slowest loop is now 20 cycles over every width and plane
-(bench run of commit 8685fd8, test +test=filter +seed=5, a 32 x 32 DC block).
+(bench run of commit 3b17d13, test +test=filter +seed=5, a 32 x 32 DC block).
 The slowest blocks left are all DC blocks, whose value still comes through
 the redone steps. Every filter-intra width meets the limit (16 cycles at
 most), because the filter-intra engine starts in the cycle in which edge

@@ -21,8 +21,8 @@ ci-5,9435ba0,continuous integration to GDS (30 minutes),8,,26,0,9,,0,,61.2
 signoff-4,6364686,whole sign-off,8,,26,0,9,,0,15723,
 ci-6,fa40cc4,continuous integration to GDS (61 minutes),8,,26,0,9,,0,,61.2
 release-1,05ae2d6,whole sign-off with the release bars,8,,26,0,9,,0,15723,61.2
-wbloop-4,99e9856,synthesis,8,111092,-341,-29499,,,,,
-wbloop-4,cc2c56c,synthesis,8,110307,-306,-79283,,,,15577,
+wbloop-4,5a36d53,synthesis,8,111092,-341,-29499,,,,,
+wbloop-4,988bde0,synthesis,8,110307,-306,-79283,,,,15577,
 wbloop-4,de0f7b6,synthesis,8,92920,-159,,,,,13369,
-wbloop-4,8685fd8,synthesis,8,110256,-362,-197407,,,,,
-wbloop-4,7c331c3,synthesis,8,107965,-347,-181369,,,,15532,
+wbloop-4,3b17d13,synthesis,8,110256,-362,-197407,,,,,
+wbloop-4,ef08628,synthesis,8,107965,-347,-181369,,,,15532,

@@ -14,13 +14,13 @@ What each step does
 ========= ==================================================================
 Commit    Change
 ========= ==================================================================
-f6b2a3e   The corner-store load follows ``prep_done`` of the origin block.
+4cecb85   The corner-store load follows ``prep_done`` of the origin block.
           Writeback is held from the load's start until its last read is in
           the command register (R3-4), each diagonal has a bit that a beat
           sets so the load leaves it alone, and edge preparation takes the
           next block during the load. That block's first step, which takes
           the corner, waits for the cycle after the load is done (R3-5).
-789937f   Raw copy of each side (9 groups of 16 samples) in place of the
+45a56a0   Raw copy of each side (9 groups of 16 samples) in place of the
           response queues. A landing beat goes into the snoop register at the
           end of its input-register cycle and into the copy in the next one.
           Quarter bits keep a response off the quarters that a beat wrote,
@@ -28,7 +28,7 @@ f6b2a3e   The corner-store load follows ``prep_done`` of the origin block.
           issues its first step in the snoop register's cycle, one step a
           cycle, with one shared step counter for both sides (R3-10), one
           pending range (R3-2) and in-flight steps in the range dropped.
-6ffbe80   A waiting directional block issues as soon as its half is staged.
+3d5c847   A waiting directional block issues as soon as its half is staged.
           The tap register holds each of its groups until ``prep_clear`` has
           been high for a whole cycle and the written mark covers every step
           that the group's 32-sample window reads, capped at each side's last
@@ -36,19 +36,19 @@ f6b2a3e   The corner-store load follows ``prep_done`` of the origin block.
           edge it is written (R3-3), the alarm stops the tap register (R3-7),
           and ``prep_clear`` comes from the last flag in the input register
           (R3-15, unchanged).
-99e9856   Simulation checks bound into the design (not synthesized):
+5a36d53   Simulation checks bound into the design (not synthesized):
           ``redo_range_written`` (R3-2), ``sides_never_meet`` (R3-1),
           ``store_shadow`` on every edge-store bank (R3-3), and
           ``tap_stops_under_alarm`` in the lane array (R3-7).
-cc2c56c   Smooth and Paeth blocks also issue early and wait in the tap
+988bde0   Smooth and Paeth blocks also issue early and wait in the tap
           register for every step, because the tails and the corner of the
           side registers are written by the last step. A snooped first sample
           comes with its multiple of five from the snoop register.
-8685fd8   The filter-intra start register loads in the cycle in which edge
+3b17d13   The filter-intra start register loads in the cycle in which edge
           preparation settles, a cycle before ``prep_done``. The engine's
           operand load in the next cycle reads side registers that the last
           step wrote in the settling cycle.
-7c331c3   The first, last and end samples of each side take a response
+ef08628   The first, last and end samples of each side take a response
           without the snoop term, which their own muxes already put first,
           to take the snoop register's fanout off the corner-value path.
 ========= ==================================================================
@@ -67,20 +67,20 @@ Commit    Loop DR-3 Lanes Y                  Lanes U     Lanes V     Filter Y   
                                                                                     rate
 ========= ==== ==== ======================== =========== =========== ============== ===== ===== =====
 de0f7b6   29   29   23 25 26 29 27           14 14 23 23 14 14 23 23 20 21 21 13    100   114   4
-f6b2a3e   28   26   23 25 23 26 14           14 14 14 14 14 14 14 14 20 21 21 15    100   101   4
-789937f   23   23   18 20 19 23 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    4
-6ffbe80   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
-99e9856   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
-cc2c56c   18   18   17 18 18 18 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
-8685fd8   20   20   17 18 18 20 12           14 14 14 12 14 14 14 12 14 15 16 12    100   98    3
-7c331c3   20   20   17 18 18 20 12           14 14 14 12 14 14 14 12 14 15 16 12    100   98    3
+4cecb85   28   26   23 25 23 26 14           14 14 14 14 14 14 14 14 20 21 21 15    100   101   4
+45a56a0   23   23   18 20 19 23 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    4
+3d5c847   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+5a36d53   20   20   17 18 18 20 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+988bde0   18   18   17 18 18 18 14           14 14 14 14 14 14 14 14 15 16 17 13    100   99    3
+3b17d13   20   20   17 18 18 20 12           14 14 14 12 14 14 14 12 14 15 16 12    100   98    3
+ef08628   20   20   17 18 18 20 12           14 14 14 12 14 14 14 12 14 15 16 12    100   98    3
 ========= ==== ==== ======================== =========== =========== ============== ===== ===== =====
 
 The slowest loops left are all DC blocks, which still wait for ``prep_done``
 because the beat reaches the DC value only through the redone steps and the
-DC pipeline. At 8685fd8 the filter run's slowest is block 3127, luma (32,160)
+DC pipeline. At 3b17d13 the filter run's slowest is block 3127, luma (32,160)
 32x32 DC_PRED with counts 32/32, at 20 cycles, and the workload run's is block
-184, luma (208,80) 16x16 DC_PRED, at 18. At cc2c56c the filter run had met no
+184, luma (208,80) 16x16 DC_PRED, at 18. At 988bde0 the filter run had met no
 DC block as slow as that, so its 18 is the luck of the stimulus, not a
 change of the DC path. Every filter-intra width now meets the limit (16 cycles
 at most), and the filter-intra cell loop stays at 3 cycles, because the engine
@@ -125,34 +125,34 @@ Commit    Cells   Clock missed by  (a)       (b)       (c)       (d)       (e)  
                                              fanout    window    to store  hold      to start  worst
 ========= ======= ================ ========= ========= ========= ========= ========= ========= ===============
 de0f7b6   92,920  94 ps            -26.8                         +528.0    +387.6              -147.4
-99e9856   111,092 83 ps            -9.1      -110.1    +241.1    +312.9    -37.1               -120.9
-cc2c56c   110,307 137 ps           -99.8     -67.8     +170.0    +307.6    +6.3                -155.9
-8685fd8   110,256 154 ps           -58.3     -346.7    +177.9    +317.3    -2.1      -5.8      -346.7
-7c331c3   107,965 119 ps           -109.5    -132.0    +179.6    +312.9    -5.5      -12.8     -162.7
+5a36d53   111,092 83 ps            -9.1      -110.1    +241.1    +312.9    -37.1               -120.9
+988bde0   110,307 137 ps           -99.8     -67.8     +170.0    +307.6    +6.3                -155.9
+3b17d13   110,256 154 ps           -58.3     -346.7    +177.9    +317.3    -2.1      -5.8      -346.7
+ef08628   107,965 119 ps           -109.5    -132.0    +179.6    +312.9    -5.5      -12.8     -162.7
 ========= ======= ================ ========= ========= ========= ========= ========= ========= ===============
 
 Slacks are report_checks figures in ps. The figures of one path move by up
 to 100 ps between runs whose RTL differs elsewhere, because synthesis leaves
 the buffering of wide fanouts to layout. The frozen RTL's row uses the same
 groups on its own names (its snoop decode ends at ``hit``). The whole design's worst slack is
--341 ps at 99e9856 and -306 ps at cc2c56c, both on the tap crossbar's
+-341 ps at 5a36d53 and -306 ps at 988bde0, both on the tap crossbar's
 ``ahead_*`` registers, which the synthesis aim of 890 ps does not cover. The groups are (a) the writeback
 input register to the snoop register, (b) the snoop register to the rest of
 edge preparation, (c) the copy to the window and tap registers, (d) edge
 preparation's write registers to the edge-store banks (to the forward
 registers, which report_checks takes as the worst end), (e) the mark,
 the hit and ``prep_clear`` to the tap register and the sequencer, and (f)
-edge preparation to the filter-intra start register. At 8685fd8 path (b) ran
+edge preparation to the filter-intra start register. At 3b17d13 path (b) ran
 from ``snoop_left_write`` through an unbuffered fanout of 41 into the
-response terms of the first sample and on to ``corner_value``, which 7c331c3
-removed. At 7c331c3 edge preparation's worst path runs from the left store's
+response terms of the first sample and on to ``corner_value``, which ef08628
+removed. At ef08628 edge preparation's worst path runs from the left store's
 response valid through the first sample and the corner sum to
 ``corner_value``, as in the frozen RTL, and (a) and (b) end at ``hit_stop``
 and at the window flags that the restart's own-cycle issue loads. The frozen
 RTL missed by 94 ps in this synthesis, as recorded under Tools, Synthesis
 settings.
 
-At 7c331c3 the synthesized netlist holds 107,965 cells, 21,654 of them
+At ef08628 the synthesized netlist holds 107,965 cells, 21,654 of them
 registers, and 24,114.4 um2 with the macros (scripts/unit_cells.py, totals
 equal to the synthesis report). Edge preparation has 40,898 cells (28,135
 frozen), the neighbor stores 10,162, the lane array 17,736, and the edge-store
@@ -199,7 +199,7 @@ Not done and weaknesses
   hold reach the tap register's enables and the issue register from the
   sequencer, path (e), which synthesis times at -5.5 ps.
 - The design's worst slack in synthesis is now on the tap crossbar's
-  ``ahead_*`` registers (-347 ps at 7c331c3, against -159 ps on
+  ``ahead_*`` registers (-347 ps at ef08628, against -159 ps on
   ``k0_above_q2`` in the frozen RTL). Their enable is the issue valid, which
   now also waits for the tap-register hold. This was not examined further.
 - Writeback is held for up to 8 cycles (4 for chroma) at every corner-store
@@ -211,7 +211,7 @@ Not done and weaknesses
   runs were not traced. The clock gate enables were not changed. Edge
   preparation's busy now also covers a pending load and the corner wait, and
   the lane array's covers a held group through its valid bit. The clock gate
-  check (``make check-clock-gating`` on cc2c56c) passes, with 0 gated edges
+  check (``make check-clock-gating`` on 988bde0) passes, with 0 gated edges
   while an enable is low and no gate open after the 18 quiet gaps, and its
   fault case fails as it should, but it has no case with a held group or a
   long wait (R3-8).
