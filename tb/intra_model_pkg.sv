@@ -533,6 +533,53 @@ package intra_model_pkg;
                      worst.lowest_index, worst.highest_index);
   endfunction
 
+  // Edge preparation works in steps of 8 samples a side: above step i holds k 256 + 8i to
+  // 263 + 8i, left step i holds k 248 - 8i to 255 - 8i. A step's filter window reaches 2
+  // samples past either end, across the corner into the other side (R3-10).
+  localparam int STEP_SAMPLES = 8;
+  localparam int WINDOW_REACH = 2;
+
+  function automatic int above_step(input int index);
+    return (index - STORE_CORNER) / STEP_SAMPLES;
+  endfunction
+
+  function automatic int left_step(input int index);
+    return (STORE_CORNER - 1 - index) / STEP_SAMPLES;
+  endfunction
+
+  // Steps touched by the samples low to high on the edge line, counting each side apart
+  function automatic int steps_touched(input int low, input int high);
+    int count;
+    int previous_side;
+    int previous_step;
+    int side;
+    int step;
+    count = 0;
+    previous_side = -1;
+    previous_step = -1;
+    for (int index = low; index <= high; index++) begin
+      side = index >= STORE_CORNER ? 0 : 1;
+      step = side == 0 ? above_step(index) : left_step(index);
+      if (side != previous_side || step != previous_step) count++;
+      previous_side = side;
+      previous_step = step;
+    end
+    return count;
+  endfunction
+
+  function automatic bit window_reaches(input int side, input int step, input int low, input int high);
+    int first;
+    int last;
+    if (side == 0) begin
+      first = STORE_CORNER + STEP_SAMPLES * step - WINDOW_REACH;
+      last = STORE_CORNER + STEP_SAMPLES * step + STEP_SAMPLES - 1 + WINDOW_REACH;
+    end else begin
+      first = STORE_CORNER - STEP_SAMPLES * (step + 1) - WINDOW_REACH;
+      last = STORE_CORNER - 1 - STEP_SAMPLES * step + WINDOW_REACH;
+    end
+    return low <= last && high >= first;
+  endfunction
+
   class intra_model;
     sample_t frame [3][FRAME_HEIGHT][FRAME_WIDTH];
     sample_t pred [64][64];
@@ -701,6 +748,141 @@ package intra_model_pkg;
       end else begin
         above_row = samples;
       end
+    endfunction
+
+    // Taps of the first east group (pixels 0 to 15 in issue order, so both lane groups with
+    // 8 lanes): the lowest k0 and the highest k0 + 1 with a non-zero weight (R3-13), and the
+    // last step of each side that the group reads. DC and filter intra read no step.
+    int group_low;
+    int group_high;
+    int group_steps;
+    int group_read_last [2];
+
+    function void first_group_taps();
+      int pixels;
+      int row;
+      int column;
+      int reach;
+      bit column_order;
+      tap_t tap;
+      pixels = minimum(16, block.width * block.height);
+      column_order = is_directional(block.mode) && uses_column_order(angle);
+      group_low = 1 << 20;
+      group_high = -(1 << 20);
+      group_read_last[0] = -1;
+      group_read_last[1] = -1;
+      for (int pixel = 0; pixel < pixels; pixel++) begin
+        if (column_order) begin
+          column = pixel / block.height;
+          row = pixel % block.height;
+        end else begin
+          row = pixel / block.width;
+          column = pixel % block.width;
+        end
+        if (is_directional(block.mode)) begin
+          tap = directional_tap(angle, block.width, block.height, upsample_above, upsample_left,
+                                row, column);
+        end else begin
+          tap.first_index = above_store_index(column, 0);
+          tap.weight = 0;
+          tap.single = 1;
+        end
+        reach = tap.first_index + ((tap.single || tap.weight == 0) ? 0 : 1);
+        group_low = minimum(group_low, tap.first_index);
+        group_high = maximum(group_high, reach);
+        if (block.mode == DC_PRED || block.mode == UV_CFL_PRED) continue;
+        for (int index = tap.first_index; index <= reach; index++) begin
+          if (index >= STORE_CORNER) group_read_last[0] = maximum(group_read_last[0], above_step(index));
+          if (index <= STORE_CORNER) group_read_last[1] = maximum(group_read_last[1], left_step(minimum(index, STORE_CORNER - 1)));
+        end
+      end
+      if (block.mode == FILTER_INTRA_PRED) begin
+        group_low = 0;
+        group_high = -1;
+        group_steps = 0;
+      end else begin
+        group_steps = steps_touched(group_low, group_high);
+      end
+    endfunction
+
+    // Redone steps that the first east group waits for after a beat lands on the edge.
+    // The beat changed AboveRow[above_first..above_last] and LeftCol[left_first..left_last]
+    // (first above last when a side is untouched) and the corner when corner_hit is set.
+    // Each side redoes from the first step whose window reaches a changed sample, to the
+    // step after the beat, or to its last step when the beat holds the last available
+    // sample. A changed corner, an upsampled side and a first pixel that fills a missing
+    // side redo the whole side. The sides run side by side, so n is the larger side.
+    function int redo_steps(input int above_first, input int above_last, input int left_first,
+                            input int left_last, input bit corner_hit);
+      int low [2];
+      int high [2];
+      int last_step [2];
+      bit whole [2];
+      bit tail [2];
+      int first;
+      int stop;
+      int n;
+      int count;
+      bit have_changes;
+      if (block.mode == FILTER_INTRA_PRED || block.mode == DC_PRED || block.mode == UV_CFL_PRED) return 0;
+      last_step[0] = above_step(above_store_index((block.width + block.height - 1) << upsample_above, upsample_above));
+      last_step[1] = left_step(left_store_index((block.width + block.height - 1) << upsample_left, upsample_left));
+      low[0] = 1 << 20;
+      high[0] = -(1 << 20);
+      low[1] = 1 << 20;
+      high[1] = -(1 << 20);
+      whole[0] = corner_hit;
+      whole[1] = corner_hit;
+      tail[0] = 0;
+      tail[1] = 0;
+      if (above_first <= above_last) begin
+        low[0] = above_store_index(above_first << upsample_above, upsample_above);
+        high[0] = above_store_index(above_last << upsample_above, upsample_above);
+        if (above_last == block.above_count - 1) begin
+          tail[0] = 1;
+          high[0] = above_store_index((block.width + block.height - 1) << upsample_above, upsample_above);
+        end
+        if (upsample_above != 0) whole[0] = 1;
+        if (block.left_count == 0 && above_first == 0) whole[1] = 1;
+      end
+      if (left_first <= left_last) begin
+        high[1] = left_store_index(left_first << upsample_left, upsample_left);
+        low[1] = left_store_index(left_last << upsample_left, upsample_left);
+        if (left_last == block.left_count - 1) begin
+          tail[1] = 1;
+          low[1] = left_store_index((block.width + block.height - 1) << upsample_left, upsample_left);
+        end
+        if (upsample_left != 0) whole[1] = 1;
+        if (block.above_count == 0 && left_first == 0) whole[0] = 1;
+      end
+      n = 0;
+      for (int side = 0; side < 2; side++) begin
+        first = -1;
+        if (whole[side]) begin
+          first = 0;
+        end else begin
+          for (int step = 0; step <= last_step[side] && first < 0; step++) begin
+            have_changes = 0;
+            for (int other = 0; other < 2; other++) begin
+              if (low[other] <= high[other] && window_reaches(side, step, low[other], high[other])) have_changes = 1;
+            end
+            if (have_changes) first = step;
+          end
+        end
+        if (first < 0) continue;
+        if (whole[side] || tail[side]) begin
+          stop = last_step[side];
+        end else if (low[side] <= high[side]) begin
+          stop = 1 + (side == 0 ? above_step(high[side]) : left_step(low[side]));
+        end else begin
+          stop = first;
+        end
+        stop = minimum(stop, last_step[side]);
+        stop = minimum(stop, group_read_last[side]);
+        count = stop >= first ? stop - first + 1 : 0;
+        n = maximum(n, count);
+      end
+      return n;
     endfunction
 
     function int above(input int position);

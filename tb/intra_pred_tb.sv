@@ -201,6 +201,14 @@ module intra_pred_tb;
 
   beat_t beats[$];
 
+  // Beats taken on the writeback port, newest last, for the redo count of the block they land on
+  typedef struct {
+    logic [23:0] addr;
+    int cycle;
+  } taken_beat_t;
+
+  taken_beat_t beat_log[$];
+
   bit desc_sent = 1'b0;
   bit wb_sent = 1'b0;
   int desc_gap = 0;
@@ -234,6 +242,16 @@ module intra_pred_tb;
   string fi32_worst = "";
   string loop_worst = "";
   int alarm_measured = 0;
+
+  // Tap span of the first east group and redone steps ahead of it (R3-13)
+  int group_span_max = -1;
+  int group_steps_max = -1;
+  string group_span_worst = "";
+  int redo_max = -1;
+  int redo_blocks = 0;
+  string redo_worst = "";
+  int forge_redo = -1;
+  int redo_of [int];
 
   // Alarm measurement
   int alarm_count = 0;
@@ -550,6 +568,56 @@ module intra_pred_tb;
     reconstruct(index, c + rng.range(wb_latency_min, wb_latency_max));
   endfunction
 
+  // Redone steps for the last beat that landed on the block's edge while it was held, or -1
+  function automatic int landing_redo(input block_rec_t b, input int c, output int beat_cycle);
+    int above_first;
+    int above_last;
+    int left_first;
+    int left_last;
+    bit corner_hit;
+    int count;
+    int first;
+    int last;
+    int line;
+    logic [23:0] addr;
+    beat_cycle = -1;
+    for (int i = beat_log.size() - 1; i >= 0; i--) begin
+      addr = beat_log[i].addr;
+      if (beat_log[i].cycle >= c || int'(addr[22:21]) != b.plane) continue;
+      count = addr[19:18] == 2'd0 ? 4 : (addr[19:18] == 2'd1 ? 8 : 16);
+      above_first = 1;
+      above_last = 0;
+      left_first = 1;
+      left_last = 0;
+      corner_hit = 1'b0;
+      if (!addr[20]) begin
+        line = 4 * int'(addr[7:0]) + 3;
+        first = 4 * int'(addr[17:8]);
+        last = first + count - 1;
+        if (line != (b.y - 1 + 256) % 256) continue;
+        if (b.above > 0 && first <= b.x + b.above - 1 && last >= b.x) begin
+          above_first = (first > b.x ? first : b.x) - b.x;
+          above_last = (last < b.x + b.above - 1 ? last : b.x + b.above - 1) - b.x;
+        end
+        corner_hit = b.above > 0 && b.left > 0 && first <= b.x - 1 && last >= b.x - 1;
+      end else begin
+        line = 4 * int'(addr[17:8]) + 3;
+        first = 4 * int'(addr[7:0]);
+        last = first + count - 1;
+        if (line != b.x - 1) continue;
+        if (b.left > 0 && first <= (b.y + b.left - 1) % 256 && last >= b.y % 256) begin
+          left_first = (first > b.y % 256 ? first : b.y % 256) - b.y % 256;
+          left_last = (last < (b.y + b.left - 1) % 256 ? last : (b.y + b.left - 1) % 256) - b.y % 256;
+        end
+        corner_hit = b.above > 0 && b.left > 0 && first <= (b.y - 1 + 256) % 256 && last >= (b.y - 1 + 256) % 256;
+      end
+      if (above_first > above_last && left_first > left_last && !corner_hit) continue;
+      beat_cycle = beat_log[i].cycle;
+      return model.redo_steps(above_first, above_last, left_first, left_last, corner_hit);
+    end
+    return -1;
+  endfunction
+
   // One group on the pixel port
   function automatic void take_group(input int c);
     int shape;
@@ -573,6 +641,34 @@ module intra_pred_tb;
     groups = b.w * b.h / 16;
     if (b.first_cycle < 0) begin
       model.predict(presented_desc(next_out));
+      if (b.mode != 14) begin
+        int span;
+        model.first_group_taps();
+        span = model.group_high - model.group_low + 1;
+        if (span > group_span_max || model.group_steps > group_steps_max) begin
+          group_span_worst = $sformatf("block %0d plane %0d %0dx%0d mode %0d delta %0d: k %0d to %0d, %0d steps",
+                                       next_out, b.plane, b.w, b.h, b.mode, b.delta, model.group_low,
+                                       model.group_high, model.group_steps);
+        end
+        if (span > group_span_max) group_span_max = span;
+        if (model.group_steps > group_steps_max) group_steps_max = model.group_steps;
+      end
+      begin
+        int redo;
+        int beat_cycle;
+        redo = landing_redo(b, c, beat_cycle);
+        if (redo >= 0 && beat_cycle >= b.accept_cycle && b.accept_cycle >= 0) begin
+          if (forge_redo >= 0 && redo_blocks == 0) redo = forge_redo;
+          redo_of[next_out] = redo;
+          redo_blocks++;
+          if (redo > redo_max) begin
+            redo_max = redo;
+            redo_worst = $sformatf("block %0d plane %0d (%0d,%0d) %0dx%0d mode %0d delta %0d counts %0d/%0d: beat in cycle %0d, group reads above to step %0d, left to step %0d",
+                                   next_out, b.plane, b.x, b.y, b.w, b.h, b.mode, b.delta, b.above, b.left,
+                                   beat_cycle, model.group_read_last[0], model.group_read_last[1]);
+          end
+        end
+      end
       rec[next_out].first_cycle = c;
       rec[next_out].prlow_first = prlow_total;
       rec[next_out].alarm_first = alarm_count;
@@ -692,6 +788,7 @@ module intra_pred_tb;
     wb_next = rec.size();
     epoch_start = rec.size();
     beats.delete();
+    beat_log.delete();
     desc_valid = 1'b0;
     wb_valid = 1'b0;
     desc_sent = 1'b0;
@@ -789,6 +886,8 @@ module intra_pred_tb;
     if (wb_valid && wb_ready === 1'b1) begin
       wb_sent = 1'b1;
       last_progress = c;
+      beat_log.push_back('{addr: beats[0].addr, cycle: c});
+      if (beat_log.size() > 256) void'(beat_log.pop_front());
       if (beats[0].addr[23]) begin
         rec[beats[0].block].wb_cycle = c;
         wb_next = beats[0].block + 1;
@@ -1785,6 +1884,21 @@ module intra_pred_tb;
         fail("wb_loop_cycles: no block was measured");
       end
     end
+    if (group_span_max >= 0) begin
+      $display("FIGURE first_group_span %0d", group_span_max);
+      $display("FIGURE first_group_steps %0d", group_steps_max);
+      $display("first_group_span widest %s", group_span_worst);
+    end
+    if (redo_blocks > 0) begin
+      $display("FIGURE redo_steps %0d", redo_max);
+      $display("redo_steps most %s", redo_worst);
+      pass = redo_max <= 3;
+      $display("CHECK R3-13 %s: %0d held blocks with a landing beat, at most %0d redone steps ahead of the first east group (limit 3, from a loop of 13 + n cycles)",
+               pass ? "PASS" : "FAIL", redo_blocks, redo_max);
+      if (!pass) fail($sformatf("redone steps ahead of the first east group: %0d, above 3", redo_max));
+    end else begin
+      $display("redo_steps: no held block had a beat land on its edge");
+    end
     if (test_name == "alarm") begin
       int empty_bins;
       empty_bins = 0;
@@ -1940,6 +2054,7 @@ module intra_pred_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74;
+    if (!$value$plusargs("forge_redo_steps=%d", forge_redo)) forge_redo = -1;
     clk_period_ps = int'(period_ns * 1000.0);
     clk_high_ps = clk_period_ps / 2;
     clk_low_ps = clk_period_ps - clk_high_ps;
