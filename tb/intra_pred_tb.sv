@@ -94,6 +94,7 @@ module intra_pred_tb;
 
   // A figure past its limit is a listed miss: the run still passes, and the
   // sign-off goals judge the figure, so that mutants can run against the bench.
+  // The writeback loop is the exception: a measured loop above 16 cycles is an error.
   int limit_misses = 0;
 
   function automatic void limit_miss(input string message);
@@ -251,6 +252,8 @@ module intra_pred_tb;
   int redo_blocks = 0;
   string redo_worst = "";
   int forge_redo = -1;
+  bit print_loops = 1'b0;
+  int loop_of [int];
   int redo_of [int];
 
   // Alarm measurement
@@ -690,6 +693,16 @@ module intra_pred_tb;
                                    next_out, b.plane, b.x, b.y, b.w, b.h, b.mode, b.above, b.left, prior, c);
           end
           loop_blocks++;
+          loop_of[next_out] = c - prior;
+          if (c - prior > 16) begin
+            fail($sformatf("writeback loop of block %0d (%s, %0d wide, plane %0d) is %0d cycles, above 16",
+                           next_out, intra_model_pkg::mode_name(b.mode), b.w, b.plane, c - prior));
+          end
+          if (print_loops) begin
+            $display("LOOP block %0d plane %0d (%0d,%0d) %0dx%0d %s counts %0d/%0d: %0d cycles, n %0d",
+                     next_out, b.plane, b.x, b.y, b.w, b.h, intra_model_pkg::mode_name(b.mode), b.above, b.left,
+                     c - prior, redo_of.exists(next_out) ? redo_of[next_out] : -1);
+          end
           begin
             int engine;
             int bucket;
@@ -1879,7 +1892,24 @@ module intra_pred_tb;
       if (loop_blocks > 0) begin
         $display("FIGURE wb_loop_cycles %0d", loop_max);
         $display("wb_loop_cycles slowest %s", loop_worst);
-        if (loop_max > 16) limit_miss($sformatf("wb_loop_cycles %0d is above 16", loop_max));
+        begin
+          string loop_table;
+          loop_table = "";
+          for (int e = 0; e < 2; e++) begin
+            for (int p = 0; p < 3; p++) begin
+              if (e == 1 && p > 0) continue;
+              loop_table = {loop_table, e == 0 ? " | lanes " : " | filter ", p == 0 ? "Y" : p == 1 ? "U" : "V"};
+              for (int wl = 0; wl < 5; wl++) begin
+                if (!loop_case_exists(e, p, wl)) loop_table = {loop_table, " -"};
+                else loop_table = {loop_table, $sformatf(" %0d(%0d)", loop_case_max[e][p][wl], loop_case_count[e][p][wl])};
+              end
+            end
+          end
+          $display("wb_loop_cycles by plane for widths 4/8/16/32/64, slowest (blocks)%s", loop_table);
+        end
+        pass = loop_max <= 16;
+        $display("CHECK wb_loop %s: %0d loops measured, the slowest %0d cycles (limit 16)",
+                 pass ? "PASS" : "FAIL", loop_blocks, loop_max);
       end else begin
         fail("wb_loop_cycles: no block was measured");
       end
