@@ -87,7 +87,9 @@
    "+test=resets +seed=7",
    "+test=registers +seed=8",
    "+test=modes +seed=9",
-   "+test=stress +seed=10"
+   "+test=stress +seed=10",
+   "+test=wbloop_edges +seed=11",
+   "+test=wbloop_hold +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

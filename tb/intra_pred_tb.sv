@@ -210,6 +210,20 @@ module intra_pred_tb;
 
   taken_beat_t beat_log[$];
 
+  // Directed writeback: a block's segments in the order given (the last one carries the flag),
+  // its latency after the last group, and the presentation of a block relative to the
+  // ready cycle of the previous block's last beat
+  typedef struct {
+    int side;
+    int start;
+    int count;
+  } segment_t;
+
+  segment_t wb_plan [int][$];
+  int wb_latency_of [int];
+  int wb_last_ready [int];
+  int present_offset [int];
+
   bit desc_sent = 1'b0;
   bit wb_sent = 1'b0;
   int desc_gap = 0;
@@ -252,6 +266,16 @@ module intra_pred_tb;
   int redo_blocks = 0;
   string redo_worst = "";
   int forge_redo = -1;
+  bit after_reset = 1'b0;
+
+  // Offsets of the target's acceptance from the last beat, by beat kind (row, column, corner)
+  int sweep_seen [3][9];
+
+  // Cycles in which no group may leave, from an alarm placed in a held loop
+  int hold_alarm_first = 0;
+  int hold_alarm_last = -1;
+  int hold_alarm_bad = 0;
+  int reset_first_tag = -1;
   bit print_loops = 1'b0;
   int loop_of [int];
   int redo_of [int];
@@ -315,6 +339,7 @@ module intra_pred_tb;
       end
     end
     for (int i = 0; i < 256; i++) seen[i] = 1'b0;
+    foreach (sweep_seen[k, i]) sweep_seen[k][i] = 0;
   endfunction
 
   // Lanes take every width in luma and up to 32 in chroma, filter intra luma up to 32
@@ -376,7 +401,31 @@ module intra_pred_tb;
       end
     end
 
-    for (int side = 0; side < 2; side++) begin
+    if (wb_plan.exists(index)) begin
+      int covered [2][64];
+      foreach (covered[s, i]) covered[s][i] = 0;
+      foreach (wb_plan[index][i]) begin
+        segment_t segment;
+        int origin;
+        segment = wb_plan[index][i];
+        origin = segment.side == 0 ? b.x : b.y;
+        for (int p = segment.start; p < segment.start + segment.count; p++) begin
+          if (p - origin >= 0 && p - origin < 64) covered[segment.side][p - origin]++;
+        end
+        segments.push_back(segment.count);
+        starts.push_back(segment.start);
+        kinds.push_back(segment.side);
+      end
+      for (int i = 0; i < 64; i++) begin
+        if ((i < b.w && covered[0][i] != 1) || (i < b.h && covered[1][i] != 1) ||
+            (i >= b.w && covered[0][i] != 0) || (i >= b.h && covered[1][i] != 0)) begin
+          fail($sformatf("block %0d: the directed writeback does not cover its bottom row and right column once", index));
+          break;
+        end
+      end
+    end
+
+    for (int side = 0; side < 2 && !wb_plan.exists(index); side++) begin
       int length;
       int origin;
       length = side == 0 ? b.w : b.h;
@@ -464,7 +513,7 @@ module intra_pred_tb;
       beat.ready_cycle = ready_cycle;
       list.push_back(beat);
     end
-    if (rng.chance(wb_shuffle_pct)) begin
+    if (!wb_plan.exists(index) && rng.chance(wb_shuffle_pct)) begin
       for (int i = list.size() - 1; i > 0; i--) begin
         int j;
         j = rng.range(0, i);
@@ -474,6 +523,7 @@ module intra_pred_tb;
       end
     end
     list[list.size() - 1].addr[23] = 1'b1;
+    wb_last_ready[index] = ready_cycle + list.size() - 1;
     foreach (list[i]) beats.push_back(list[i]);
   endfunction
 
@@ -568,7 +618,7 @@ module intra_pred_tb;
       if (b.failed) tile_edges_bad++;
     end
 
-    reconstruct(index, c + rng.range(wb_latency_min, wb_latency_max));
+    reconstruct(index, c + (wb_latency_of.exists(index) ? wb_latency_of[index] : rng.range(wb_latency_min, wb_latency_max)));
   endfunction
 
   // Redone steps for the last beat that landed on the block's edge while it was held, or -1
@@ -714,6 +764,15 @@ module intra_pred_tb;
         end
       end
     end
+    if (after_reset) begin
+      reset_first_tag = tag;
+      after_reset = 1'b0;
+    end
+    if (c >= hold_alarm_first + 13 && c <= hold_alarm_last) begin
+      hold_alarm_bad++;
+      fail($sformatf("block %0d: group %0d left in cycle %0d, while the alarm raised in cycle %0d held issue",
+                     b.index, g, c, hold_alarm_first));
+    end
     if (tag != b.index % 64) begin
       fail($sformatf("block %0d: group tag %0d, expected %0d", b.index, tag, b.index % 64));
       rec[next_out].failed = 1'b1;
@@ -770,6 +829,9 @@ module intra_pred_tb;
     b = rec[next_present];
     if (b.policy == PRESENT_AFTER_ALL && wb_next < b.index) return;
     if (b.policy == PRESENT_AFTER_DEPS && b.dep >= wb_next) return;
+    if (present_offset.exists(b.index)) begin
+      if (!wb_last_ready.exists(b.index - 1) || cycle + 1 < wb_last_ready[b.index - 1] + present_offset[b.index]) return;
+    end
     wait_bit = b.dep >= wb_next;
     rec[next_present].wait_bit = wait_bit;
     rec[next_present].presented = 1'b1;
@@ -802,6 +864,7 @@ module intra_pred_tb;
     epoch_start = rec.size();
     beats.delete();
     beat_log.delete();
+    after_reset = 1'b1;
     desc_valid = 1'b0;
     wb_valid = 1'b0;
     desc_sent = 1'b0;
@@ -1175,8 +1238,9 @@ module intra_pred_tb;
   // Start of every run: all three resets, then the lane count from STATUS
   task automatic start_run(input int length);
     logic [31:0] status;
+    // The releases run in their own processes and are awaited by level, because a fork with a
+    // join in this task breaks the C++ that the two-state simulator builds once the tests grow
     fork
-      wait (rst_n == 1'b1);
       begin
         repeat (length) @(negedge pclk);
         presetn = 1'b1;
@@ -1185,7 +1249,8 @@ module intra_pred_tb;
         repeat (length) @(negedge sens_clk);
         sens_rst_n = 1'b1;
       end
-    join
+    join_none
+    wait (rst_n == 1'b1 && presetn == 1'b1 && sens_rst_n == 1'b1);
     wait_pclk(16);
     apb_read(REG_STATUS, status);
     lanes = int'(status[15:8]);
@@ -1319,6 +1384,356 @@ module intra_pred_tb;
     run_tile(512, 256);
     parser.part_profile = PART_LARGE;
     run_tile(256, 256);
+  endtask
+
+  // Directed scenes for the writeback loop. Each scene is a tile of its own, emitted block by
+  // block, with the writeback order of the blocks that the target depends on chosen so that a
+  // given segment is the last beat that lands on the target's edge.
+  function automatic void scene_begin(input int tile_width, input int tile_height);
+    parser.start_tile(tile_width, tile_height, rec.size(), tile_count);
+    tile_count++;
+  endfunction
+
+  function automatic int scene_emit(input int plane, input int x, input int y, input int w, input int h,
+                                    input int mode, input int delta = 0, input int filter_mode = 0);
+    parser.emit(plane, x, y, w, h, mode, delta, filter_mode, 1'b0);
+    return parser.blocks[parser.blocks.size() - 1].index;
+  endfunction
+
+  // Fewer available pixels than the stores hold, as at the right or bottom frame edge
+  function automatic void scene_counts(input int index, input int above, input int left);
+    int i;
+    i = parser.position(index);
+    parser.blocks[i].above = above;
+    parser.blocks[i].left = left;
+    parser.blocks[i].desc[48:41] = 8'(above);
+    parser.blocks[i].desc[56:49] = 8'(left);
+  endfunction
+
+  // Writeback of a block: the right column, then the bottom row, then the given segments last.
+  // Pixels outside the given segments go in whole 16-pixel groups where they can, else in 4s.
+  function automatic void scene_writeback(input int index, input segment_t tail[$], input int latency = 0);
+    block_rec_t b;
+    bit taken [2][64];
+    segment_t plan[$];
+    b = parser.blocks[parser.position(index)];
+    foreach (taken[side, p]) taken[side][p] = 1'b0;
+    foreach (tail[i]) begin
+      for (int p = 0; p < tail[i].count; p++) taken[tail[i].side][tail[i].start + p - (tail[i].side == 0 ? b.x : b.y)] = 1'b1;
+    end
+    for (int side = 1; side >= 0; side--) begin
+      int length;
+      int origin;
+      length = side == 0 ? b.w : b.h;
+      origin = side == 0 ? b.x : b.y;
+      for (int group = 0; group < length; group += 16) begin
+        int chunk;
+        bit clear;
+        chunk = length < 16 ? length : 16;
+        clear = 1'b1;
+        for (int p = group; p < group + chunk; p++) if (taken[side][p]) clear = 1'b0;
+        if (clear) begin
+          plan.push_back('{side: side, start: origin + group, count: chunk});
+        end else begin
+          for (int p = group; p < group + chunk; p += 4) begin
+            if (!taken[side][p]) plan.push_back('{side: side, start: origin + p, count: 4});
+          end
+        end
+      end
+    end
+    foreach (tail[i]) plan.push_back(tail[i]);
+    wb_plan[index] = plan;
+    wb_latency_of[index] = latency;
+  endfunction
+
+  task automatic scene_run(input bit to_idle = 1'b1);
+    parser.blocks[0].tile_first = 1'b1;
+    parser.blocks[parser.blocks.size() - 1].tile_last = 1'b1;
+    foreach (parser.blocks[i]) rec.push_back(parser.blocks[i]);
+    if (to_idle) wait_idle();
+  endtask
+
+  // Quad of size s: the origin block, W above-right and L below-left of the target at (s, s).
+  // The later of W and L gives the last beat. Chroma scenes take plane coordinates.
+  int quad_w;
+  int quad_l;
+  int quad_t;
+  int quad_again;
+
+  function automatic void quad(input int plane, input int s, input int w, input int h, input int mode,
+                               input int delta, input bit left_last, input int filter_mode = 0,
+                               input bit origin_again = 1'b0);
+    int scale;
+    scale = plane == 0 ? 1 : 2;
+    scene_begin(2 * s * scale, 2 * s * scale);
+    void'(scene_emit(plane, 0, 0, s, s, intra_model_pkg::DC_PRED));
+    if (left_last) begin
+      quad_w = scene_emit(plane, s, 0, s, s, intra_model_pkg::SMOOTH_PRED);
+      quad_l = scene_emit(plane, 0, s, s, s, intra_model_pkg::PAETH_PRED);
+    end else begin
+      quad_l = scene_emit(plane, 0, s, s, s, intra_model_pkg::PAETH_PRED);
+      quad_w = scene_emit(plane, s, 0, s, s, intra_model_pkg::SMOOTH_PRED);
+    end
+    if (origin_again) quad_again = scene_emit(plane, 0, 0, s, s, intra_model_pkg::DC_PRED);
+    quad_t = scene_emit(plane, s, s, w, h, mode, delta, filter_mode);
+  endfunction
+
+  function automatic segment_t segment(input int side, input int start, input int count);
+    segment_t value;
+    value.side = side;
+    value.start = start;
+    value.count = count;
+    return value;
+  endfunction
+
+  function automatic void sweep_record(input int kind, input int index);
+    int offset;
+    offset = rec[index - 1].wb_cycle - rec[index].accept_cycle;
+    if (offset >= -4 && offset <= 4) sweep_seen[kind][offset + 4]++;
+  endfunction
+
+  task automatic test_wbloop_edges();
+    segment_t tail[$];
+    int loops [2];
+    int redo [2];
+    int index;
+    traffic_quiet();
+    measure_loop = 1'b1;
+    print_loops = 1'b1;
+    wb_full_pct = 100;
+
+    // R3-1: 16x16 D203_PRED, both counts 32, AboveRow[16..31] and then LeftCol[16..31] land
+    $display("CASE R3-1 16x16 D203_PRED counts 32/32, AboveRow[16..31] then LeftCol[16..31]");
+    scene_begin(64, 64);
+    void'(scene_emit(0, 0, 0, 32, 32, intra_model_pkg::DC_PRED));
+    void'(scene_emit(0, 0, 32, 16, 32, intra_model_pkg::DC_PRED));
+    void'(scene_emit(0, 16, 32, 16, 16, intra_model_pkg::DC_PRED));
+    quad_w = scene_emit(0, 32, 0, 32, 32, intra_model_pkg::SMOOTH_PRED);
+    quad_l = scene_emit(0, 16, 48, 16, 16, intra_model_pkg::PAETH_PRED);
+    quad_t = scene_emit(0, 32, 32, 16, 16, intra_model_pkg::D203_PRED);
+    scene_writeback(quad_w, '{segment(0, 48, 16)}, 200);
+    scene_writeback(quad_l, '{segment(0, 16, 16), segment(1, 48, 16)}, 0);
+    // L is presented after its own neighbors are written back, so that it does not wait for W
+    parser.blocks[parser.position(quad_l)].policy = PRESENT_AFTER_DEPS;
+    scene_run();
+    $display("R3-1 landing beats in cycles %0d and %0d", rec[quad_w].wb_cycle, rec[quad_l].wb_cycle);
+
+    // R3-2: 16x16 D45_PRED, above count 32, the two halves of the above row in both orders
+    for (int order = 0; order < 2; order++) begin
+      $display("CASE R3-2 16x16 D45_PRED above count 32, %s last", order == 0 ? "AboveRow[0..15]" : "AboveRow[16..31]");
+      quad(0, 32, 16, 16, intra_model_pkg::D45_PRED, 0, 1'b0);
+      if (order == 0) scene_writeback(quad_w, '{segment(0, 48, 16), segment(0, 32, 16)});
+      else scene_writeback(quad_w, '{segment(0, 32, 16), segment(0, 48, 16)});
+      scene_run();
+    end
+
+    // R3-10: 16x16 D135_PRED, last beat AboveRow[0..3], then LeftCol[0..3]
+    for (int side = 0; side < 2; side++) begin
+      $display("CASE R3-10 16x16 D135_PRED, last beat %s", side == 0 ? "AboveRow[0..3]" : "LeftCol[0..3]");
+      quad(0, 32, 16, 16, intra_model_pkg::D135_PRED, 0, side == 1);
+      scene_writeback(side == 0 ? quad_w : quad_l, '{segment(side, 32, 4)});
+      scene_run();
+    end
+
+    // R3-6: DC_PRED (luma) and UV_CFL_PRED (Cb) with early, same-cycle and late last beats on
+    // each side, with full and short counts
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int shortened = 0; shortened < 2; shortened++) begin
+          for (int timing = 0; timing < 3; timing++) begin
+            $display("CASE R3-6 %s plane %0d, last beat on the %s, %s counts, %s beat", plane == 0 ? "DC_PRED" : "UV_CFL_PRED",
+                     plane, side == 0 ? "above row" : "left column", shortened ? "short" : "full",
+                     timing == 0 ? "early" : timing == 1 ? "same-cycle" : "late");
+            quad(plane, 32, 16, 16, plane == 0 ? intra_model_pkg::DC_PRED : intra_model_pkg::UV_CFL_PRED, 0, side == 1);
+            if (shortened) scene_counts(quad_t, 7, 5);
+            scene_writeback(side == 0 ? quad_w : quad_l, '{segment(side, 32, shortened ? 4 : 16)}, 30);
+            if (timing == 0) present_offset[quad_t] = -3;
+            if (timing == 1) present_offset[quad_t] = 0;
+            scene_run();
+          end
+        end
+      end
+    end
+
+    // R3-9: the last beat from 4 cycles before to 4 after the target's acceptance, for a row, a
+    // column and a corner-only beat. The corner-only beat comes from the origin block predicted
+    // again without neighbors after W and L, which no AV1 stream does but the interface allows.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = kind == 2 ? -6 : -7; offset <= (kind == 2 ? 9 : 5); offset++) begin
+        quad(0, 32, 16, 16, intra_model_pkg::D135_PRED, 0, kind == 1, 0, kind == 2);
+        if (kind == 2) begin
+          scene_writeback(quad_again, '{segment(0, 28, 4)}, 60);
+        end else begin
+          scene_writeback(kind == 0 ? quad_w : quad_l, '{segment(kind, 32, 16)}, 30);
+        end
+        present_offset[quad_t] = offset;
+        scene_run();
+        sweep_record(kind, quad_t);
+      end
+    end
+    begin
+      int missing;
+      string offsets_text;
+      missing = 0;
+      offsets_text = "";
+      for (int kind = 0; kind < 3; kind++) begin
+        offsets_text = {offsets_text, kind == 0 ? " | row" : kind == 1 ? " | column" : " | corner"};
+        for (int i = 0; i < 9; i++) begin
+          offsets_text = {offsets_text, $sformatf(" %0d", sweep_seen[kind][i])};
+          if (sweep_seen[kind][i] == 0) missing++;
+        end
+      end
+      $display("CHECK R3-9 %s: last beat from 4 cycles before to 4 after acceptance, cases at offsets -4..4%s; %0d offsets not reached",
+               missing == 0 ? "PASS" : "FAIL", offsets_text, missing);
+      if (missing != 0) fail("R3-9: offsets of the last beat not reached");
+    end
+
+    // R3-11: 64x64 SMOOTH_PRED and PAETH_PRED at the right and bottom frame edges, count 40,
+    // last beat holding the last available sample
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int side = 0; side < 2; side++) begin
+        $display("CASE R3-11 64x64 %s at the %s frame edge, count 40", mode == 0 ? "SMOOTH_PRED" : "PAETH_PRED",
+                 side == 0 ? "right" : "bottom");
+        quad(0, 64, 64, 64, mode == 0 ? intra_model_pkg::SMOOTH_PRED : intra_model_pkg::PAETH_PRED, 0, side == 1);
+        if (side == 0) scene_counts(quad_t, 40, 64);
+        else scene_counts(quad_t, 64, 40);
+        scene_writeback(side == 0 ? quad_w : quad_l, '{segment(side, 96, 16)});
+        scene_run();
+      end
+    end
+
+    // R3-12: upsampled 4x4 and 8x8 blocks, zones 1 (D67), 2 (D113 above, D157 left) and 3 (D203),
+    // last beat on the upsampled side
+    for (int size = 4; size <= 8; size += 4) begin
+      for (int zone = 0; zone < 4; zone++) begin
+        int mode;
+        int side;
+        mode = zone == 0 ? intra_model_pkg::D67_PRED : zone == 1 ? intra_model_pkg::D113_PRED :
+               zone == 2 ? intra_model_pkg::D157_PRED : intra_model_pkg::D203_PRED;
+        side = zone >= 2 ? 1 : 0;
+        $display("CASE R3-12 %0dx%0d %s, last beat on the upsampled %s", size, size, intra_model_pkg::mode_name(mode),
+                 side == 0 ? "above row" : "left column");
+        quad(0, 32, size, size, mode, 0, side == 1);
+        scene_writeback(side == 0 ? quad_w : quad_l, '{segment(side, 32, 16)});
+        scene_run();
+        if (model.upsample_above + model.upsample_left == 0) fail($sformatf("R3-12: block %0d was not upsampled", quad_t));
+      end
+    end
+
+    // R3-14: 4x4 filter intra behind a last beat on its left column
+    $display("CASE R3-14 4x4 filter intra, last beat LeftCol[0..3]");
+    quad(0, 32, 4, 4, intra_model_pkg::FILTER_INTRA_PRED, 0, 1'b1, 2);
+    scene_writeback(quad_l, '{segment(1, 32, 4)});
+    scene_run();
+    $display("R3-14 loop of the 4x4 filter-intra block: %0d cycles (the reviewed plan states 13)",
+             loop_of.exists(quad_t) ? loop_of[quad_t] : -1);
+
+    // R3-15: 4-pixel and 16-pixel last row segments at equal n
+    for (int wide = 0; wide < 2; wide++) begin
+      $display("CASE R3-15 16x16 V_PRED above count 32, last beat AboveRow[16..%0d]", wide ? 31 : 19);
+      quad(0, 32, 16, 16, intra_model_pkg::V_PRED, 0, 1'b0);
+      scene_writeback(quad_w, '{segment(0, 48, wide ? 16 : 4)});
+      scene_run();
+      loops[wide] = loop_of.exists(quad_t) ? loop_of[quad_t] : -1;
+      redo[wide] = redo_of.exists(quad_t) ? redo_of[quad_t] : -1;
+    end
+    $display("CHECK R3-15 %s: 4-pixel last row segment %0d cycles at n %0d, 16-pixel %0d cycles at n %0d",
+             loops[0] < 0 || redo[0] != redo[1] ? "FAIL" : loops[0] == loops[1] ? "PASS" : "MISS",
+             loops[0], redo[0], loops[1], redo[1]);
+    if (loops[0] < 0 || loops[1] < 0 || redo[0] != redo[1]) fail("R3-15: the two cases were not measured at equal n");
+    else if (loops[0] != loops[1]) limit_miss("R3-15: the 4-pixel last row segment changes the loop");
+  endtask
+
+  // Alarm of the given width placed in a held block's loop; no group may leave from 13 cycles
+  // after the first edge that sees it until 9 cycles after the alarm falls
+  task automatic hold_alarm(input int width_cycles);
+    @(negedge clk);
+    #(100ps);
+    sensor_env_pkg::alarm = 1'b1;
+    alarm_high = 1'b1;
+    alarm_count++;
+    hold_alarm_first = cycle + 1;
+    hold_alarm_last = 1 << 30;
+    #(width_cycles * clk_period_ps * 1ps);
+    sensor_env_pkg::alarm = 1'b0;
+    hold_alarm_last = cycle + 9;
+    wait_core_cycles(4);
+    alarm_high = 1'b0;
+  endtask
+
+  task automatic test_wbloop_hold();
+    traffic_quiet();
+    measure_loop = 1'b1;
+    print_loops = 1'b1;
+    wb_full_pct = 100;
+
+    // R3-4 and R3-5: a 4x4 Paeth block at the origin (128, 128) of a superblock, written back
+    // the cycle after its group, then Paeth blocks at (X+4, Y) and (X, Y+4), in each plane
+    $display("CASE R3-4 and R3-5 4x4 PAETH_PRED at a superblock origin, in all three planes");
+    scene_begin(256, 256);
+    for (int sby = 0; sby < 256; sby += 128) begin
+      for (int sbx = 0; sbx < 256; sbx += 128) begin
+        if (sbx == 128 && sby == 128) continue;
+        for (int y = sby; y < sby + 128; y += 64) begin
+          for (int x = sbx; x < sbx + 128; x += 64) begin
+            void'(scene_emit(0, x, y, 64, 64, intra_model_pkg::SMOOTH_PRED));
+          end
+        end
+        for (int plane = 1; plane < 3; plane++) begin
+          for (int y = sby / 2; y < sby / 2 + 64; y += 32) begin
+            for (int x = sbx / 2; x < sbx / 2 + 64; x += 32) begin
+              void'(scene_emit(plane, x, y, 32, 32, intra_model_pkg::SMOOTH_PRED));
+            end
+          end
+        end
+      end
+    end
+    for (int plane = 0; plane < 3; plane++) begin
+      int origin;
+      int first;
+      origin = plane == 0 ? 128 : 64;
+      first = scene_emit(plane, origin, origin, 4, 4, intra_model_pkg::PAETH_PRED);
+      void'(scene_emit(plane, origin + 4, origin, 4, 4, intra_model_pkg::PAETH_PRED));
+      void'(scene_emit(plane, origin, origin + 4, 4, 4, intra_model_pkg::PAETH_PRED));
+      for (int i = first; i < first + 3; i++) scene_writeback(i, '{}, 0);
+    end
+    scene_run();
+
+    // R3-7: alarms while the first group is held and while the redo runs
+    for (int delay = 0; delay < 12; delay += 2) begin
+      $display("CASE R3-7 16x16 D135_PRED, alarm %0d cycles after the last beat", delay);
+      quad(0, 32, 16, 16, intra_model_pkg::D135_PRED, 0, 1'b0);
+      scene_writeback(quad_w, '{segment(0, 32, 16)}, 20);
+      scene_run(1'b0);
+      wait (rec[quad_w].wb_cycle >= 0);
+      wait_core_cycles(delay);
+      hold_alarm(2 + delay / 2);
+      wait_idle();
+    end
+    $display("CHECK R3-7 %s: 6 alarms placed in held loops, %0d groups left while the alarm held issue",
+             hold_alarm_bad == 0 ? "PASS" : "FAIL", hold_alarm_bad);
+
+    // R3-8: a 300-cycle wait, then a core reset while a group is held
+    $display("CASE R3-8 16x16 D135_PRED held for 300 cycles");
+    quad(0, 32, 16, 16, intra_model_pkg::D135_PRED, 0, 1'b0);
+    scene_writeback(quad_w, '{segment(0, 32, 16)}, 300);
+    scene_run();
+    $display("CASE R3-8 core reset while a group is held");
+    quad(0, 32, 16, 16, intra_model_pkg::D135_PRED, 0, 1'b0);
+    scene_writeback(quad_w, '{segment(0, 32, 16)}, 300);
+    scene_run(1'b0);
+    wait (rec[quad_w].done);
+    wait_core_cycles(100);
+    core_reset(4);
+    begin
+      int first;
+      first = rec.size();
+      quad(0, 32, 16, 16, intra_model_pkg::PAETH_PRED, 0, 1'b0);
+      scene_run();
+      $display("CHECK R3-8 %s: after the reset the first group carried tag %0d of block %0d",
+               rec[first].done && !rec[first].failed ? "PASS" : "FAIL", reset_first_tag, first);
+      if (!rec[first].done || rec[first].failed || reset_first_tag != first % 64) fail("R3-8: the first group after the reset");
+    end
   endtask
 
   // Alarms at random phases against clk, half of them at the minimum width, inside streaming blocks
@@ -2111,6 +2526,8 @@ module intra_pred_tb;
       "alarm": test_alarm();
       "resets": test_resets();
       "registers": test_registers();
+      "wbloop_edges": test_wbloop_edges();
+      "wbloop_hold": test_wbloop_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
