@@ -283,6 +283,8 @@ module intra_pred_tb;
   // Alarm measurement
   int alarm_count = 0;
   bit alarm_high = 1'b0;
+  // Last cycle in which an alarm rose or its measurement window closed
+  int alarm_active_cycle = -1000;
   bit alarm_armed = 1'b0;
   int alarm_cycle1 = 0;
   int alarm_result = -1000;
@@ -736,7 +738,7 @@ module intra_pred_tb;
           fail($sformatf("block %0d (wait %0d, superblock origin %0d) left before the previous block's last writeback beat",
                          next_out, b.wait_bit, b.sb_origin));
         end else if (measure_loop && b.wait_bit && b.accept_cycle < prior && prlow_last < prior &&
-                     b.alarm_first == alarm_count && !alarm_high) begin
+                     alarm_active_cycle < prior && !alarm_high) begin
           if (c - prior > loop_max) begin
             loop_max = c - prior;
             loop_worst = $sformatf("block %0d plane %0d (%0d,%0d) %0dx%0d mode %0d counts %0d/%0d: beat in cycle %0d, first group %0d",
@@ -1651,6 +1653,7 @@ module intra_pred_tb;
     #(100ps);
     sensor_env_pkg::alarm = 1'b1;
     alarm_high = 1'b1;
+    alarm_active_cycle = cycle + 1;
     alarm_count++;
     hold_alarm_first = cycle + 1;
     hold_alarm_last = 1 << 30;
@@ -1659,6 +1662,7 @@ module intra_pred_tb;
     hold_alarm_last = cycle + 9;
     wait_core_cycles(4);
     alarm_high = 1'b0;
+    alarm_active_cycle = cycle + 1;
   endtask
 
   task automatic test_wbloop_hold();
@@ -1750,6 +1754,7 @@ module intra_pred_tb;
     #(delay * 1ps);
     sensor_env_pkg::alarm = 1'b1;
     alarm_high = 1'b1;
+    alarm_active_cycle = cycle + 1;
     alarm_count++;
     if (measure) begin
       alarm_cycle1 = delay < clk_low_ps ? base + 1 : base + 2;
@@ -1761,6 +1766,7 @@ module intra_pred_tb;
     sensor_env_pkg::alarm = 1'b0;
     wait_core_cycles(4);
     alarm_high = 1'b0;
+    alarm_active_cycle = cycle + 1;
   endtask
 
   task automatic test_alarm();
