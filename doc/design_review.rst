@@ -490,3 +490,142 @@ R3-12, R3-14, R3-16 and R3-17 remain open.
        utilization, the density of the edge-preparation region and routing
        overflow.
      - open: RTL of the change not yet on the layout
+
+Review of the rebuilt change
+----------------------------
+
+The rebuilt design redoes steps one a cycle, where the reviewed plan redid two
+a cycle with a second filter slice, and it states the loop as 13 + n. That
+departure was reviewed once more from the specification and the interface
+alone, with the plan's new text for edge preparation and the writeback loop,
+before the step logic was settled. The review worked the cases of R3 (last
+beat early, late and on a partial group, each plane, lane, DC, filter-intra,
+smooth and Paeth blocks, a superblock origin, an upsampled side, a
+corner-filtered block, ``pix_ready`` low, the alarm and a core reset in the
+loop) and enumerated the first east group of every mode, angle, shape and
+upsampling case. It found that one step a cycle is sound but leaves no margin
+at n = 3, and the following faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 22 19 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R4-1
+     - A response to a read accepted before a beat's write, read back
+       while the beat is in the snoop register. With one bit for a quarter
+       of the copy read as 36 samples, a 16 x 16 D67 block at (64, 48)
+       whose above group 4 is read in its acceptance cycle, with the last
+       beat of the block at (80, 32) one cycle later, keeps none of
+       AboveRow[0..15]: the first pass reads each group once.
+     - high
+     - Keep the bits at the beat's granularity, one for 4 samples, so that
+       a response still writes every sample that no landed beat holds.
+     - Bench test wbloop_edges: the last beat swept from 4 cycles before to
+       4 after acceptance and across the first-pass reads, every pixel
+       checked.
+     - answered by the RTL: the copy has one bit for every 4 samples, and
+       the plan's text said "quarter" for that unit; the sweep passes on
+       every pixel
+   * - R4-2
+     - A descriptor that reaches edge preparation only a cycle before the
+       last beat. The first pass then reads the stores after the beat (3
+       cycles of latency), and a V_PRED or D67 block takes 17 to 19
+       cycles, a 64 x 64 DC block 19 or more. The 13 + n count assumes that
+       the first pass is over.
+     - high
+     - State the lead between descriptor and last beat that the figure
+       assumes, in the interface, or start the first pass from the
+       descriptor queue.
+     - A sweep of the lead from -1 to 10 cycles for V_PRED, D67, DC and
+       filter intra, each loop checked against the stated lead.
+     - open: the interface states no lead and the sweep is not written
+   * - R4-3
+     - The corner-store load of a superblock origin reads left-store rows
+       that a late beat of the previous superblock's last block has not yet
+       written, so diagonals -17 to -31 stay stale.
+     - high
+     - Start the load only after ``prep_clear`` and the last beat's write.
+     - The bench's partition runs (four-way splits at every size, with the
+       last quadrant's descriptor before and after the other writebacks).
+     - answered by the RTL: an origin block settles only after
+       ``prep_clear``, so every earlier beat is in the stores or in the
+       write that has priority over the load's reads; no directed test of
+       the late beats of the previous superblock
+   * - R4-4
+     - A 16 x 16 D67 block at a tile's top edge (above count 0), whose last
+       beat is LeftCol[0..15]. The missing above row takes LeftCol[0], so
+       every above step changes, but the redo rule reaches only above step
+       0, and row 0 columns 7 to 15 would be wrong. The same holds at a
+       tile's left edge.
+     - high
+     - A beat that holds the first pixel of the only present side redoes
+       every step of the missing side.
+     - Blocks at the top and left tile edges in every mode with early and
+       late last beats.
+     - open: the bench's partitions include tile-edge blocks and pass on
+       every pixel, but no directed case places the last beat on LeftCol[0]
+       of such a block
+   * - R4-5
+     - Two landing beats on the two sides a cycle apart, with the first
+       redone steps s and s' such that s + s' = 3 (mod 4): both sides write
+       one bank pair in the same cycle.
+     - medium
+     - Redo both sides in lockstep from the lower start.
+     - Assertion that no bank takes two writes in a cycle; R3-1's directed
+       case.
+     - answered by the RTL: one step counter serves both sides; assertion
+       sides_never_meet (not yet seen to fail on a bad input)
+   * - R4-6
+     - The plan's rule that a first group of at most 15 samples keeps n
+       within 3 covers none of the first groups that occur (16 to 18
+       samples, such as every 16-wide zone-1 first row).
+     - medium
+     - State that every first group starts at its side's step 0 and reads
+       at most 3 steps of a side.
+     - The reference model's span, steps and n of every first group,
+       checked against 3 in every run.
+     - fixed in the specification (Writeback loop); the model finds 16 to
+       18 samples and 3 steps in every run
+   * - R4-7
+     - An alarm of the minimum width while the first group is held: the loop
+       takes 18 cycles, and the figure counts the stall.
+     - medium
+     - Leave the loops that an alarm overlaps out of the figure, as the
+       cycles with ``pix_ready`` low are.
+     - Alarm pulses in cycles 1 to 12 of a loop, no group lost.
+     - fixed in the bench: only a loop that an alarm overlaps is left out
+       (before, every loop after the first alarm of a run was left out)
+   * - R4-8
+     - The filter-intra start was stated a cycle after ``prep_clear``, before
+       the side registers take a late beat's pixels.
+     - low
+     - One rule: the start register loads once the side registers are
+       current.
+     - A 4 x 4 filter-intra block behind a left-column last beat, loop
+       printed.
+     - fixed: the start register loads in the settling cycle, after the
+       last step has written the side registers; test wbloop_edges
+   * - R4-9
+     - The DC block's loop has no figure, and a 36-sample quarter sum with
+       its tail weight in the snoop cycle is a timing risk.
+     - low
+     - State the DC latency and keep partial sums per 4 samples.
+     - 64 x 64 and 16 x 64 DC blocks with late beats, and a setup report of
+       the path.
+     - open: the DC forwarding is not built; DC blocks take up to 20 cycles
+   * - R4-10
+     - The reset list leaves out the pending ranges, the steps in flight,
+       the DC pipeline and the flag that ``prep_clear`` was seen.
+     - low
+     - State that a core reset clears every register of edge preparation and
+       the tap register.
+     - A core reset in cycles 1 to 6 of a loop, then a new tile in the same
+       half.
+     - open: test wbloop_hold resets while a group is held and checks the
+       next tag, but not in each cycle of the loop

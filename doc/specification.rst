@@ -497,14 +497,75 @@ merged (runs record, wbloop-3).
 
 The figures above are those of the frozen RTL. The raw copy, the restart in
 the snoop register's cycle, the corner-store load after ``prep_done`` and the
-tap-register hold described in this document were built again on it, and on
-the whole bench the slowest loop is now 20 cycles over every width and plane
-(bench run of commit 3b17d13, test +test=filter +seed=5, a 32 x 32 DC block).
-The slowest blocks left are all DC blocks, whose value still comes through
-the redone steps. Every filter-intra width meets the limit (16 cycles at
-most), because the filter-intra engine starts in the cycle in which edge
-preparation settles. The design misses the clock in synthesis with these
-changes (runs record, wbloop-4).
+tap-register hold described in this document were built again on it (runs
+record, wbloop-4). The loop of that design, cycle by cycle, is as follows.
+Cycle 1 is the cycle in which the last beat sits in the writeback input
+register, the first cycle that the bench counts, and n is the number of redone
+steps up to the last step that the first east group waits for. With 8 lanes
+the first east group holds two lane groups, issued in t and t + 1, so it
+reaches the east output register in t + 10.
+
+===================== ============================================================
+Cycle                 Lane block (directional, smooth, Paeth) with n redone steps
+===================== ============================================================
+1                     writeback input register, beat decoded
+2                     snoop register, first redone step issued
+1 + p                 redone step p issued (p = 1 to n)
+2 + n                 window register of the last redone step
+3 + n                 filter first stage
+4 + n                 result at the edge-store pins, mark covers it, the held
+                      first lane group leaves the tap register (t+1)
+5 + n                 edge-store read (t+2), forwarded from the write
+6 + n                 edge-store output register (t+3)
+7 + n                 crossbar register (t+4)
+8 + n to 10 + n       lane operands, products, final add (t+5 to t+7)
+11 + n                second lane group out, east group assembled (t+8)
+12 + n                output writer bypass register (t+9)
+13 + n                east output register (t+10)
+===================== ============================================================
+
+A lane block therefore takes 13 + n cycles, and 12 when the beat lands on no
+step that its first group waits for (the group leaves the tap register once
+``prep_clear`` has been seen for a full cycle, in cycle 3). The budget holds
+for n up to 3.
+
+The other kinds of block, as built:
+
+- A filter-intra block of any width. Its start register loads in the cycle
+  in which edge preparation settles, which is the cycle after the last redone
+  step's substitution, and the engine then takes 10 cycles to the east port
+  (operand load, two cell loops of 3, the patch register, bypass and east
+  register). Its first patch is cells (0, 0) and (1, 0) at every width, so
+  the width changes only how many steps are redone. The bench measures 14,
+  15, 16 and 12 cycles for blocks 4, 8, 16 and 32 wide (bench run of commit
+  3b17d13, test +test=filter +seed=5).
+- A DC block. The beat reaches the DC value only through the redone steps,
+  each of which replaces its own partial sum, then the division, and the block
+  is issued after ``prep_done``. The bench measures up to 20 cycles (the same
+  run, a 32 x 32 DC block). Forwarding the beat into the DC sum, with a
+  partial sum for each 4-sample quarter of the copy, takes the steps out of
+  this path and is not built yet.
+- A block at a superblock origin. It takes its corner from the saved pixel and
+  the corner-store load follows its settling, so its loop is that of its mode.
+  The 64-wide luma blocks of the DR-3 check, which are mostly origin blocks,
+  measure 12 cycles.
+
+Which first groups keep n within 3. A step holds 8 samples on one side, and
+each side starts a step at its first sample. The first east group of every
+block starts at step 0 of the side or sides that it reads, and the reference
+model finds that it touches at most 3 steps of a side: over every run of the
+bench its span (lowest k0 to highest k0 + 1 with a non-zero weight, over both
+lane groups) is 16 to 18 samples and its steps 3 (figures
+``first_group_span``, ``first_group_steps`` and ``redo_steps``), and the bench
+fails a run in which n exceeds 3. A beat that lands anywhere on the side then
+redoes at most the 3 steps that the group reads, so a lane block's loop is at
+most 16 cycles by the table above. The design as built measures 17 and 18
+cycles on lane blocks, because the tap register waits for every step that the
+group's 32-sample window reads (up to 5) rather than only the samples with a
+non-zero weight, and smooth and Paeth groups wait for the whole pass. Holding
+each group only for its own samples, as review finding R3-13 asks, is the
+change that removes those cycles. The bench fails every run in which a loop
+exceeds 16 cycles.
 
 Floorplan
 ---------
