@@ -32,6 +32,7 @@ module descriptor_sequencer
   input  logic prep_done_half,
   input  logic prep_settled,
   output logic iss_valid,
+  output logic issue_waiting,
   output issue_t iss,
   input  logic tap_hold,
   output logic [1:0] half_settled,
@@ -388,7 +389,11 @@ module descriptor_sequencer
   // stop just after a completed east group of two lane groups shows at the port a cycle late.
   logic issue_loaded;
 
-  assign iss_valid = issue_loaded && !alarm && !tap_hold;
+  // The lane clock gate takes the issue register's state without the tap-register hold, whose
+  // compare would otherwise reach the gate, which is clocked ahead of the lanes. A held group is in
+  // the tap register, which keeps the gate open by itself.
+  assign issue_waiting = issue_loaded && !alarm;
+  assign iss_valid = issue_waiting && !tap_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -104,6 +104,7 @@ module intra_pred #(
   logic [4:0] prep_above_last_step;
   logic [4:0] prep_left_last_step;
   logic iss_valid;
+  logic issue_waiting;
   issue_t iss;
   logic lane_done;
   logic lane_done_half;
@@ -172,7 +173,7 @@ module intra_pred #(
 
   clock_gate u_lane_clock_gate (
     .clk(clk),
-    .enable(iss_valid || lane_busy || core_reset),
+    .enable(issue_waiting || lane_busy || core_reset),
     .test_enable(scan_en),
     .gated_clk(lane_clk)
   );
@@ -213,6 +214,7 @@ module intra_pred #(
     .prep_done_half(prep_done_half),
     .prep_settled(prep_settled),
     .iss_valid(iss_valid),
+    .issue_waiting(issue_waiting),
     .iss(iss),
     .tap_hold(tap_hold),
     .half_settled(half_settled),

@@ -96,7 +96,7 @@ module lane_array
   assign out_info = info[7];
   assign done = valid[7] && info[7].last_group;
   assign done_half = info[7].half;
-  assign busy = iss_valid || valid != '0;
+  assign busy = valid != '0;
 
   // Taps and crossbar
   pixel_t [LANES-1:0] tap_near;
