@@ -23,9 +23,11 @@ module edge_filter
   // Pair sums, weighted as three terms of each output
   // The rounding constant and a single inner pair ride in the center term, 9 where -outer is added
   // as ~outer.
+  // verilator lint_off UNUSEDSIGNAL
   logic [15:0] base_next [8];
   logic [15:0] inner_next [8];
   logic [15:0] outer_next [8];
+  // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -84,15 +86,27 @@ module edge_filter
     end
   end
 
-  logic [15:0] base [8];
-  logic [15:0] inner_term [8];
-  logic [15:0] outer_term [8];
+  // Term registers, holding only the bits that can be 1
+  // Slots are taken in pairs, one that interpolates when upsampling (odd above, even left) and one
+  // that never does. The interpolating outer term is stored as 13-bit two's complement, because
+  // bits 15:12 of ~outer and of outer << 1 are always equal.
+  logic [13:0] base [8];
+  logic [13:2] inner_interpolating [4];
+  logic [12:2] inner_passing [4];
+  logic [12:0] outer_interpolating [4];
+  logic [11:1] outer_passing [4];
 
   always_ff @(posedge clk) begin
     if (load) begin
-      base <= base_next;
-      inner_term <= inner_next;
-      outer_term <= outer_next;
+      for (int pair = 0; pair < 4; pair++) begin
+        inner_interpolating[pair] <= inner_next[LEFT != 0 ? 2 * pair : 2 * pair + 1][13:2];
+        outer_interpolating[pair] <= outer_next[LEFT != 0 ? 2 * pair : 2 * pair + 1][12:0];
+        inner_passing[pair] <= inner_next[LEFT != 0 ? 2 * pair + 1 : 2 * pair][12:2];
+        outer_passing[pair] <= outer_next[LEFT != 0 ? 2 * pair + 1 : 2 * pair][11:1];
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        base[slot] <= base_next[slot][13:0];
+      end
     end
   end
 
@@ -102,7 +116,16 @@ module edge_filter
       // verilator lint_off UNUSEDSIGNAL
       logic [15:0] sum;
       // verilator lint_on UNUSEDSIGNAL
-      sum = base[slot] + inner_term[slot] + outer_term[slot];
+      logic [15:0] inner_term;
+      logic [15:0] outer_term;
+      if ((slot % 2 == 0) == (LEFT != 0)) begin
+        inner_term = {2'b00, inner_interpolating[slot / 2], 2'b00};
+        outer_term = {{3{outer_interpolating[slot / 2][12]}}, outer_interpolating[slot / 2]};
+      end else begin
+        inner_term = {3'b000, inner_passing[slot / 2], 2'b00};
+        outer_term = {4'b0000, outer_passing[slot / 2], 1'b0};
+      end
+      sum = 16'(base[slot]) + inner_term + outer_term;
       if (sum[15]) begin
         result[slot] = '0;
       end else if (sum[14]) begin
