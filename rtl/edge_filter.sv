@@ -90,11 +90,13 @@ module edge_filter
   // Slots are taken in pairs, one that interpolates when upsampling (odd above, even left) and one
   // that never does. The interpolating outer term is stored as 13-bit two's complement, because
   // bits 15:12 of ~outer and of outer << 1 are always equal.
+  // Every range starts at bit 0. With offset ranges such as [13:2], the netlist and sign-off's
+  // reading of the RTL numbered the bits differently, and the wrong bits were paired.
   logic [13:0] base [8];
-  logic [13:2] inner_interpolating [4];
-  logic [12:2] inner_passing [4];
+  logic [11:0] inner_interpolating [4];
+  logic [10:0] inner_passing [4];
   logic [12:0] outer_interpolating [4];
-  logic [11:1] outer_passing [4];
+  logic [10:0] outer_passing [4];
 
   always_ff @(posedge clk) begin
     if (load) begin
