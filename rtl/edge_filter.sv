@@ -22,7 +22,8 @@ module edge_filter
 
   // Pair sums, weighted as three terms of each output
   // The rounding constant and a single inner pair ride in the center term, 9 where -outer is added
-  // as ~outer.
+  // as ~outer. Every sum is formed from the taps alone and the block's parameters only pick among
+  // them at the end, because the strength and upsample flags arrive late and fan out to 16 slots.
   // verilator lint_off UNUSEDSIGNAL
   logic [15:0] base_next [8];
   logic [15:0] inner_next [8];
@@ -35,10 +36,12 @@ module edge_filter
       int pass_tap;
       logic interpolate;
       logic filtered;
-      logic [10:0] inner;
-      logic [10:0] outer;
-      logic [14:0] center_term;
-      logic inner_once;
+      logic [10:0] inner_kernel;
+      logic [10:0] outer_kernel;
+      logic [10:0] inner_upsampled;
+      logic [10:0] outer_upsampled;
+      logic [14:0] strong_base;
+      logic [14:0] interpolated_base;
       if (LEFT != 0) begin
         interpolate = slot % 2 == 0;
         first = slot / 2;
@@ -49,40 +52,36 @@ module edge_filter
         pass_tap = 2 + slot / 2;
       end
       filtered = filter_enable[slot] && strength != 2'd0;
-      if (upsample && interpolate) begin
-        inner = 11'(tap[first + 1]) + 11'(tap[first + 2]);
-        outer = 11'(tap[first]) + 11'(tap[first + 3]);
-      end else begin
-        inner = 11'(tap[slot + 1]) + 11'(tap[slot + 3]);
-        outer = 11'(tap[slot]) + 11'(tap[slot + 4]);
-      end
+
+      inner_kernel = 11'(tap[slot + 1]) + 11'(tap[slot + 3]);
+      outer_kernel = 11'(tap[slot]) + 11'(tap[slot + 4]);
+      inner_upsampled = 11'(tap[first + 1]) + 11'(tap[first + 2]);
+      outer_upsampled = 11'(tap[first]) + 11'(tap[first + 3]);
+      strong_base = 15'({center[slot], 2'b00}) + 15'({center[slot], 1'b0}) + 15'd8 + 15'(inner_kernel);
+      interpolated_base = 15'd9 + 15'(inner_upsampled);
 
       // Kernels 4 8 4, 5 6 5, 2 4 4 4 2, and -1 9 9 -1 for the interpolation
-      inner_once = 1'b0;
       inner_next[slot] = '0;
       outer_next[slot] = '0;
       if (upsample && interpolate) begin
-        center_term = 15'd9;
-        inner_once = 1'b1;
-        inner_next[slot] = 16'(inner) << 3;
-        outer_next[slot] = ~16'(outer);
+        base_next[slot] = 16'(interpolated_base);
+        inner_next[slot] = 16'(inner_upsampled) << 3;
+        outer_next[slot] = ~16'(outer_upsampled);
       end else if (upsample) begin
-        center_term = {1'b0, tap[pass_tap], 4'b1000};
+        base_next[slot] = {2'b00, tap[pass_tap], 4'b1000};
       end else if (!filtered) begin
-        center_term = {1'b0, center[slot], 4'b1000};
+        base_next[slot] = {2'b00, center[slot], 4'b1000};
       end else if (strength == 2'd1) begin
-        center_term = {2'b00, center[slot], 3'b000} + 15'd8;
-        inner_next[slot] = 16'(inner) << 2;
+        base_next[slot] = {3'b000, center[slot], 3'b000} + 16'd8;
+        inner_next[slot] = 16'(inner_kernel) << 2;
       end else if (strength == 2'd2) begin
-        center_term = 15'({center[slot], 2'b00}) + 15'({center[slot], 1'b0}) + 15'd8;
-        inner_once = 1'b1;
-        inner_next[slot] = 16'(inner) << 2;
+        base_next[slot] = 16'(strong_base);
+        inner_next[slot] = 16'(inner_kernel) << 2;
       end else begin
-        center_term = {3'b000, center[slot], 2'b00} + 15'd8;
-        inner_next[slot] = 16'(inner) << 2;
-        outer_next[slot] = 16'(outer) << 1;
+        base_next[slot] = {4'b0000, center[slot], 2'b00} + 16'd8;
+        inner_next[slot] = 16'(inner_kernel) << 2;
+        outer_next[slot] = 16'(outer_kernel) << 1;
       end
-      base_next[slot] = 16'(center_term) + (inner_once ? 16'(inner) : 16'd0);
     end
   end
 
