@@ -73,3 +73,40 @@ so that they are defined after reset. Edge preparation is being reworked for
 the writeback loop (runs record, wbloop-3), and the term registers change
 with it, so the cure goes in with that change. Until then the check passes
 with its note, and a whole run takes about an hour.
+
+The cure
+--------
+
+The edge filter now stores only the bits of its term registers that can
+change (commit 684943c): ``base`` keeps 14 bits a slot, the interpolating
+slot of each pair keeps the inner term from bit 2 and the outer term as a
+13-bit two's complement value, and the other slot keeps the inner term from
+bit 2 and the outer from bit 1. The sum stage rebuilds the same 16-bit terms.
+The first check of that change paired the wrong bits: the stored ranges began
+at bits 2 and 1, the netlist numbered its registers from those bits and the
+check's reading of the RTL from 0, so 40 netlist registers had no partner and
+472 next states differed. Declaring every range from bit 0 (commit 7ade2c7)
+cured that. Commit 41a4f94 then forms the pair sums from the taps first, with
+the strength and upsampling choosing among them last, because after the trim
+synthesis put the strength select at the head of the centre-term adder (the
+filter's ``base`` registers reached -24.2 ps on a routed layout).
+
+=============================================== ========================= =========
+Run (``--only design,logic`` on the frozen RTL  rtl check                 Time
+with the filter change, 2 jobs)
+=============================================== ========================= =========
+7ade2c7                                         6 of 6 items, every point 884 s
+                                                proved
+41a4f94                                         6 of 6 items, every point 963 s
+                                                proved
+=============================================== ========================= =========
+
+Both runs prove 18,766 of 18,766 register next states, 213 of 213 outputs and
+2,392 of 2,392 macro inputs, with no point left to random cycles. They ran on
+the frozen RTL with the filter change alone, in a private checkout laid out
+with ``make final`` at 2 threads. The check has not yet been run on main with
+the writeback-loop design, whose edge preparation is larger. A random
+comparison of the old and the new filter (4,000,000 inputs, no mismatch, and
+a planted sign-extension fault seen to fail) backs the bench, and is not a
+proof. Bit 0 of ``base`` on the slots that do not interpolate cannot change
+the result, and synthesis drops it.
