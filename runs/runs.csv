@@ -26,3 +26,8 @@ wbloop-4,988bde0,synthesis,8,110307,-306,-79283,,,,15577,
 wbloop-4,de0f7b6,synthesis,8,92920,-159,,,,,13369,
 wbloop-4,3b17d13,synthesis,8,110256,-362,-197407,,,,,
 wbloop-4,ef08628,synthesis,8,107965,-347,-181369,,,,15532,
+flow-s3,3d5c847,flow to GDS,8,111092,-18,-238,,,,,68
+flow-s5,ef08628,flow to GDS,8,107965,-30,-1675,,,,,68
+layout-s5,ef08628,sign-off layout checks on flow-s5,8,107965,-25,,,,,,68
+flow-s6,f6e9a4e,flow to GDS,8,,-45,-2951,,,,,68
+flow-s7,41a4f94,flow to GDS,8,108113,-23,-644,,,,,68

@@ -218,3 +218,67 @@ Not done and weaknesses
 - The layout, the flow on the locked outline (R3-17) and a whole sign-off run
   were not run. The edge filter's term registers, which the rtl check cannot
   decide, were left to their owner's change.
+
+On main, the testbench's loop bound and the first layouts
+---------------------------------------------------------
+
+Each step above was landed on main as soon as its bench passed, with the
+pending row renewed from its figure (28 cycles after the corner-store load,
+run bench-s1 on 4cecb85; 20 after the tap-register hold, run bench-s3 on
+3d5c847). The testbench then gained the checks of the loop that the review
+asks for: the reference model counts the span, the steps and n of every first
+east group, every run fails when n exceeds 3 or a measured loop exceeds 16
+cycles, and two directed tests (``wbloop_edges`` and ``wbloop_hold``) work the
+cases of R3-1, R3-2 and R3-4 to R3-15. On main every pixel of every run
+matches, and four runs fail on the loop bound alone:
+
+============================ ====================================================
+Run                          Result on main (run bench-s7, commit 41a4f94)
+============================ ====================================================
+test=workload, seed 1        fails, a 32-wide D113_PRED block at 17 cycles
+test=filter, seed 5          fails, a 16-wide DC_PRED block at 18 cycles (DR-3
+                             20 cycles over every width and plane)
+test=wbloop_edges, seed 11   fails, a 16-wide DC_PRED block at 19 cycles
+test=wbloop_hold, seed 12    fails, a 64-wide SMOOTH_PRED block at 20 cycles
+the other eight runs         pass
+============================ ====================================================
+
+In every run the first east group spans 16 to 18 samples and 3 steps, and n
+is at most 3, so the model's check passes. Sign-off's coverage and mutants
+need every run to pass, so they fail on main and are listed. To have their
+figures we ran them once on a copy of the bench with only the loop error taken
+out, in a private checkout that was not committed (run func-noloop, RTL of
+commit ef08628): coverage passed (3 of 3 items), and mutants passed (2 of 2
+items) with survivors 1 (a bit of the above copy's window multiplexer), 20
+(filter intra's clock gate test enable), 27 (a response's quarter bit stuck
+open), 97 (``dc_step`` loaded outside the setup state), 101 (the restart test
+of the written mark) and 102 (the corner-load address taken in every cycle).
+Survivor 27 shows that no bench case lets a stale response reach a quarter
+that a beat has written, which is the case of review finding R4-1, so that
+case still needs a directed test.
+
+The first layouts of the design on the frozen outline, each the flow to GDS
+on main at 8 or 6 threads:
+
+========= ========== ========= ========= ============ =================================================
+Run       Commit     Setup WNS Setup TNS Utilization  Worst path
+========= ========== ========= ========= ============ =================================================
+flow-s3   3d5c847    -17.9 ps  -238 ps   68%          tap crossbar, ``sum_above_q1`` to ``k0_above_q2``
+flow-s5   ef08628    -30.0 ps  -1,675 ps 68%          tap crossbar ``window_quad_q1`` to the lane clock
+                                                      gate's enable
+layout-s5 ef08628    -25.5 ps            68%          the same path, sign-off's slack check (120 of
+                                                      45,034 endpoints, 0.738 ns in all); hold, routing,
+                                                      macros, electrical and clocks pass
+flow-s6   f6e9a4e    -44.5 ps  -2,951 ps 68%          the DC division, ``quotient`` to ``scaled``
+flow-s7   41a4f94    -23.4 ps  -644 ps   68%          a lane's Paeth and DC output
+========= ========== ========= ========= ============ =================================================
+
+The lane clock gate's enable took the tap-register hold through the issue
+valid, and the gate is clocked about 200 ps ahead of the lane registers, so
+commit f6e9a4e feeds the gate from the issue register's state before the
+hold. A held group is in the tap register, which keeps the gate open by
+itself, so the enable is the same in every cycle, and the bench and the
+clock gate check give the same results. The worst path then moves between
+runs (the DC division, the lanes' output), and no run closes. Utilization on
+the frozen outline rises from 61.2% to 68% (the flow's figure), which is what
+the layout check now reports without a bound.

@@ -25,6 +25,23 @@ git checkout v1.0        # or commit 45e0e8f
 make signoff SIGNOFF_ARGS=--release
 ```
 
+Main now carries the fourth design of edge preparation (runs record,
+wbloop-4), which is not closed. The figures of main below come from the runs
+that the runs record names, on the commits given.
+
+| Figure | Main | Release 1.0 |
+|---|---|---|
+| Writeback loop, every width and plane | 20 cycles (DR-3, run bench-s7, commit 41a4f94) | 29 |
+| Testbench | every pixel matches; 4 of 12 runs fail on the 16-cycle loop bound (bench-s7) | 10 of 10 pass |
+| Coverage and mutants | listed: they need every run to pass; pass on a copy without the loop bound (func-noloop, ef08628) | 100%, 99.8%; 29 of 30 |
+| Setup slack at SS | -25.5 ps from sign-off's slack check (layout-s5, ef08628); -23.4 ps in the flow's report (flow-s7, 41a4f94) | +26.4 ps |
+| Synthesized cells | 108,113 (flow-s7) | 92,885 |
+| Utilization of the frozen outline | 68% (flow-s7) | 61.2% |
+| rtl check | every point proved in 963 s, on the frozen RTL with the edge filter's cure (runs record rtl-proof-1) | 144 points on random cycles, 8,035 s |
+
+Every miss of main stands in signoff/pending. No whole sign-off run has been
+made on main since release 1.0.
+
 ## Release 1.0
 
 This is release 1.0. The block is not signed off. The RTL is frozen, the
