@@ -260,9 +260,12 @@ The sinks of clk are 18,719 flops and the 34 SRAMs, whose clock pins lie
 between 8.1 ps before and 3.9 ps after the flops' mean at SS, and between
 8.5 ps before and 9.6 ps after it at FF. The sinks of sens_clk are 83 flops
 and the sensor's clock pin. The spread of clk at SS (38.4 ps) lies above the
-tree builder's 25 ps. The tree builder bounds its own estimate of the tree,
-which it put at 8.2 ps with up to 25.4 ps more expected from routing, while
-the report holds the routed wires and the derates. Sign-off counts skew over
+tree builder's 25 ps. The tree itself is balanced to 9.0 ps; the setup repair
+at global routing then moves about 25 ps of it on purpose (it gave one tap
+crossbar register a clock buffer of its own, which sets the latest arrival at
+382.3 ps, and a north-west leaf of ungated registers sets the earliest), and
+the routed wires add about 5 ps (runs record, clock-spread-1). Neither the
+SRAM clock pins nor the port registers set either end. Sign-off counts skew over
 every pair of registers, clock-gate enables included, and read 32.1 ps in
 release-1. It sets no limit on that figure. The worst clock slew at a register
 is 29.3 ps at TT, against sign-off's limit of 60 ps.
