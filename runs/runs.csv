@@ -33,4 +33,4 @@ flow-s6,f6e9a4e,flow to GDS,8,,-45,-2951,,,,,68
 flow-s7,41a4f94,flow to GDS,8,108113,-23,-644,,,,,68
 clock-spread-1,de0f7b6,flow to GDS (release-1 inputs),8,,21,0,9,,,,61.2
 clock-spread-1,de0f7b6,flow to GDS with the tree kept as built,8,,10,,9,,,,
-clock-spread-1,de0f7b6,flow to GDS without the last-gasp repair,8,,0,,9,,,,
+clock-spread-1,de0f7b6,flow to GDS without the last-gasp repair,8,,-0.06,,9,,,,
