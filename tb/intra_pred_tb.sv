@@ -1644,6 +1644,106 @@ module intra_pred_tb;
              loops[0], redo[0], loops[1], redo[1]);
     if (loops[0] < 0 || loops[1] < 0 || redo[0] != redo[1]) fail("R3-15: the two cases were not measured at equal n");
     else if (loops[0] != loops[1]) limit_miss("R3-15: the 4-pixel last row segment changes the loop");
+
+    tile_edge_cases();
+  endtask
+
+  localparam int STALE_READ = 3;
+  localparam int STALE_LAGS = 5;
+  localparam int TILE_EDGE_SETTLED = 40;
+
+  int stale_seen [2][2][STALE_LAGS];
+
+  task automatic stale_sweep();
+    foreach (stale_seen[side, wide, lag]) stale_seen[side][wide][lag] = 0;
+
+    // R4-1: the read of the landed group is accepted 0 to 4 cycles before the last beat's take.
+    // At 0 the read's response comes in the cycle after the snoop register, so only the quarter
+    // bits keep the beat's pixels. The target's first read is its landed group, taken
+    // STALE_READ cycles after acceptance in these quiet scenes, so the sweep counts the take from
+    // acceptance. Eight 4-pixel beats on the other side go just before the last one, because a
+    // beat on the landed side keeps its store busy and would move the read.
+    for (int side = 0; side < 2; side++) begin
+      for (int wide = 0; wide < 2; wide++) begin
+        for (int offset = -8; offset <= 6; offset++) begin
+          int count;
+          int lag;
+          string mode_text;
+          string side_text;
+          segment_t tail[$];
+          count = wide ? 16 : 4;
+          mode_text = side == 0 ? "D67_PRED" : "D203_PRED";
+          side_text = side == 0 ? "AboveRow" : "LeftCol";
+          quad(0, 32, 16, 16, side == 0 ? intra_model_pkg::D67_PRED : intra_model_pkg::D203_PRED, 0, side == 1);
+          tail.delete();
+          for (int p = 0; p < 32; p += 4) tail.push_back(segment(1 - side, p, 4));
+          tail.push_back(segment(side, 32, count));
+          scene_writeback(side == 0 ? quad_w : quad_l, tail, 30);
+          present_offset[quad_t] = offset;
+          scene_run();
+          lag = rec[quad_t - 1].wb_cycle - rec[quad_t].accept_cycle - STALE_READ;
+          $display("CASE R4-1 16x16 %s, last beat %s[0..%0d], offset %0d: taken %0d cycles after the read of its group",
+                   mode_text, side_text, count - 1, offset, lag);
+          if (lag >= 0 && lag < STALE_LAGS) stale_seen[side][wide][lag]++;
+        end
+      end
+    end
+    begin
+      int missing;
+      string text;
+      missing = 0;
+      text = "";
+      for (int side = 0; side < 2; side++) begin
+        for (int wide = 0; wide < 2; wide++) begin
+          text = {text, $sformatf(" | %s %0d-pixel", side == 0 ? "row" : "column", wide ? 16 : 4)};
+          for (int lag = 0; lag < STALE_LAGS; lag++) begin
+            text = {text, $sformatf(" %0d", stale_seen[side][wide][lag])};
+            if (stale_seen[side][wide][lag] == 0) missing++;
+          end
+        end
+      end
+      $display("CHECK R4-1 %s: read of the landed group 0 to 4 cycles before the last beat, cases at lags 0..4%s; %0d lags not reached",
+               missing == 0 ? "PASS" : "FAIL", text, missing);
+      if (missing != 0) fail("R4-1: lags of the last beat behind the read not reached");
+    end
+  endtask
+
+  // R4-4: the only present side's first pixel lands after the block has settled, so the
+  // substituted side changes along its whole length
+  task automatic tile_edge_cases();
+    int modes [9];
+    modes = '{intra_model_pkg::V_PRED, intra_model_pkg::H_PRED, intra_model_pkg::D45_PRED,
+              intra_model_pkg::D67_PRED, intra_model_pkg::D113_PRED, intra_model_pkg::D135_PRED,
+              intra_model_pkg::D157_PRED, intra_model_pkg::D203_PRED, intra_model_pkg::SMOOTH_PRED};
+    for (int tile_side = 0; tile_side < 2; tile_side++) begin
+      for (int wide = 0; wide < 2; wide++) begin
+        foreach (modes[m]) begin
+          int first;
+          int target;
+          int count;
+          string edge_text;
+          string side_text;
+          count = wide ? 16 : 4;
+          edge_text = tile_side == 0 ? "top" : "left";
+          side_text = tile_side == 0 ? "LeftCol" : "AboveRow";
+          $display("CASE R4-4 16x16 %s at the tile's %s edge, last beat %s[0..%0d] after settling",
+                   intra_model_pkg::mode_name(modes[m]), edge_text, side_text, count - 1);
+          scene_begin(64, 64);
+          first = scene_emit(0, 0, 0, 16, 16, intra_model_pkg::DC_PRED);
+          if (tile_side == 0) target = scene_emit(0, 16, 0, 16, 16, modes[m]);
+          else target = scene_emit(0, 0, 16, 16, 16, modes[m]);
+          scene_writeback(first, '{segment(tile_side == 0 ? 1 : 0, 0, count)}, 40);
+          scene_run();
+          if ((tile_side == 0 && rec[target].above != 0) || (tile_side == 1 && rec[target].left != 0)) begin
+            fail($sformatf("R4-4: block %0d has counts %0d/%0d", target, rec[target].above, rec[target].left));
+          end
+          if (rec[first].wb_cycle - rec[target].accept_cycle < TILE_EDGE_SETTLED) begin
+            fail($sformatf("R4-4: block %0d accepted in cycle %0d, only %0d cycles before the last beat",
+                           target, rec[target].accept_cycle, rec[first].wb_cycle - rec[target].accept_cycle));
+          end
+        end
+      end
+    end
   endtask
 
   // Alarm of the given width placed in a held block's loop; no group may leave from 13 cycles
@@ -1738,6 +1838,8 @@ module intra_pred_tb;
                rec[first].done && !rec[first].failed ? "PASS" : "FAIL", reset_first_tag, first);
       if (!rec[first].done || rec[first].failed || reset_first_tag != first % 64) fail("R3-8: the first group after the reset");
     end
+
+    stale_sweep();
   endtask
 
   // Alarms at random phases against clk, half of them at the minimum width, inside streaming blocks
