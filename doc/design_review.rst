@@ -531,7 +531,11 @@ at n = 3, and the following faults.
        checked.
      - answered by the RTL: the copy has one bit for every 4 samples, and
        the plan's text said "quarter" for that unit; the sweep passes on
-       every pixel
+       every pixel. The sweep never let a response reach a quarter that a
+       beat had already written, so test wbloop_hold now places the read of the
+       landed group 0 to 4 cycles before the last beat, on both sides and
+       with 4- and 16-pixel beats. Every pixel matches, and with the
+       response's quarter bit stuck open the four cases at 0 cycles fail
    * - R4-2
      - A descriptor that reaches edge preparation only a cycle before the
        last beat. The first pass then reads the stores after the beat (3
@@ -568,9 +572,11 @@ at n = 3, and the following faults.
        every step of the missing side.
      - Blocks at the top and left tile edges in every mode with early and
        late last beats.
-     - open: the bench's partitions include tile-edge blocks and pass on
-       every pixel, but no directed case places the last beat on LeftCol[0]
-       of such a block
+     - answered by the RTL for late beats: test wbloop_edges now places a
+       4- or 16-pixel last beat on LeftCol[0] (top edge) or AboveRow[0]
+       (left edge) of 16 x 16 blocks in V, H, D45, D67, D113, D135, D157,
+       D203 and SMOOTH, after the first pass is done, and every pixel
+       matches; early beats and the other modes have no directed case
    * - R4-5
      - Two landing beats on the two sides a cycle apart, with the first
        redone steps s and s' such that s + s' = 3 (mod 4): both sides write
