@@ -34,3 +34,4 @@ flow-s7,41a4f94,flow to GDS,8,108113,-23,-644,,,,,68
 clock-spread-1,de0f7b6,flow to GDS (release-1 inputs),8,,21,0,9,,,,61.2
 clock-spread-1,de0f7b6,flow to GDS with the tree kept as built,8,,10,,9,,,,
 clock-spread-1,de0f7b6,flow to GDS without the last-gasp repair,8,,-0.06,,9,,,,
+ci-7,cb6f6dc,continuous integration to GDS (failed: slew on 3 pins),8,108113,-18,,3,,0,18314,67.6

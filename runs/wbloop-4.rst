@@ -282,3 +282,23 @@ clock gate check give the same results. The worst path then moves between
 runs (the DC division, the lanes' output), and no run closes. Utilization on
 the frozen outline rises from 61.2% to 68% (the flow's figure), which is what
 the layout check now reports without a bound.
+
+CI run ci-7 (a clean clone of commit cb6f6dc, empty HOME, ``sh .ci/run``,
+67 minutes) built the layout of the RTL of commit 41a4f94 and failed in
+sign-off's layout checks on slew alone:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1054 s
+            fail slew/func/SS: 3 pins over; worst rebuffer7523/A 0.3448 ns (at most 0.32), _124416_/Y 0.3448 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 1061 s
+            fail setup/func/SS: -0.017591 ns (at least 0), u_lane_array.g_lane[3].u_pixel_lane.carry_q6[1]$_DFF_P_/QN to u_lane_array.u_paeth_dc.out_pixels[38]$_DFF_P_/D; 44 of 44682 endpoints miss, by 0.2784 ns in all
+    figures: wire_length_um=1.0591e+06 period_ns=0.74 setup_slack_ns=-0.017591 hold_slack_ns=0.003473 timed_endpoints=89825
+
+Everything else passed: the testbench, coverage and mutants as listed, the
+flow to GDS with no router violation, the floorplan check, the equivalence
+proof of the routed netlist, the own checks with their fault cases (the
+layout check reports 67.56% utilization on the frozen outline), the early
+checks and the views with their checks. The slew misses are listed in
+signoff/pending with their figure, since the repair is not closed on this
+layout any more than setup is, and the hold margin has fallen to 3.5 ps.
