@@ -17,7 +17,7 @@ PROJECT := $(CURDIR)
 BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place cts grt route final picture picture-final early check-floorplan check-floorplan-fault regions bench \
+.PHONY: all synth floorplan place cts grt route eco final picture picture-final early check-floorplan check-floorplan-fault regions bench \
 	check-scan check-fi-loop check-reset-x check-clock-gating check-final own-checks signoff ci ci-function ci-flow ci-layout \
 	ci-own ci-early ci-views signoff-run view-checks sizing clean FORCE
 all: place
@@ -140,15 +140,34 @@ $(BUILD)/route/5_route.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/5_route.odb
 
-# Final report, netlist, DEF and GDS
-FINAL_INPUTS = $(BUILD)/route/inputs.sha $(CONFIG) tools/tools.mk
+# Last repairs on the routed layout, on its extracted wires
+# The script writes its database only when the wiring is whole, so a missing
+# database is the stage's failure.
+ECO_INPUTS = $(BUILD)/route/inputs.sha $(CONFIG) tools/eco.tcl tools/tools.mk
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/5_route.odb $(RESTAMP)
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/5_route.odb $(RESTAMP)
+	$(call stamp,$(LAYOUT_VERSION),$(ECO_INPUTS))
+
+$(BUILD)/eco/5_route.odb: $(BUILD)/eco/inputs.sha
+	rm -rf $(BUILD)/eco/logs $(BUILD)/eco/reports $(BUILD)/eco/*.odb
+	mkdir -p $(BUILD)/eco/logs
+	cp $(BUILD)/route/5_route.odb $(BUILD)/eco/5_route_in.odb
+	cp $(BUILD)/route/5_route.sdc $(BUILD)/eco/
+	$(call orfs,eco) run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@test -f $@ || { tail -20 $(BUILD)/eco/logs/5_4_eco.log; exit 1; }
+	@sed -n '/^eco: before/,/^eco: after/p' $(BUILD)/eco/logs/5_4_eco.log | grep -i 'wns\|tns\|worst' || true
+
+eco: $(BUILD)/eco/5_route.odb
+
+# Final report, netlist, DEF and GDS
+FINAL_INPUTS = $(BUILD)/eco/inputs.sha $(CONFIG) tools/tools.mk
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/5_route.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(FINAL_INPUTS))
 
 $(BUILD)/final/6_final.gds: $(BUILD)/final/inputs.sha
 	rm -rf $(BUILD)/final/logs $(BUILD)/final/reports $(BUILD)/final/*.odb $(BUILD)/final/*.gds
-	cp $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(BUILD)/final/
+	cp $(BUILD)/eco/5_route.odb $(BUILD)/eco/5_route.sdc $(BUILD)/final/
 	$(call orfs,final) do-finish do-gds
 
 final: $(BUILD)/final/6_final.gds
@@ -282,6 +301,6 @@ ci-early:
 	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def --out $(BUILD)/signoff/ci-early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/views $(EQ_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(EQ_DIR)
 
 FORCE:
