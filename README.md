@@ -34,15 +34,16 @@ that the runs record names, on the commits given.
 | Writeback loop, every width and plane | 20 cycles (DR-3, run bench-s7, commit 41a4f94); up to 23 in the directed cases | 29 |
 | Testbench | every pixel matches; 4 of 12 runs fail on the 16-cycle loop bound (bench-s7) | 10 of 10 pass |
 | Coverage and mutants | listed: they need every run to pass; pass on a copy without the loop bound (func-noloop, ef08628) | 100%, 99.8%; 29 of 30 |
-| Setup slack at SS | -17.6 ps from sign-off's slack check in CI on commit 41a4f94's layout (44 endpoints); -25.5 ps on ef08628's (layout-s5) | +26.4 ps |
-| Hold slack at FF | +3.5 ps (the same CI run) | +8.7 ps |
-| Slew at SS | 3 pins at 0.345 ns against 0.32 (the same CI run) | met |
+| Setup slack at SS | +3.9 ps from sign-off's slack check (run eco-1) on the layout of commit 3f7d1f9 with the ECO stage of b70c0fd; -17.6 ps without it (CI, commit 41a4f94) | +26.4 ps |
+| Hold slack at FF | +7.9 ps (run eco-1) | +8.7 ps |
+| Slew at SS | met (run eco-1); 3 pins at 0.345 ns against 0.32 without the ECO stage | met |
 | Synthesized cells | 108,113 (flow-s7) | 92,885 |
 | Utilization of the frozen outline | 68% (flow-s7) | 61.2% |
 | rtl check | every point proved in 963 s, on the frozen RTL with the edge filter's cure (runs record rtl-proof-1) | 144 points on random cycles, 8,035 s |
 
 Every miss of main stands in signoff/pending. No whole sign-off run has been
-made on main since release 1.0.
+made on main since release 1.0. The layout now ends with an ECO stage that
+repairs the last misses on the routed wires (runs record, eco-1).
 
 ## Release 1.0
 
