@@ -256,12 +256,22 @@ alone.
 The tap register is the one place where a group can wait. It holds its group
 while the synchronized alarm is high, and it holds a group of a half that is
 still in preparation until ``prep_clear`` has been high for a whole cycle and
-the written mark covers every step that the group's 32-sample window reads
-(every step of the pass for smooth and Paeth groups, whose side registers the
-last step completes).
+the written mark covers the steps of the samples that the group reads with a
+non-zero weight: the above step of its highest k0 + 1 (k0 alone where the
+weight of E[k0 + 1] is 0, and maxBaseX past the edge) and the left step of its
+lowest k0 (k0 + 1 where the weight of E[k0] is 0). The highest k0 is that of
+the group's last lane in zone 1 and for the other classes, and that of the
+first row's last column in zone 2. The tap register forms both from the issue
+register with its own copy of the lane sums, one cycle ahead of the lanes, and
+keeps them as step numbers, so the hold compares registers only. A zone-2
+group also waits for above step 0, which holds the corner. Smooth and Paeth
+groups wait for the above steps of the AboveRow[j] that they read, and for the
+side registers of the half, which are current once the first pass has sampled
+its last step (a beat after that reaches them through the forward described
+under Writeback loop).
 Above step s holds k = 256 + 8s to 263 + 8s and left step s k = 248 - 8s to
 255 - 8s, and each side's step is capped at the last step that side writes,
-so that a window past the edge cannot hold a group for ever. A group read at
+so that V_PRED, H_PRED and lanes past maxBaseX cannot hold a group for ever. A group read at
 the edge that releases it takes the new words through the edge-store
 forward. The issue register holds the next group behind it.
 
@@ -559,13 +569,37 @@ lane groups) is 16 to 18 samples and its steps 3 (figures
 ``first_group_span``, ``first_group_steps`` and ``redo_steps``), and the bench
 fails a run in which n exceeds 3. A beat that lands anywhere on the side then
 redoes at most the 3 steps that the group reads, so a lane block's loop is at
-most 16 cycles by the table above. The design as built measures 17 and 18
-cycles on lane blocks, because the tap register waits for every step that the
-group's 32-sample window reads (up to 5) rather than only the samples with a
-non-zero weight, and smooth and Paeth groups wait for the whole pass. Holding
-each group only for its own samples, as review finding R3-13 asks, is the
-change that removes those cycles. The bench fails every run in which a loop
-exceeds 16 cycles.
+most 16 cycles by the table above. The tap register holds each group only for the samples
+that it reads with a non-zero weight (review finding R3-13), so a lane block
+whose edge was complete before the beat's descriptor meets this bound. The
+bench fails every run in which a loop exceeds 16 cycles.
+
+The side registers take a landing beat a cycle after the snoop register
+(review finding R3-11). In that cycle LeftCol[i] or AboveRow[i] takes the
+beat's pixel for every i below the side's available count that the beat holds,
+every entry at or past the count takes the last available sample when the
+beat holds it, a missing side takes the first pixel of the only present side
+when the beat holds it (the corner of such a block too), and AboveRow[w - 1]
+and LeftCol[h - 1] follow the same rules. The forward takes priority over a
+step sampled in the same cycle, whose window was read before the beat reached
+the copy, and every later step reads the copy with the beat and writes the same
+values. A group releases at the earliest in the cycle after the snoop register
+and reads the side registers two cycles after its release, so a smooth or Paeth
+block takes 13 + n cycles like a directional one. A corner that moves in the
+corner store reaches the side registers only through the redone steps, so
+smooth and Paeth groups of that block wait for ``prep_done``.
+
+Bench run bench2 on the commit that holds these two changes measures every
+smooth and Paeth loop at 16 cycles or fewer, and the slowest directional loops
+at 17 to 20 cycles. Those of ``wbloop_edges`` and ``wbloop_hold`` are 16-wide
+blocks of the R3-9 and R4-1 sweeps, whose first pass is still reading the
+stores when the last beat arrives (the case of review finding R4-2). The first
+pass's reads and the steps after them are then in the loop, and the 13 + n
+count does not apply. A block traced from ``wbloop_hold`` (16 x 16 D67_PRED,
+accepted by edge preparation a cycle before the last beat) had its first
+responses 3 to 6 cycles after the beat and left the tap register in cycle 11.
+Two 8-wide D67_PRED blocks at 17 cycles, one in ``filter`` seed 5 and one in
+``wbloop_edges``, were not traced.
 
 Floorplan
 ---------

@@ -59,6 +59,7 @@ module edge_prep
   output logic [5:0] written,
   output logic [4:0] above_last_step,
   output logic [4:0] left_last_step,
+  output logic side_ready,
   output logic busy
 );
 
@@ -250,10 +251,14 @@ module edge_prep
   logic [2:0] left_height_slot;
 
   logic origin;
+  logic above_width_tail;
+  logic left_height_tail;
 
   always_ff @(posedge clk) begin
     if (state == STATE_SETUP) begin
       origin <= setup_origin;
+      above_width_tail <= !have_above || 8'(setup_width) > setup_above_valid;
+      left_height_tail <= !have_left || 8'(setup_height) > setup_left_valid;
       above_valid <= setup_above_valid;
       left_valid <= setup_left_valid;
       above_end <= setup_above_end;
@@ -562,6 +567,8 @@ module edge_prep
   // The two sides
   logic above_step_ready;
   logic left_step_ready;
+  logic above_last_written;
+  logic left_last_written;
   logic step_go;
   pixel_t [11:0] above_tap;
   pixel_t [11:0] left_tap;
@@ -606,6 +613,7 @@ module edge_prep
     .first_value(above_first),
     .first_times_five(above_first_times_five),
     .last_value(above_last_value),
+    .last_written(above_last_written),
     .step(issue_step),
     .step_ready(above_step_ready),
     .step_go(step_go),
@@ -649,6 +657,7 @@ module edge_prep
     .first_value(left_first),
     .first_times_five(left_first_times_five),
     .last_value(left_last_value),
+    .last_written(left_last_written),
     .step(issue_step),
     .step_ready(left_step_ready),
     .step_go(step_go),
@@ -874,9 +883,62 @@ module edge_prep
   assign above_fill_value = have_above ? above_last_value : fill_above;
   assign left_fill_value = have_left ? left_last_value : fill_left;
 
+  // Beat forward into the side registers, a cycle after the snoop register
+  // Units are AboveRow[4u..4u+3] and LeftCol[4u..4u+3], and the pixels are turned to the block's
+  // quarter. The tail entries follow the last available sample, and a missing side and the corner
+  // of a one-sided block follow the first pixel of the present side.
+  logic [15:0] forward_above_units;
+  logic [15:0] forward_left_units;
+  pixel_t [15:0] forward_pixels;
+  logic forward_above_tail;
+  logic forward_left_tail;
+  logic forward_corner;
+
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      forward_above_units <= '0;
+      forward_left_units <= '0;
+      forward_above_tail <= 1'b0;
+      forward_left_tail <= 1'b0;
+      forward_corner <= 1'b0;
+    end else begin
+      for (int unit = 0; unit < 16; unit++) begin
+        forward_above_units[unit] <= snoop_above_write && snoop_above_quarters[unit + 32'(block.x4[1:0])];
+        forward_left_units[unit] <= snoop_left_write && snoop_left_quarters[unit + 32'(block.y4[1:0])];
+      end
+      forward_above_tail <= (snoop_above_write && above_last_written) || (!have_above && snoop_left_takes_first);
+      forward_left_tail <= (snoop_left_write && left_last_written) || (!have_left && snoop_above_takes_first);
+      forward_corner <= (!have_left && snoop_above_takes_first) || (!have_above && snoop_left_takes_first);
+    end
+    for (int unit = 0; unit < 4; unit++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (snoop_left_write) begin
+          forward_pixels[4 * unit + p] <= snoop_pixels[4 * 32'(2'(unit) + block.y4[1:0]) + p];
+        end else begin
+          forward_pixels[4 * unit + p] <= snoop_pixels[4 * 32'(2'(unit) + block.x4[1:0]) + p];
+        end
+      end
+    end
+  end
+
+  // Side registers of the half
+  // The forward wins over a step sampled in the same cycle, whose window was read before the beat
+  // reached the copy. Later steps read the copy with the beat and write the same values.
+  pixel_t above_width_pixel;
+  pixel_t left_height_pixel;
+  pixel_t corner_forward_value;
+
+  always_comb begin
+    above_width_pixel = forward_pixels[4'(width - 7'd1)];
+    left_height_pixel = forward_pixels[4'(height - 7'd1)];
+    corner_forward_value = have_above ? above_first : left_first;
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 32; index++) begin
-      if (sample_final && above_tail[index]) begin
+      if (above_tail[index] ? forward_above_tail : forward_above_units[index / 4]) begin
+        side_above[half][index] <= above_tail[index] ? above_fill_value : forward_pixels[index % 16];
+      end else if (sample_final && above_tail[index]) begin
         side_above[half][index] <= above_fill_value;
       end else if (!params.upsample_above && sample_hit[(index + 1) / 8]) begin
         side_above[half][index] <= above_center[(index + 1) % 8];
@@ -885,7 +947,9 @@ module edge_prep
       end
     end
     for (int index = 0; index < 64; index++) begin
-      if (sample_final && left_tail[index]) begin
+      if (left_tail[index] ? forward_left_tail : forward_left_units[index / 4]) begin
+        side_left[half][index] <= left_tail[index] ? left_fill_value : forward_pixels[index % 16];
+      end else if (sample_final && left_tail[index]) begin
         side_left[half][index] <= left_fill_value;
       end else if (!params.upsample_left && sample_hit[index / 8]) begin
         side_left[half][index] <= left_center[index % 8];
@@ -893,14 +957,39 @@ module edge_prep
         side_left[half][index] <= left_center[index % 4];
       end
     end
-    if (sample_width) begin
+    if (above_width_tail ? forward_above_tail : forward_above_units[4'((width - 7'd1) >> 2)]) begin
+      side_above_last[half] <= above_width_tail ? above_fill_value : above_width_pixel;
+    end else if (sample_width) begin
       side_above_last[half] <= above_center[above_width_slot];
     end
-    if (sample_height) begin
+    if (left_height_tail ? forward_left_tail : forward_left_units[4'((height - 7'd1) >> 2)]) begin
+      side_left_last[half] <= left_height_tail ? left_fill_value : left_height_pixel;
+    end else if (sample_height) begin
       side_left_last[half] <= left_center[left_height_slot];
     end
-    if (sample_final) begin
+    if (forward_corner) begin
+      side_corner[half] <= corner_forward_value;
+    end else if (sample_final) begin
       side_corner[half] <= corner_unfiltered;
+    end
+  end
+
+  // The side registers are whole once the first pass has sampled its final step, and stay current
+  // through the forward after that. A new corner comes only through the redone steps, so the
+  // registers are not taken as current again for that block.
+  logic corner_stale;
+
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      side_ready <= 1'b0;
+      corner_stale <= 1'b0;
+    end else begin
+      if (corner_moved) begin
+        corner_stale <= 1'b1;
+        side_ready <= 1'b0;
+      end else if (sample_final && !corner_stale) begin
+        side_ready <= 1'b1;
+      end
     end
   end
 

@@ -45,6 +45,7 @@ module edge_side
   output pixel_t first_value,
   output logic [12:0] first_times_five,
   output pixel_t last_value,
+  output logic last_written,
   input  logic [4:0] step,
   output logic step_ready,
   input  logic step_go,
@@ -145,6 +146,7 @@ module edge_side
   assign end_index = {end_group, end_position};
   assign first_arrives = response_open[quarter] && received == 4'd0;
   assign last_snooped = snoop_write && snoop_quarters_wide[last_index[7:2]];
+  assign last_written = last_snooped;
   assign last_arrives = response_open_wide[last_index[7:2]] && received == last_group;
   assign end_snooped = snoop_write && snoop_quarters_wide[end_index[7:2]];
   assign end_arrives = response_open_wide[end_index[7:2]] && received == end_group;

@@ -103,6 +103,7 @@ module intra_pred #(
   logic [5:0] prep_written;
   logic [4:0] prep_above_last_step;
   logic [4:0] prep_left_last_step;
+  logic prep_side_ready;
   logic iss_valid;
   logic issue_waiting;
   issue_t iss;
@@ -317,6 +318,7 @@ module intra_pred #(
     .written(prep_written),
     .above_last_step(prep_above_last_step),
     .left_last_step(prep_left_last_step),
+    .side_ready(prep_side_ready),
     .busy(prep_busy)
   );
 
@@ -351,6 +353,7 @@ module intra_pred #(
     .written(prep_written),
     .above_last_step(prep_above_last_step),
     .left_last_step(prep_left_last_step),
+    .side_ready(prep_side_ready),
     .hold(tap_hold),
     .es_ren(es_ren),
     .es_raddr(es_raddr),

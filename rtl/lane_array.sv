@@ -23,6 +23,7 @@ module lane_array
   input  logic [5:0] written,
   input  logic [4:0] above_last_step,
   input  logic [4:0] left_last_step,
+  input  logic side_ready,
   output logic hold,
 
   output logic [7:0] es_ren,
@@ -125,6 +126,7 @@ module lane_array
     .written(written),
     .above_last_step(above_last_step),
     .left_last_step(left_last_step),
+    .side_ready(side_ready),
     .hold(hold),
     .es_ren(es_ren),
     .es_raddr(es_raddr),

@@ -27,6 +27,7 @@ module tap_crossbar
   input  logic [5:0] written,
   input  logic [4:0] above_last_step,
   input  logic [4:0] left_last_step,
+  input  logic side_ready,
   output logic hold,
 
   output logic [7:0] es_ren,
@@ -247,8 +248,6 @@ module tap_crossbar
 
   // Edge-store read address (t+1)
   // A held group keeps reading, and the read at the edge that releases it is the one it uses.
-  logic [6:0] window_quad_q1;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       es_ren <= '0;
@@ -262,7 +261,6 @@ module tap_crossbar
       for (int b = 0; b < 8; b++) begin
         es_raddr[b] <= {iss.half, window_quad[6:3] + 4'(3'(b) < window_quad[2:0])};
       end
-      window_quad_q1 <= window_quad;
     end
   end
 
@@ -321,44 +319,81 @@ module tap_crossbar
     end
   end
 
-  // Steps that the window reads
-  // Above step s holds k = 256 + 8s to 263 + 8s and left step s k = 248 - 8s to 255 - 8s, and each
-  // side's step is capped at the last one that side writes. The group leaves once every such step
-  // is at the edge-store pins, where a read at the same edge takes it through the forward.
-  logic [9:0] window_low;
-  logic [9:0] window_high;
-  logic [5:0] above_need;
-  logic [5:0] left_need;
-  logic [5:0] need;
+  // Highest above sample and lowest left sample read with a non-zero weight
+  // Zone 1 and the non-directional classes reach furthest in the group's last lane, zone 2 in its
+  // first row's last column, and the left column's lowest sample is the lane that gives the window.
+  logic [5:0] top_col;
+  logic [5:0] top_row;
+  logic signed [18:0] top_sum;
+  logic signed [12:0] top_k0;
+  logic top_weighted;
+  logic signed [12:0] top_above;
+  logic [8:0] low_left;
+  logic reads_above;
+  logic reads_left;
+  logic [4:0] above_read_step;
+  logic [4:0] left_read_step;
+
+  always_comb begin
+    top_col = '0;
+    top_row = '0;
+    for (int r = 2; r <= 6; r++) begin
+      if (run_log == 3'(r)) begin
+        top_col = 6'(lane_col(LANES - 1, column, r));
+        top_row = 6'(lane_row(LANES - 1, column, r));
+      end
+    end
+    top_sum = lane0_above + (19'(top_col) << 6);
+    if (!zone2) begin
+      top_sum = top_sum + 19'(dx_times[top_row[LB-1:0]]);
+    end
+    top_k0 = up_above ? 13'(top_sum >>> 5) : 13'(top_sum >>> 6);
+    top_weighted = up_above ? top_sum[4:0] != '0 : top_sum[5:1] != '0;
+    if (top_k0 >= $signed(13'(kmax))) begin
+      top_above = 13'(kmax);
+    end else begin
+      top_above = top_k0 + 13'(top_weighted);
+    end
+    low_left = k0_left_min + 9'(exact_left);
+
+    reads_above = !left_only;
+    reads_left = left_only || (zone2 && k0_above_min < 13'sd256);
+    above_read_step = top_above >= 13'sd256 ? top_above[7:3] : 5'd0;
+    left_read_step = low_left[8] ? 5'd0 : ~low_left[7:3];
+  end
+
+  logic reads_above_q1;
+  logic reads_left_q1;
+  logic [4:0] above_read_step_q1;
+  logic [4:0] left_read_step_q1;
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      reads_above_q1 <= reads_above;
+      reads_left_q1 <= reads_left;
+      above_read_step_q1 <= above_read_step;
+      left_read_step_q1 <= left_read_step;
+    end
+  end
+
+  // Hold against the written mark
+  // Each side's step is capped at the last one that side writes, so V_PRED, H_PRED and lanes past
+  // maxBaseX cannot wait for a step that never comes. A step at the edge-store pins in the cycle of
+  // the release is read through the store's forward.
+  logic above_waits;
+  logic left_waits;
+  logic side_waits;
   logic checked;
 
   always_comb begin
-    window_low = {1'b0, window_quad_q1, 2'b00};
-    window_high = window_low + 10'd31;
-    above_need = 6'((window_high - 10'd256) >> 3);
-    if (above_need > 6'(above_last_step)) begin
-      above_need = 6'(above_last_step);
-    end
-    left_need = 6'((10'd255 - window_low) >> 3);
-    if (left_need > 6'(left_last_step)) begin
-      left_need = 6'(left_last_step);
-    end
-    need = 6'd0;
-    if (window_high >= 10'd256) begin
-      need = above_need + 6'd1;
-    end
-    if (window_low <= 10'd255 && left_need + 6'd1 > need) begin
-      need = left_need + 6'd1;
-    end
-    // Smooth and Paeth groups also read side registers that the last step writes (the tails and
-    // the corner), so they wait for every step
-    if (!directional_q1) begin
-      need = 6'(above_last_step > left_last_step ? above_last_step : left_last_step) + 6'd1;
-    end
+    above_waits = reads_above_q1 && 6'(above_read_step_q1) >= written && 6'(above_last_step) >= written;
+    left_waits = reads_left_q1 && 6'(left_read_step_q1) >= written && 6'(left_last_step) >= written;
+    // Smooth and Paeth groups also read the side registers, which take a beat a cycle after the
+    // snoop register and are read two cycles after the release
+    side_waits = !directional_q1 && !side_ready;
     checked = group_valid_q1 && !half_settled[half_q1];
-    hold = alarm || (checked && (!clear_seen || need > written));
+    hold = alarm || (checked && (!clear_seen || above_waits || left_waits || side_waits));
   end
-
 
   // Group controls carried to the crossbar
   logic zone2_q2;
