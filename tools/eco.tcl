@@ -27,7 +27,7 @@ remove_fillers
 # found pins 8% over the limit where the flow's own report found none.
 set route_args [list -verbose 0 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds \
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
     -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
