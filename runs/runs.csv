@@ -36,3 +36,4 @@ clock-spread-1,de0f7b6,flow to GDS with the tree kept as built,8,,10,,9,,,,
 clock-spread-1,de0f7b6,flow to GDS without the last-gasp repair,8,,-0.06,,9,,,,
 ci-7,cb6f6dc,continuous integration to GDS (failed: slew on 3 pins),8,108113,-18,,3,,0,18314,67.6
 eco-1,b70c0fd,ECO stage on the routed layout of 3f7d1f9 (sign-off slack and electrical),8,108113,3.9,,7.9,,0,,
+flow-s8,79b20a2,flow to GDS with the routed repair (RTL of 048b5fd),8,107653,-12,-315,7,,0,,
