@@ -321,8 +321,8 @@ beat, or at the side's last step when the beat holds the last available
 sample or the end sample, and a restart while steps are still pending lowers
 the start and keeps the larger end. Steps in flight inside the range are
 dropped and issued again. A beat whose steps are all still to come only
-extends the pass. Each step's DC partial sum is kept, so a rerun step replaces
-its own sum. A beat that changes the corner in the corner store, an upsampled
+extends the pass. The DC value does not depend on the steps (see Writeback
+loop). A beat that changes the corner in the corner store, an upsampled
 side and a first pixel that fills a missing side redo the whole edge.
 
 Edge preparation shows a written mark, the number of steps from step 0 whose
@@ -372,10 +372,11 @@ Sequencer and the droop alarm
 -----------------------------
 
 The sequencer counts the last writeback beats and compares the count with
-each block's position in the descriptor stream. A directional, smooth or
-Paeth block that waits for writebacks or sits at a superblock origin issues
+each block's position in the descriptor stream. A lane block that waits for
+writebacks or sits at a superblock origin issues
 as soon as its half is staged, and the lanes hold each of its groups in the tap register as
-described under Lane pipeline. DC blocks issue after ``prep_done``. The
+described under Lane pipeline. A DC block does the same, and its groups wait
+there for the DC value. The
 start register of a filter-intra block loads in the cycle in which edge
 preparation settles, a cycle before ``prep_done``, because the engine reads
 only side registers, and the last step has written them by then. The alarm's first
@@ -549,12 +550,25 @@ The other kinds of block, as built:
   the width changes only how many steps are redone. The bench measures 14,
   15, 16 and 12 cycles for blocks 4, 8, 16 and 32 wide (bench run of commit
   3b17d13, test +test=filter +seed=5).
-- A DC block. The beat reaches the DC value only through the redone steps,
-  each of which replaces its own partial sum, then the division, and the block
-  is issued after ``prep_done``. The bench measures up to 20 cycles (the same
-  run, a 32 x 32 DC block). Forwarding the beat into the DC sum, with a
-  partial sum for each 4-sample quarter of the copy, takes the steps out of
-  this path and is not built yet.
+- A DC block. Each side keeps a partial sum for every 4 samples of
+  AboveRow[0..w - 1] or LeftCol[0..h - 1] (review finding R3-6), rewritten in
+  the cycle in which a response or the snoop register writes those samples
+  into the copy. The unit that holds the last available sample counts only up
+  to that sample, and the tail adds the sample w - valid times (h - valid on
+  the left) as one product. The total is the sum of the parts, so a beat and a
+  redone step can never both count. The parts are written at the end of the
+  snoop register's cycle (2), the sums of four parts and the tail products are
+  registered in cycle 3, the total in 4, the shifted and scaled quotient in 5,
+  and the side register takes the exact quotient at the end of cycle 6. A DC
+  block that waits for writebacks issues as soon as its half is staged, like
+  the other lane blocks, and its group leaves the tap register once both sides
+  are read in and no part was written in the two cycles before (cycle 5), so
+  its crossbar register loads the new value in cycle 7 and the block takes 14
+  cycles. Bench run bench3 measures 14 cycles on 9 of the 20 DC and CFL blocks
+  that the directed tests measure, and 16 to 18 on the R3-6 cases of
+  ``wbloop_edges`` with an early or same-cycle last beat, where edge
+  preparation takes the block around the beat and the first pass's reads are
+  in the loop.
 - A block at a superblock origin. It takes its corner from the saved pixel and
   the corner-store load follows its settling, so its loop is that of its mode.
   The 64-wide luma blocks of the DR-3 check, which are mostly origin blocks,

@@ -6,9 +6,9 @@
 // owed by earlier blocks have all been seen. Prepared blocks issue strictly in order, a lane block as
 // one lane group a cycle and a filter-intra block as one start pulse. We keep the group in the issue
 // register and the group after it in a second register, so the issue register only ever selects
-// between the two and all stepping logic sits in front of the second one. A lane block other than DC
-// that waits for writebacks issues as soon as its half is staged, and the lanes hold each of its
-// groups in the tap register until the steps it reads are written.
+// between the two and all stepping logic sits in front of the second one. A lane block that waits for
+// writebacks issues as soon as its half is staged, and the lanes hold each of its groups in the
+// tap register until the steps, side registers or DC value that it reads are current.
 module descriptor_sequencer
   import intra_pred_pkg::*;
 #(
@@ -442,8 +442,7 @@ module descriptor_sequencer
           half_busy[h] <= 1'b1;
           half_ready[h] <= 1'b0;
           half_queued[h] <= 1'b1;
-          half_early[h] <= (queue_block[0].wait_wb || head_origin) && head_params.pred_class != CLASS_DC &&
-                           head_params.pred_class != CLASS_FILTER;
+          half_early[h] <= (queue_block[0].wait_wb || head_origin) && head_params.pred_class != CLASS_FILTER;
         end
         if (prep_done && prep_done_half == 1'(h)) begin
           half_ready[h] <= 1'b1;

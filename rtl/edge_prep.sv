@@ -60,6 +60,7 @@ module edge_prep
   output logic [4:0] above_last_step,
   output logic [4:0] left_last_step,
   output logic side_ready,
+  output logic dc_current,
   output logic busy
 );
 
@@ -152,8 +153,6 @@ module edge_prep
   logic [7:0] setup_left_need;
   logic [4:0] setup_above_steps;
   logic [4:0] setup_left_steps;
-  logic [4:0] setup_above_dc_steps;
-  logic [4:0] setup_left_dc_steps;
   logic setup_origin;
 
   always_comb begin
@@ -211,16 +210,6 @@ module edge_prep
     setup_left_span = params.upsample_left ? 9'(setup_size_sum) << 1 : 9'(setup_left_need);
     setup_above_steps = setup_above_span[7:3];
     setup_left_steps = 5'((setup_left_span - 9'd1) >> 3);
-    if (params.upsample_above) begin
-      setup_above_dc_steps = 5'((setup_width - 7'd1) >> 2);
-    end else begin
-      setup_above_dc_steps = 5'(setup_width >> 3);
-    end
-    if (params.upsample_left) begin
-      setup_left_dc_steps = 5'((setup_height - 7'd1) >> 2);
-    end else begin
-      setup_left_dc_steps = 5'((setup_height - 7'd1) >> 3);
-    end
   end
 
   logic [7:0] above_valid;
@@ -244,13 +233,20 @@ module edge_prep
   logic [4:0] above_steps;
   logic [4:0] left_steps;
   logic [4:0] last_step;
-  logic [4:0] dc_step;
   logic [4:0] above_width_step;
   logic [2:0] above_width_slot;
   logic [4:0] left_height_step;
   logic [2:0] left_height_slot;
 
   logic origin;
+  logic [15:0] above_dc_full;
+  logic [15:0] above_dc_partial;
+  logic [3:0] above_dc_mask;
+  logic [6:0] above_dc_repeats;
+  logic [15:0] left_dc_full;
+  logic [15:0] left_dc_partial;
+  logic [3:0] left_dc_mask;
+  logic [6:0] left_dc_repeats;
   logic above_width_tail;
   logic left_height_tail;
 
@@ -258,6 +254,20 @@ module edge_prep
     if (state == STATE_SETUP) begin
       origin <= setup_origin;
       above_width_tail <= !have_above || 8'(setup_width) > setup_above_valid;
+      // DC units: those below the unit of the last available sample count whole, that unit up to
+      // the sample, and the tail repeats the sample w - valid times
+      for (int unit = 0; unit < 16; unit++) begin
+        above_dc_full[unit] <= have_above && 7'(4 * unit) < setup_width && 8'(unit) < ((setup_above_valid - 8'd1) >> 2);
+        above_dc_partial[unit] <= have_above && 7'(4 * unit) < setup_width && 8'(unit) == ((setup_above_valid - 8'd1) >> 2);
+        left_dc_full[unit] <= have_left && 7'(4 * unit) < setup_height && 8'(unit) < ((setup_left_valid - 8'd1) >> 2);
+        left_dc_partial[unit] <= have_left && 7'(4 * unit) < setup_height && 8'(unit) == ((setup_left_valid - 8'd1) >> 2);
+      end
+      for (int p = 0; p < 4; p++) begin
+        above_dc_mask[p] <= 2'(p) <= 2'(setup_above_valid - 8'd1);
+        left_dc_mask[p] <= 2'(p) <= 2'(setup_left_valid - 8'd1);
+      end
+      above_dc_repeats <= have_above && setup_above_valid < 8'(setup_width) ? 7'(8'(setup_width) - setup_above_valid) : 7'd0;
+      left_dc_repeats <= have_left && setup_left_valid < 8'(setup_height) ? 7'(8'(setup_height) - setup_left_valid) : 7'd0;
       left_height_tail <= !have_left || 8'(setup_height) > setup_left_valid;
       above_valid <= setup_above_valid;
       left_valid <= setup_left_valid;
@@ -280,7 +290,6 @@ module edge_prep
       above_steps <= setup_above_steps;
       left_steps <= setup_left_steps;
       last_step <= setup_above_steps > setup_left_steps ? setup_above_steps : setup_left_steps;
-      dc_step <= setup_above_dc_steps > setup_left_dc_steps ? setup_above_dc_steps : setup_left_dc_steps;
       if (params.upsample_above) begin
         above_width_step <= 5'((setup_width - 7'd1) >> 2);
         above_width_slot <= 3'd4;
@@ -576,8 +585,12 @@ module edge_prep
   pixel_t [7:0] left_center;
   logic [7:0] above_filter_enable;
   logic [7:0] left_filter_enable;
-  logic [7:0] above_dc_mask;
-  logic [7:0] left_dc_mask;
+  logic [15:0][11:0] above_dc_parts;
+  logic [15:0][11:0] left_dc_parts;
+  logic above_written_now;
+  logic left_written_now;
+  logic above_received_all;
+  logic left_received_all;
 
   edge_side #(.LEFT(0)) u_above (
     .clk(clk),
@@ -591,7 +604,6 @@ module edge_prep
     .valid(above_valid),
     .run_end(above_end),
     .end_past_valid(above_end_past_valid),
-    .size(width),
     .last_group(above_last_group),
     .last_position(above_last_position),
     .end_group(above_end_group),
@@ -620,7 +632,12 @@ module edge_prep
     .tap(above_tap),
     .center(above_center),
     .filter_enable(above_filter_enable),
-    .dc_mask(above_dc_mask)
+    .dc_full(above_dc_full),
+    .dc_partial(above_dc_partial),
+    .dc_partial_mask(above_dc_mask),
+    .dc_parts(above_dc_parts),
+    .written_now(above_written_now),
+    .received_all(above_received_all)
   );
 
   edge_side #(.LEFT(1)) u_left (
@@ -635,7 +652,6 @@ module edge_prep
     .valid(left_valid),
     .run_end(left_end),
     .end_past_valid(left_end_past_valid),
-    .size(height),
     .last_group(left_last_group),
     .last_position(left_last_position),
     .end_group(left_end_group),
@@ -664,7 +680,12 @@ module edge_prep
     .tap(left_tap),
     .center(left_center),
     .filter_enable(left_filter_enable),
-    .dc_mask(left_dc_mask)
+    .dc_full(left_dc_full),
+    .dc_partial(left_dc_partial),
+    .dc_partial_mask(left_dc_mask),
+    .dc_parts(left_dc_parts),
+    .written_now(left_written_now),
+    .received_all(left_received_all)
   );
 
   // Step pipeline: issue, window, filter, edge-store write
@@ -994,15 +1015,17 @@ module edge_prep
   end
 
   // DC value
-  // A pass closes its DC sum at its own end or at the last DC step, whichever comes first.
   logic dc_valid;
   logic dc_half;
   pixel_t dc_value;
-  logic dc_last;
-  logic dc_near;
   logic dc_busy;
+  logic dc_write;
+  logic dc_write_before;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [17:0] dc_total;
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign dc_last = sample_step == (stop_step < dc_step ? stop_step : dc_step);
+  assign dc_write = above_written_now || left_written_now || state == STATE_SETUP;
 
   edge_dc u_dc (
     .clk(clk),
@@ -1013,16 +1036,17 @@ module edge_prep
     .have_above(have_above),
     .have_left(have_left),
     .half(half),
-    .sample_valid(sample_valid && !restart),
-    .sample_step(sample_step),
-    .sample_last(dc_last),
-    .above_samples(above_center),
-    .above_mask(above_dc_mask),
-    .left_samples(left_center),
-    .left_mask(left_dc_mask),
+    .above_parts(above_dc_parts),
+    .left_parts(left_dc_parts),
+    .above_last(above_last_value),
+    .left_last(left_last_value),
+    .above_repeats(above_dc_repeats),
+    .left_repeats(left_dc_repeats),
+    .written(dc_write),
     .dc_valid(dc_valid),
     .dc_half(dc_half),
     .dc_value(dc_value),
+    .total(dc_total),
     .busy(dc_busy)
   );
 
@@ -1032,20 +1056,32 @@ module edge_prep
     end
   end
 
+  // The DC value is current for a group in the tap register once both sides are read in and no
+  // part has been written in this cycle or the one before. The crossbar register then reads the
+  // side register two cycles later, when the value of the last write is in it. No beat can land
+  // after prep_clear has been seen, which the tap register also waits for.
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      dc_write_before <= 1'b0;
+      dc_current <= 1'b0;
+    end else begin
+      dc_write_before <= dc_write;
+      dc_current <= above_received_all && left_received_all && !dc_write && !dc_write_before;
+    end
+  end
+
   // Control
   // The lanes read the edge store two cycles after issue and the side registers later, so the
-  // block may issue once its last step has passed the filter's first stage. A DC block waits one
-  // cycle more, and its value then reaches the side register just in time for the lanes'
-  // crossbar register.
+  // block may issue once its last step has passed the filter's first stage. The last DC part is
+  // written before that, and its value reaches the side register in time for the lanes' crossbar
+  // register.
   logic last_sampled;
   logic edge_done;
-  logic dc_done;
   logic settled;
   logic finish;
 
   assign edge_done = last_sampled || (sample_valid && sample_step == stop_step);
-  assign dc_done = params.pred_class != CLASS_DC || dc_near;
-  assign settled = state == STATE_DRAIN && edge_done && dc_done && (prep_clear || !(block.wait_wb || origin)) &&
+  assign settled = state == STATE_DRAIN && edge_done && (prep_clear || !(block.wait_wb || origin)) &&
                    !hit && !corner_moved && !above_owed && !left_owed;
   assign finish = settled;
   assign prep_settled = settled;
@@ -1091,18 +1127,12 @@ module edge_prep
       state <= STATE_IDLE;
       prep_done <= 1'b0;
       last_sampled <= 1'b0;
-      dc_near <= 1'b0;
     end else begin
       prep_done <= finish;
       if (accept || restart) begin
         last_sampled <= 1'b0;
       end else if (sample_valid && sample_step == stop_step) begin
         last_sampled <= 1'b1;
-      end
-      if (state == STATE_SETUP || (restart && restart_from <= dc_step)) begin
-        dc_near <= 1'b0;
-      end else if (sample_valid && dc_last) begin
-        dc_near <= 1'b1;
       end
       case (state)
         STATE_IDLE: begin

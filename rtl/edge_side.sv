@@ -23,7 +23,6 @@ module edge_side
   input  logic [7:0] valid,
   input  logic [7:0] run_end,
   input  logic end_past_valid,
-  input  logic [6:0] size,
   input  logic [3:0] last_group,
   input  logic [3:0] last_position,
   input  logic [3:0] end_group,
@@ -52,7 +51,12 @@ module edge_side
   output pixel_t [11:0] tap,
   output pixel_t [7:0] center,
   output logic [7:0] filter_enable,
-  output logic [7:0] dc_mask
+  input  logic [15:0] dc_full,
+  input  logic [15:0] dc_partial,
+  input  logic [3:0] dc_partial_mask,
+  output logic [15:0][11:0] dc_parts,
+  output logic written_now,
+  output logic received_all
 );
 
   localparam int OFFSET = LEFT != 0 ? 2 : 3;
@@ -72,6 +76,7 @@ module edge_side
   assign req_index = sent;
   assign req_valid = fetch && sent != groups;
   assign owed = sent != received;
+  assign received_all = received == groups;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -127,6 +132,54 @@ module edge_side
       end
     end
   end
+
+  // DC partial sums, one for each 4 samples of AboveRow[0..w - 1] or LeftCol[0..h - 1]
+  // Unit u is copy quarter u + quarter, so the pixels are turned by the block's quarter first. The
+  // unit that holds the last available sample counts only up to it, and the tail's repeats of that
+  // sample are added in edge_dc.
+  pixel_t [15:0] snoop_turned;
+  pixel_t [15:0] samples_turned;
+  logic [3:0][11:0] snoop_full;
+  logic [3:0][11:0] snoop_masked;
+  logic [3:0][11:0] samples_full;
+  logic [3:0][11:0] samples_masked;
+
+  always_comb begin
+    for (int unit = 0; unit < 4; unit++) begin
+      for (int p = 0; p < 4; p++) begin
+        snoop_turned[4 * unit + p] = snoop_data[4 * 32'(2'(unit) + quarter) + p];
+        samples_turned[4 * unit + p] = samples[4 * 32'(2'(unit) + quarter) + p];
+      end
+      snoop_full[unit] = '0;
+      snoop_masked[unit] = '0;
+      samples_full[unit] = '0;
+      samples_masked[unit] = '0;
+      for (int p = 0; p < 4; p++) begin
+        snoop_full[unit] = snoop_full[unit] + 12'(snoop_turned[4 * unit + p]);
+        samples_full[unit] = samples_full[unit] + 12'(samples_turned[4 * unit + p]);
+        if (dc_partial_mask[p]) begin
+          snoop_masked[unit] = snoop_masked[unit] + 12'(snoop_turned[4 * unit + p]);
+          samples_masked[unit] = samples_masked[unit] + 12'(samples_turned[4 * unit + p]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 16; unit++) begin
+      if (start) begin
+        dc_parts[unit] <= '0;
+      end else if (dc_full[unit] || dc_partial[unit]) begin
+        if (snoop_write && snoop_quarters[unit + 32'(quarter)]) begin
+          dc_parts[unit] <= dc_partial[unit] ? snoop_masked[unit % 4] : snoop_full[unit % 4];
+        end else if (response_quarter[unit + 32'(quarter)]) begin
+          dc_parts[unit] <= dc_partial[unit] ? samples_masked[unit % 4] : samples_full[unit % 4];
+        end
+      end
+    end
+  end
+
+  assign written_now = snoop_write || response;
 
   // First, last and end sample, each taken with the write of its quarter
   // The first sample is shown in the cycle it is written, for the corner taken with the first step,
@@ -185,7 +238,6 @@ module edge_side
   logic [11:0] corner_side_next;
   logic [11:0] beyond_next;
   logic [11:0] past_next;
-  logic [7:0] dc_next;
 
   logic signed [5:0] window_group;
 
@@ -204,25 +256,11 @@ module edge_side
       beyond_next[index] = position >= signed'({1'b0, run_end});
       past_next[index] = position >= signed'({1'b0, valid});
     end
-    for (int slot = 0; slot < 8; slot++) begin
-      logic signed [8:0] position;
-      logic fresh;
-      position = window_first + 9'(slot + 2);
-      if (!upsample) begin
-        fresh = 1'b1;
-      end else if (LEFT != 0) begin
-        fresh = slot < 4;
-      end else begin
-        fresh = slot >= 1 && slot <= 4;
-      end
-      dc_next[slot] = have && fresh && position >= 9'sd0 && position < signed'({2'b0, size});
-    end
   end
 
   logic [11:0] corner_side;
   logic [11:0] beyond;
   logic [11:0] past;
-  logic [7:0] dc_flag;
   logic [5:0] window_base;
   logic window_live;
 
@@ -231,7 +269,6 @@ module edge_side
       corner_side <= corner_side_next;
       beyond <= beyond_next;
       past <= past_next;
-      dc_flag <= dc_next;
       window_base <= window_quad;
     end
   end
@@ -301,7 +338,6 @@ module edge_side
       for (int slot = 0; slot < 8; slot++) begin
         filter_enable[slot] <= !corner_side[slot + 2] && !beyond[slot + 2];
       end
-      dc_mask <= dc_flag;
     end
   end
 

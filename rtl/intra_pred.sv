@@ -104,6 +104,7 @@ module intra_pred #(
   logic [4:0] prep_above_last_step;
   logic [4:0] prep_left_last_step;
   logic prep_side_ready;
+  logic prep_dc_current;
   logic iss_valid;
   logic issue_waiting;
   issue_t iss;
@@ -319,6 +320,7 @@ module intra_pred #(
     .above_last_step(prep_above_last_step),
     .left_last_step(prep_left_last_step),
     .side_ready(prep_side_ready),
+    .dc_current(prep_dc_current),
     .busy(prep_busy)
   );
 
@@ -354,6 +356,7 @@ module intra_pred #(
     .above_last_step(prep_above_last_step),
     .left_last_step(prep_left_last_step),
     .side_ready(prep_side_ready),
+    .dc_current(prep_dc_current),
     .hold(tap_hold),
     .es_ren(es_ren),
     .es_raddr(es_raddr),

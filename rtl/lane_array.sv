@@ -24,6 +24,7 @@ module lane_array
   input  logic [4:0] above_last_step,
   input  logic [4:0] left_last_step,
   input  logic side_ready,
+  input  logic dc_current,
   output logic hold,
 
   output logic [7:0] es_ren,
@@ -127,6 +128,7 @@ module lane_array
     .above_last_step(above_last_step),
     .left_last_step(left_last_step),
     .side_ready(side_ready),
+    .dc_current(dc_current),
     .hold(hold),
     .es_ren(es_ren),
     .es_raddr(es_raddr),

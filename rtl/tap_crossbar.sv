@@ -28,6 +28,7 @@ module tap_crossbar
   input  logic [4:0] above_last_step,
   input  logic [4:0] left_last_step,
   input  logic side_ready,
+  input  logic dc_current,
   output logic hold,
 
   output logic [7:0] es_ren,
@@ -356,7 +357,7 @@ module tap_crossbar
     end
     low_left = k0_left_min + 9'(exact_left);
 
-    reads_above = !left_only;
+    reads_above = !left_only && iss.params.pred_class != CLASS_DC;
     reads_left = left_only || (zone2 && k0_above_min < 13'sd256);
     above_read_step = top_above >= 13'sd256 ? top_above[7:3] : 5'd0;
     left_read_step = low_left[8] ? 5'd0 : ~low_left[7:3];
@@ -364,12 +365,14 @@ module tap_crossbar
 
   logic reads_above_q1;
   logic reads_left_q1;
+  logic dc_q1;
   logic [4:0] above_read_step_q1;
   logic [4:0] left_read_step_q1;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
       reads_above_q1 <= reads_above;
+      dc_q1 <= iss.params.pred_class == CLASS_DC;
       reads_left_q1 <= reads_left;
       above_read_step_q1 <= above_read_step;
       left_read_step_q1 <= left_read_step;
@@ -383,6 +386,7 @@ module tap_crossbar
   logic above_waits;
   logic left_waits;
   logic side_waits;
+  logic dc_waits;
   logic checked;
 
   always_comb begin
@@ -390,9 +394,12 @@ module tap_crossbar
     left_waits = reads_left_q1 && 6'(left_read_step_q1) >= written && 6'(left_last_step) >= written;
     // Smooth and Paeth groups also read the side registers, which take a beat a cycle after the
     // snoop register and are read two cycles after the release
-    side_waits = !directional_q1 && !side_ready;
+    side_waits = !directional_q1 && !dc_q1 && !side_ready;
+    // A DC group reads only the DC value, and leaves so that its crossbar register loads the first
+    // value taken over every write
+    dc_waits = dc_q1 && !dc_current;
     checked = group_valid_q1 && !half_settled[half_q1];
-    hold = alarm || (checked && (!clear_seen || above_waits || left_waits || side_waits));
+    hold = alarm || (checked && (!clear_seen || above_waits || left_waits || side_waits || dc_waits));
   end
 
   // Group controls carried to the crossbar
