@@ -596,6 +596,7 @@ module edge_prep
     .clk(clk),
     .reset(reset),
     .start(accept),
+    .clear(state == STATE_SETUP),
     .fetch(fetch),
     .quarter(block.x4[1:0]),
     .groups(above_groups),
@@ -644,6 +645,7 @@ module edge_prep
     .clk(clk),
     .reset(reset),
     .start(accept),
+    .clear(state == STATE_SETUP),
     .fetch(fetch),
     .quarter(block.y4[1:0]),
     .groups(left_groups),
@@ -915,8 +917,10 @@ module edge_prep
   logic forward_left_tail;
   logic forward_corner;
 
+  // The registers clear while edge preparation is idle, which covers the accept cycle, whose snoop
+  // register may still hold a beat of the block before.
   always_ff @(posedge clk) begin
-    if (reset || accept) begin
+    if (reset || state == STATE_IDLE) begin
       forward_above_units <= '0;
       forward_left_units <= '0;
       forward_above_tail <= 1'b0;

@@ -16,7 +16,22 @@ module edge_prep_checks (
   input logic above_writes,
   input logic left_writes,
   input logic [1:0] above_pair,
-  input logic [1:0] left_pair
+  input logic [1:0] left_pair,
+  input logic restart,
+  input logic [4:0] restart_from,
+  input logic [5:0] written_count,
+  input logic dc_current,
+  input logic [17:0] dc_total,
+  input logic [8:0] dc_rounding,
+  input logic have_above,
+  input logic have_left,
+  input logic [7:0] above_valid,
+  input logic [7:0] left_valid,
+  input logic [6:0] width,
+  input logic [6:0] height,
+  input intra_pred_pkg::block_t block,
+  input intra_pred_pkg::pixel_t [143:0] above_copy,
+  input intra_pred_pkg::pixel_t [143:0] left_copy
 );
 
   // Redo range: every step from the first to the last one that a landed beat reaches is written
@@ -50,5 +65,31 @@ module edge_prep_checks (
   // The two sides never write the same edge-store bank pair in one cycle
   sides_never_meet: assert property (@(posedge clk) disable iff (reset)
                                      above_writes && left_writes |-> above_pair != left_pair);
+
+  // Written mark: a restart never goes above the steps already written, since its first step is
+  // the oldest one not written or one that a beat reaches below it. The mark's restart compare then
+  // only ever lowers the mark.
+  mark_restart_below: assert property (@(posedge clk) disable iff (reset) restart |-> 6'(restart_from) <= written_count)
+    else $error("edge_prep: restart from step %0d above the written mark %0d", restart_from, written_count);
+
+  // DC total: whenever the tap register may take the DC value as current, the total equals the sum
+  // of AboveRow[0..w - 1] and LeftCol[0..h - 1] from the copy, with the entries at or past the
+  // available count taken from the last available sample, plus the rounding term
+  logic [17:0] copy_sum;
+
+  always_comb begin
+    copy_sum = 18'(dc_rounding);
+    for (int index = 0; index < 64; index++) begin
+      if (have_above && 7'(index) < width) begin
+        copy_sum = copy_sum + 18'(above_copy[(8'(index) < above_valid ? index : 32'(above_valid) - 1) + 4 * 32'(block.x4[1:0])]);
+      end
+      if (have_left && 7'(index) < height) begin
+        copy_sum = copy_sum + 18'(left_copy[(8'(index) < left_valid ? index : 32'(left_valid) - 1) + 4 * 32'(block.y4[1:0])]);
+      end
+    end
+  end
+
+  dc_total_from_copy: assert property (@(posedge clk) disable iff (reset) dc_current |-> dc_total == copy_sum)
+    else $error("edge_prep: DC total %0d taken as current, the copy sums to %0d", dc_total, copy_sum);
 
 endmodule

@@ -15,6 +15,7 @@ module edge_side
   input  logic clk,
   input  logic reset,
   input  logic start,
+  input  logic clear,
   input  logic fetch,
   input  logic [1:0] quarter,
   input  logic [3:0] groups,
@@ -134,32 +135,46 @@ module edge_side
   end
 
   // DC partial sums, one for each 4 samples of AboveRow[0..w - 1] or LeftCol[0..h - 1]
-  // Unit u is copy quarter u + quarter, so the pixels are turned by the block's quarter first. The
-  // unit that holds the last available sample counts only up to it, and the tail's repeats of that
-  // sample are added in edge_dc.
-  pixel_t [15:0] snoop_turned;
-  pixel_t [15:0] samples_turned;
+  // Unit u is copy quarter u + quarter. The sums are formed at each group position straight from
+  // the beat or the response, and a one-hot register of the block's quarter then picks them, so the
+  // quarter's fanout stays off the adders. The unit that holds the last available sample counts
+  // only up to it, and the tail's repeats of that sample are added in edge_dc.
+  logic [3:0] turn;
   logic [3:0][11:0] snoop_full;
   logic [3:0][11:0] snoop_masked;
   logic [3:0][11:0] samples_full;
   logic [3:0][11:0] samples_masked;
+  logic [15:0] unit_snooped;
+  logic [15:0] unit_received;
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 4; position++) begin
+      turn[position] <= quarter == 2'(position);
+    end
+  end
 
   always_comb begin
-    for (int unit = 0; unit < 4; unit++) begin
+    for (int position = 0; position < 4; position++) begin
+      snoop_full[position] = '0;
+      snoop_masked[position] = '0;
+      samples_full[position] = '0;
+      samples_masked[position] = '0;
       for (int p = 0; p < 4; p++) begin
-        snoop_turned[4 * unit + p] = snoop_data[4 * 32'(2'(unit) + quarter) + p];
-        samples_turned[4 * unit + p] = samples[4 * 32'(2'(unit) + quarter) + p];
-      end
-      snoop_full[unit] = '0;
-      snoop_masked[unit] = '0;
-      samples_full[unit] = '0;
-      samples_masked[unit] = '0;
-      for (int p = 0; p < 4; p++) begin
-        snoop_full[unit] = snoop_full[unit] + 12'(snoop_turned[4 * unit + p]);
-        samples_full[unit] = samples_full[unit] + 12'(samples_turned[4 * unit + p]);
+        snoop_full[position] = snoop_full[position] + 12'(snoop_data[4 * position + p]);
+        samples_full[position] = samples_full[position] + 12'(samples[4 * position + p]);
         if (dc_partial_mask[p]) begin
-          snoop_masked[unit] = snoop_masked[unit] + 12'(snoop_turned[4 * unit + p]);
-          samples_masked[unit] = samples_masked[unit] + 12'(samples_turned[4 * unit + p]);
+          snoop_masked[position] = snoop_masked[position] + 12'(snoop_data[4 * position + p]);
+          samples_masked[position] = samples_masked[position] + 12'(samples[4 * position + p]);
+        end
+      end
+    end
+    for (int unit = 0; unit < 16; unit++) begin
+      unit_snooped[unit] = 1'b0;
+      unit_received[unit] = 1'b0;
+      for (int shift = 0; shift < 4; shift++) begin
+        if (turn[shift]) begin
+          unit_snooped[unit] = snoop_quarters[unit + shift];
+          unit_received[unit] = response_quarter[unit + shift];
         end
       end
     end
@@ -167,13 +182,23 @@ module edge_side
 
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 16; unit++) begin
-      if (start) begin
+      logic [11:0] snooped_sum;
+      logic [11:0] received_sum;
+      snooped_sum = '0;
+      received_sum = '0;
+      for (int shift = 0; shift < 4; shift++) begin
+        if (turn[shift]) begin
+          snooped_sum = dc_partial[unit] ? snoop_masked[(unit + shift) % 4] : snoop_full[(unit + shift) % 4];
+          received_sum = dc_partial[unit] ? samples_masked[(unit + shift) % 4] : samples_full[(unit + shift) % 4];
+        end
+      end
+      if (clear) begin
         dc_parts[unit] <= '0;
       end else if (dc_full[unit] || dc_partial[unit]) begin
-        if (snoop_write && snoop_quarters[unit + 32'(quarter)]) begin
-          dc_parts[unit] <= dc_partial[unit] ? snoop_masked[unit % 4] : snoop_full[unit % 4];
-        end else if (response_quarter[unit + 32'(quarter)]) begin
-          dc_parts[unit] <= dc_partial[unit] ? samples_masked[unit % 4] : samples_full[unit % 4];
+        if (snoop_write && unit_snooped[unit]) begin
+          dc_parts[unit] <= snooped_sum;
+        end else if (unit_received[unit]) begin
+          dc_parts[unit] <= received_sum;
         end
       end
     end
