@@ -31,8 +31,8 @@ that the runs record names, on the commits given.
 
 | Figure | Main | Release 1.0 |
 |---|---|---|
-| Writeback loop, every width and plane | 19 cycles (DR-3, run bench-s8, commit 048b5fd); up to 23 in the directed cases | 29 |
-| Testbench | every pixel matches; 4 of 12 runs fail on the 16-cycle loop bound (bench-s8) | 10 of 10 pass |
+| Writeback loop, every width and plane | 17 cycles (DR-3, run bench-s9, commit 828870c); up to 20 in the directed cases | 29 |
+| Testbench | every pixel matches; 3 of 12 runs fail on the 16-cycle loop bound (bench-s9) | 10 of 10 pass |
 | Coverage and mutants | listed: they need every run to pass; pass on a copy without the loop bound (func-noloop, ef08628) | 100%, 99.8%; 29 of 30 |
 | Setup slack at SS | -11.6 ps by the routed repair's own extraction on the layout of commit 048b5fd (flow-s8), not yet read by sign-off; +3.9 ps from sign-off's slack check on the layout of 3f7d1f9 (run eco-1) | +26.4 ps |
 | Hold slack at FF | +6.9 ps by the routed repair (flow-s8); +7.9 ps from sign-off (eco-1) | +8.7 ps |
