@@ -402,6 +402,10 @@ module tap_crossbar
     hold = alarm || (checked && (!clear_seen || above_waits || left_waits || side_waits || dc_waits));
   end
 
+  logic released;
+
+  assign released = checked && !hold && directional_q1;
+
   // Group controls carried to the crossbar
   logic zone2_q2;
   logic left_only_q2;
@@ -555,6 +559,26 @@ module tap_crossbar
       shift_above_q2 <= shift_above;
       shift_left_q2 <= shift_left;
     end
+
+    // Every above sample that a released group reads with a non-zero weight lies in a step that
+    // the written mark covered at the release, or past the side's last step
+    logic signed [12:0] read_high;
+    logic [4:0] read_step;
+
+    always_comb begin
+      read_high = k0_above_q2 + 13'(shift_above_q2 != '0);
+      if (k0_above_q2 >= $signed(13'(kmax_q2))) begin
+        read_high = 13'(kmax_q2);
+      end
+      read_step = read_high >= 13'sd256 ? read_high[7:3] : 5'd0;
+    end
+
+    // The mark and the last step are those of the release cycle, a cycle before
+    read_steps_written: assert property (@(posedge clk) disable iff (reset)
+                                         $past(released) && !left_only_q2 && !(zone2_q2 && k0_above_q2 < 13'sd256) |->
+                                         6'(read_step) < $past(written) || read_step > $past(above_last_step))
+      else $error("tap_crossbar: lane %0d reads above step %0d, the mark covered %0d steps at release", l, read_step,
+                  $past(written));
 
     // Tap choice: left taps swap near and far, past maxBaseX the last sample alone
     logic [4:0] offset;
