@@ -548,7 +548,15 @@ at n = 3, and the following faults.
        descriptor queue.
      - A sweep of the lead from -1 to 10 cycles for V_PRED, D67, DC and
        filter intra, each loop checked against the stated lead.
-     - open: the interface states no lead and the sweep is not written
+     - stated, not yet covered: the interface states the lead as 10 quiet
+       writeback cycles (Interface of the intra predictor, section Descriptor
+       lead), derived and held against the bench runs of eaeab3e in the
+       specification (Writeback loop, Descriptor lead). The bench sweep is
+       not yet written, and the three runs that fail on the loop bound still
+       fail. The first pass still starts from edge preparation, not from the
+       queue. Two misses that no lead removes are open, an 8 x 8 D67_PRED
+       block and a 32 x 32 filter-intra block whose last beat lands at the
+       start of its edge, both at 17 cycles
    * - R4-3
      - The corner-store load of a superblock origin reads left-store rows
        that a late beat of the previous superblock's last block has not yet

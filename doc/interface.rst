@@ -166,6 +166,49 @@ pixels is a read-modify-write of the line buffer and holds ``wb_ready`` low
 for one cycle after it. ``wb_ready`` is also low while the design is in
 reset.
 
+Descriptor lead
+---------------
+
+Edge preparation reads a block's above row and left column from the stores
+once, and the stores serve writeback beats before these reads. The
+writeback-loop figure (``wb_loop_cycles``, at most 16 cycles) is therefore
+guaranteed only for a block whose descriptor came early enough for its reads
+to be served before the last beat. The lead is counted in quiet cycles, in
+which ``wb_ready`` is high and ``wb_valid`` is low, because a quiet cycle is
+what leaves both stores free for a read in the cycle after it.
+
+For a block with the wait bit set, the count starts after the later of two
+cycles: the cycle in which the west port takes its descriptor, and the cycle
+in which the previous block's first group is transferred at ``pix_*``. Edge
+preparation may hold the previous block until then, so earlier quiet cycles
+need not serve the new block. T is the cycle in which the count reaches L = 10.
+
+=============================== =============================================
+Case                            Bound on the block's first group transfer
+=============================== =============================================
+T at or before the previous     at most 16 cycles after that beat, the
+block's last writeback beat     writeback-loop figure
+T after that beat               at most 16 cycles after T
+=============================== =============================================
+
+So the loop is counted from the later of the last beat and T, not counting
+that cycle itself. Both bounds assume that ``pix_ready`` is high from that
+cycle on and that no droop alarm is raised.
+
+As an example, take a descriptor accepted in cycle 100 whose previous block
+sent its first group in cycle 90. If the writeback port carries a beat in each
+of cycles 101 to 104 and is quiet from cycle 105 until a last beat in cycle
+120, T is cycle 114 and the 16-cycle figure applies. With the last beat in
+cycle 110 instead and quiet cycles around it, the count reaches 10 in cycle
+115, and the first group may come until cycle 131. A descriptor that arrives
+after the last beat, on a quiet port, gets its first group at most 26 cycles
+after its acceptance.
+
+A 4- or 8-pixel row segment takes two cycles out of the count, its own and
+the following one with ``wb_ready`` low. Reconstruction that writes back in a
+dense stream should therefore send the next descriptor before the stream, or
+leave 10 quiet cycles between the descriptor and the last beat.
+
 Predicted pixels
 ----------------
 
@@ -320,7 +363,9 @@ wb_loop_cycles      For each block with the wait bit set whose descriptor was
                     accepted before the previous block's last writeback beat,
                     with ``pix_ready`` high, the cycles from that beat's
                     transfer to the block's first group transfer, not counting
-                    the beat's own cycle. The maximum over every mode.
+                    the beat's own cycle. The maximum over every mode. The
+                    limit of 16 cycles holds under the descriptor lead
+                    (section Descriptor lead).
 alarm_stall_cycles  For each alarm, the first ``clk`` edge after its rise is
                     cycle 1, and the figure is the cycle in which the first
                     beat is missing at ``pix_*`` less the 9 cycles of the issue

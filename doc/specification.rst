@@ -612,8 +612,187 @@ pass's reads and the steps after them are then in the loop, and the 13 + n
 count does not apply. A block traced from ``wbloop_hold`` (16 x 16 D67_PRED,
 accepted by edge preparation a cycle before the last beat) had its first
 responses 3 to 6 cycles after the beat and left the tap register in cycle 11.
-Two 8-wide D67_PRED blocks at 17 cycles, one in ``filter`` seed 5 and one in
-``wbloop_edges``, were not traced.
+The two 8-wide D67_PRED blocks at 17 cycles, one in ``filter`` seed 5 and one
+in ``wbloop_edges``, are traced under Descriptor lead below.
+
+Descriptor lead
+~~~~~~~~~~~~~~~
+
+The 13 + n count and the DC and filter-intra figures above start from a first
+pass that has read the stores before the last beat. The interface states the
+lead that this takes as a condition on the west port (Interface of the intra
+predictor, section Descriptor lead), L = 10 quiet writeback cycles counted
+after the later of the descriptor's acceptance and the previous block's first
+group. Here we derive it and hold it against the bench.
+
+With edge preparation idle and the stores free, a block accepted in cycle a
+moves as follows.
+
+============= ================================================================
+Cycle         Step
+============= ================================================================
+a             west port transfer
+a + 1         west port register, pushed into the queue at the end of the cycle
+a + 2         head of the queue, taken by edge preparation (``prep_valid`` with
+              edge preparation idle and the half free)
+a + 3         setup, first request on each side (above to the line buffer,
+              left to the left store)
+a + 2 + g     request for group g of each side, one a cycle (g = 1 to G)
+a + 5 + g     response of group g, written into the copy and the DC parts
+              (command register, macro, read register)
+a + 6         first step, issued in the cycle of the response that completes
+              its window
+============= ================================================================
+
+G is the number of 16-sample groups that a side reads, (4 x quarter +
+min(count, w + h) + 15) / 16, at most 8. The block then needs the following
+lead of the descriptor over the last beat.
+
+============================== ============================== ========== =====
+Block                          Last thing the first group     First      Lead
+                               waits for                      group
+============================== ============================== ========== =====
+lane block whose first group   step 2, issued in a + 8        a + 20     4
+reads 16 samples of each side
+(V_PRED 16 x 16)
+lane block at quarter 3        step 2, issued in a + 9        a + 21     5
+DC block, G groups             DC parts of group G, written   a + 17 + G G + 1
+                               in a + 5 + G
+filter intra 32 x 32           step 4 and every response,     a + 22     6
+                               in a + 10
+smooth or Paeth 64 x 64        the first pass's last step,    a + 26     10
+                               step 8, issued in a + 14
+============================== ============================== ========== =====
+
+A lane group leaves 12 cycles after its last step issues (the table above,
+13 + n from the beat), a DC group 12 cycles after the last write of its parts,
+and a filter-intra block's first patch 10 cycles after edge preparation
+settles. The smooth and Paeth blocks set L, because their groups wait for the
+whole first pass.
+
+Writeback has priority over these reads. A request is refused in the cycle
+after a row beat's transfer (line buffer) or a column beat's transfer (left
+store), in the second cycle after a 4- or 8-pixel row segment (its merge
+write), and while a corner-store load runs. Each of these shows at the port as
+a transfer or as ``wb_ready`` low, so a quiet cycle (``wb_ready`` high,
+``wb_valid`` low) leaves both stores free in the next cycle, and the interface
+counts the lead in quiet cycles. The exception is the cycle in which a
+corner-store load starts, which can be quiet while the load refuses the next
+request. The count does not leave it out, so a load that starts inside the
+count costs one request slot that the rule does not see.
+
+The count starts after the previous block's first group at the earliest,
+because edge preparation holds that block with the wait bit until its own last
+owed beat and takes the next block only after it. In every block of the bench
+runs and sweeps below (15,838) edge preparation took the block by the later of
+a + 2 and the cycle after the previous block's first group, but this is not
+proved. With every cycle quiet, the tenth quiet cycle is a + 10, and the
+smooth block's first group in a + 26 is exactly 16 cycles later.
+
+Bench runs of commit eaeab3e (the 12 runs of ``design.json`` in the
+simulator, registers starting at 0) give the loops below against the
+acceptance lead, the cycles from the descriptor's transfer to the last beat's.
+The lead and the quiet count were printed by a copy of the testbench that is
+not in the repository. Four runs measure loops: ``workload`` seed 1 (1,000),
+``filter`` seed 5 (2,601), ``wbloop_edges`` seed 11 (270) and ``wbloop_hold``
+seed 12 (222).
+
+============== ====== ======== =========
+Lead, cycles   Loops  Slowest  Over 16
+============== ====== ======== =========
+1              5      20       5
+2              7      20       7
+3              15     19       13
+4              7      19       7
+5              7      19       5
+6              9      19       7
+7              7      19       5
+8              5      19       5
+9              4      19       4
+10             3      18       3
+11 to 20       29     17       13
+21 or more     3,995  17       2
+============== ====== ======== =========
+
+No acceptance lead alone is enough. The loops over 16 with a lead of 11 to 16
+cycles are 16 x 16 D203_PRED and D67_PRED blocks of ``wbloop_hold`` whose
+descriptor came during a stream of 4-pixel row segments, each of which holds
+the line buffer for two cycles. The traced block 204 (D203_PRED, lead 16) was
+taken by edge preparation 14 cycles before the beat, had its above request
+refused in every cycle until the beat, and left 17 cycles after it. Counted in
+quiet cycles before the beat, the same loops sort as follows.
+
+============== ====== ======== =========
+Quiet cycles   Loops  Slowest  Over 16
+============== ====== ======== =========
+0              1,523  20       74
+1 to 3         303    16       0
+4 to 9         958    17       1
+10 or more     1,309  17       1
+============== ====== ======== =========
+
+Every loop over 16 with a quiet cycle before the beat is an 8 x 8 D67_PRED
+block (below). The rule of the interface, with the loop counted from the later
+of the last beat and the tenth quiet cycle, holds for every block with the wait
+bit, ``pix_ready`` high and no alarm (10,135 blocks) but one of those two
+(``wbloop_edges`` block 337). On the bench runs alone it would hold from
+L = 4, apart from 8 x 8 D67_PRED blocks.
+
+Two scratch sweeps on the same commit, also not in the repository, place the
+target of a quad (the blocks of the ``wbloop_*`` tests) at leads of 0 to 14
+cycles, and 10 to 37 for the 64-wide smooth, Paeth and DC blocks. The last
+beat is the north-east neighbor's, whose own 16-pixel beats (2, 2, 4 and 8 for
+targets 8, 16, 32 and 64 wide) come just before it, so they also fall inside
+the lead.
+
+================================ ============ ============== ===========
+Target                           Loop at      Smallest lead  Loop at a
+                                 lead 1       at 16 or less  long lead
+================================ ============ ============== ===========
+V_PRED, D67_PRED 16 x 16;        19           4              16
+V_PRED 8 x 8
+V_PRED, D67_PRED 32 x 32         19           6              15
+D67_PRED 8 x 8                   20           none           17
+DC_PRED 8 x 8, 16 x 16           17           3              14
+DC_PRED 32 x 32                  18           5              14
+DC_PRED 64 x 64                  20           9              14
+filter intra 8 x 8               18           4              15
+filter intra 16 x 16             19           4              16
+filter intra 32 x 32             21           none           17
+SMOOTH_PRED, PAETH_PRED 8 x 8,   19           4              16
+16 x 16
+SMOOTH_PRED, PAETH_PRED 32 x 32  21           10             15
+SMOOTH_PRED, PAETH_PRED 64 x 64  25           16             13
+================================ ============ ============== ===========
+
+The interface rule holds for every sweep block but the two rows marked none.
+With L = 9 it fails on the 64-wide smooth and Paeth blocks accepted in the last
+beat's cycle, which leave 26 cycles after their acceptance, as derived. The
+jump of these blocks from 13 cycles at a lead of 16 to 19 at a lead of 14,
+where the neighbor's beats fall inside the first pass, was not traced.
+
+Two design misses do not depend on the lead.
+
+- An 8 x 8 D67_PRED block takes 17 cycles at every lead, with n = 3. In the traced sweep block (lead 14) the last beat restarts the
+  pass at step 0, the held group leaves the tap register once the mark covers
+  3 steps, and it reaches the port a cycle later than 13 + n. The cause was
+  not found. The two 17-cycle loops of the bench runs are this case.
+- A 32 x 32 filter-intra block whose last beat lands at the start of its edge
+  redoes all 5 steps, settles 7 cycles after the beat and sends its first
+  patch 10 cycles later, 17 cycles. The filter-intra budget gives substitution
+  a single cycle, and the DR-3 figure of 12 for this width comes from beats
+  that land on no step.
+
+Starting the first pass from the descriptor queue (the other fix of review
+finding R4-2) saves the west port register and queue cycles, so requests could
+go out in a + 1 and L would fall from 10 to 8 quiet cycles. It would also let
+the count start at acceptance while edge preparation still holds the previous
+block, but only with a second raw copy of each side, its beat quarters and DC
+parts (about 3,300 flops), and a snoop that writes landing beats into both
+copies. It does not help a block whose descriptor comes during a dense
+writeback stream, because its reads still wait for free store cycles, and
+every loop over 16 of the bench runs but the two D67_PRED blocks is of that
+kind. We built neither change.
 
 Floorplan
 ---------
