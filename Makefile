@@ -143,7 +143,10 @@ route: $(BUILD)/route/5_route.odb
 # Last repairs on the routed layout, on its extracted wires
 # The script writes its database only when the wiring is whole, so a missing
 # database is the stage's failure.
-ECO_INPUTS = $(BUILD)/route/inputs.sha $(CONFIG) tools/eco.tcl tools/tools.mk
+# Its settings come from their own file, which no other stage sums.
+ECO_CONFIG = flow/eco.mk
+include $(ECO_CONFIG)
+ECO_INPUTS = $(BUILD)/route/inputs.sha $(CONFIG) $(ECO_CONFIG) tools/eco.tcl tools/tools.mk
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/5_route.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(ECO_INPUTS))

@@ -77,10 +77,3 @@ export INTRA_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
-# Routed repair
-# The last few misses of a routed layout are repaired on its extracted wires, with
-# the rounds routed again. The slew margin is a share of each limit (percent).
-export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
-export ECO_SLEW_MARGIN = 10
