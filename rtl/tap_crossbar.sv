@@ -99,7 +99,13 @@ module tap_crossbar
     slow0 = 6'(group_start >> run_log);
     row0 = column ? fast0 : slow0;
     col0 = column ? slow0 : fast0;
-    wrap = wide && ((fast0 | 6'(LANES - 1)) == 6'((7'd1 << run_log) - 7'd1));
+    // A wide run wraps after its group whose start has every bit from LB up to the run's length set
+    wrap = 1'b0;
+    for (int r = LB; r <= 6; r++) begin
+      if (run_log == 3'(r)) begin
+        wrap = (group_start | ~((12'd1 << r) - 12'd1) | ((12'd1 << LB) - 12'd1)) == '1;
+      end
+    end
   end
 
   // Tap forms of the block
@@ -147,21 +153,37 @@ module tap_crossbar
   end
 
   // Products of the current group, kept one group ahead
+  // The top lane's above product is kept too, for the read step. Its row is one below a power of
+  // two in every shape, so its first product is a shift of dx.
+  logic [2:0] top_log;
+  logic [15:0] first_row_min;
+  logic [15:0] first_col_min;
+  logic [15:0] first_top;
   logic [15:0] ahead_row0;
   logic [15:0] ahead_col0;
   logic [15:0] ahead_row_min;
   logic [15:0] ahead_col_min;
+  logic [15:0] ahead_top;
+  logic [5:0] ahead_column;
   logic [15:0] prod_row0;
   logic [15:0] prod_col0;
   logic [15:0] prod_row_min;
   logic [15:0] prod_col_min;
 
   always_comb begin
+    if (column) begin
+      top_log = wide ? 3'(LB) : run_log;
+    end else begin
+      top_log = wide ? 3'd0 : 3'(LB) - run_log;
+    end
+    first_row_min = dx << row_factor_log;
+    first_col_min = dy << col_factor_log;
+    first_top = dx << top_log;
     if (iss.first_group) begin
       prod_row0 = dx;
       prod_col0 = dy;
-      prod_row_min = dx << row_factor_log;
-      prod_col_min = dy << col_factor_log;
+      prod_row_min = first_row_min;
+      prod_col_min = first_col_min;
     end else begin
       prod_row0 = ahead_row0;
       prod_col0 = ahead_col0;
@@ -173,12 +195,14 @@ module tap_crossbar
   // Step to the next group
   logic [15:0] step_row;
   logic [15:0] step_col;
+  logic [5:0] step_column;
   logic restart_row;
   logic restart_col;
 
   always_comb begin
     step_row = '0;
     step_col = '0;
+    step_column = '0;
     restart_row = 1'b0;
     restart_col = 1'b0;
     if (!column) begin
@@ -189,12 +213,15 @@ module tap_crossbar
         restart_col = 1'b1;
       end else begin
         step_col = dy << LB;
+        step_column = 6'(LANES);
       end
     end else begin
       if (!wide) begin
         step_col = dy << (3'(LB) - hlog2);
+        step_column = 6'(LANES) >> hlog2;
       end else if (wrap) begin
         step_col = dy;
+        step_column = 6'd1;
         restart_row = 1'b1;
       end else begin
         step_row = dx << LB;
@@ -202,12 +229,36 @@ module tap_crossbar
     end
   end
 
+  // Both sums are formed and the first group picks between them, which keeps the issue
+  // register's first_group off the adders.
   always_ff @(posedge clk) begin
     if (iss_valid) begin
-      ahead_row0 <= restart_row ? dx : prod_row0 + step_row;
-      ahead_row_min <= restart_row ? dx << row_factor_log : prod_row_min + step_row;
-      ahead_col0 <= restart_col ? dy : prod_col0 + step_col;
-      ahead_col_min <= restart_col ? dy << col_factor_log : prod_col_min + step_col;
+      if (restart_row) begin
+        ahead_row0 <= dx;
+        ahead_row_min <= first_row_min;
+        ahead_top <= first_top;
+      end else if (iss.first_group) begin
+        ahead_row0 <= dx + step_row;
+        ahead_row_min <= first_row_min + step_row;
+        ahead_top <= first_top + step_row;
+      end else begin
+        ahead_row0 <= ahead_row0 + step_row;
+        ahead_row_min <= ahead_row_min + step_row;
+        ahead_top <= ahead_top + step_row;
+      end
+      if (restart_col) begin
+        ahead_col0 <= dy;
+        ahead_col_min <= first_col_min;
+        ahead_column <= '0;
+      end else if (iss.first_group) begin
+        ahead_col0 <= dy + step_col;
+        ahead_col_min <= first_col_min + step_col;
+        ahead_column <= step_column;
+      end else begin
+        ahead_col0 <= ahead_col0 + step_col;
+        ahead_col_min <= ahead_col_min + step_col;
+        ahead_column <= ahead_column + step_column;
+      end
     end
   end
 
@@ -323,43 +374,94 @@ module tap_crossbar
   // Highest above sample and lowest left sample read with a non-zero weight
   // Zone 1 and the non-directional classes reach furthest in the group's last lane, zone 2 in its
   // first row's last column, and the left column's lowest sample is the lane that gives the window.
-  logic [5:0] top_col;
-  logic [5:0] top_row;
-  logic signed [18:0] top_sum;
-  logic signed [12:0] top_k0;
-  logic top_weighted;
-  logic signed [12:0] top_above;
+  // The top lane's k0 + 1 (k0 alone at a zero weight) is the sum rounded up, so we add the rounding
+  // to the shape's constant. A table gives that constant for each shape, and also less 256 and
+  // maxBaseX, both scaled to the sum. The compares then become sign tests of three-term sums that
+  // run beside the sum itself.
+  typedef struct packed {
+    logic signed [19:0] base;
+    logic signed [19:0] cap;
+    logic signed [19:0] reach;
+    logic [4:0] cap_step;
+  } top_shape_t;
+
+  typedef top_shape_t [255:0] top_table_t;
+
+  function automatic top_table_t top_shapes();
+    top_table_t entries;
+    for (int index = 0; index < 256; index++) begin
+      int up;
+      int by_column;
+      int wide_log;
+      int high_log;
+      int run;
+      int col;
+      int shift;
+      int limit;
+      int base;
+      up = index >> 7;
+      by_column = (index >> 6) & 1;
+      wide_log = ((index >> 3) & 7) + 2;
+      high_log = (index & 7) + 2;
+      run = by_column != 0 ? high_log : wide_log;
+      col = lane_col(LANES - 1, by_column != 0, run);
+      shift = 6 - up;
+      limit = 257 + up + (((1 << wide_log) + (1 << high_log) - 1) << up);
+      base = ((up != 0 ? 129 : 257) + col) * 64 + (up != 0 ? 31 : 62);
+      entries[index].base = 20'(base);
+      entries[index].cap = 20'(base - (limit << shift));
+      entries[index].reach = 20'(base - (256 << shift));
+      entries[index].cap_step = 5'(limit >> 3);
+    end
+    return entries;
+  endfunction
+
+  localparam top_table_t TOP_SHAPES = top_shapes();
+
+  function automatic logic [4:0] top_read_step(input top_shape_t shape, input logic [11:0] offset,
+                                               input logic [15:0] product, input logic negative,
+                                               input logic up);
+    logic [19:0] term;
+    logic signed [19:0] sum;
+    logic signed [19:0] over_cap;
+    logic signed [19:0] over_reach;
+    // A negative product is its complement plus one, with the one in the offset's zero low bits
+    term = {20{negative}} ^ 20'(product);
+    sum = shape.base + 20'({offset[11:1], negative}) + term;
+    over_cap = shape.cap + 20'({offset[11:1], negative}) + term;
+    over_reach = shape.reach + 20'({offset[11:1], negative}) + term;
+    if (!over_cap[19]) begin
+      return shape.cap_step;
+    end
+    if (over_reach[19]) begin
+      return 5'd0;
+    end
+    return up ? sum[12:8] : sum[13:9];
+  endfunction
+
+  top_shape_t top_shape;
+  logic [4:0] first_read_step;
+  logic [4:0] later_read_step;
   logic [8:0] low_left;
   logic reads_above;
   logic reads_left;
   logic [4:0] above_read_step;
   logic [4:0] left_read_step;
 
+  // The read step takes the group's first column from the register kept one group ahead
+  column_ahead: assert property (@(posedge clk) disable iff (reset) iss_valid && !iss.first_group |-> ahead_column == col0)
+    else $error("tap_crossbar: column %0d kept ahead, the group starts at column %0d", ahead_column, col0);
+
   always_comb begin
-    top_col = '0;
-    top_row = '0;
-    for (int r = 2; r <= 6; r++) begin
-      if (run_log == 3'(r)) begin
-        top_col = 6'(lane_col(LANES - 1, column, r));
-        top_row = 6'(lane_row(LANES - 1, column, r));
-      end
-    end
-    top_sum = lane0_above + (19'(top_col) << 6);
-    if (!zone2) begin
-      top_sum = top_sum + 19'(dx_times[top_row[LB-1:0]]);
-    end
-    top_k0 = up_above ? 13'(top_sum >>> 5) : 13'(top_sum >>> 6);
-    top_weighted = up_above ? top_sum[4:0] != '0 : top_sum[5:1] != '0;
-    if (top_k0 >= $signed(13'(kmax))) begin
-      top_above = 13'(kmax);
-    end else begin
-      top_above = top_k0 + 13'(top_weighted);
-    end
+    top_shape = TOP_SHAPES[{up_above, column, iss.block.wlog, iss.block.hlog}];
+    // The first group starts at column 0
+    first_read_step = top_read_step(top_shape, '0, zone2 ? dx : first_top, zone2, up_above);
+    later_read_step = top_read_step(top_shape, {ahead_column, 6'd0}, zone2 ? ahead_row0 : ahead_top, zone2, up_above);
+    above_read_step = iss.first_group ? first_read_step : later_read_step;
     low_left = k0_left_min + 9'(exact_left);
 
     reads_above = !left_only && iss.params.pred_class != CLASS_DC;
     reads_left = left_only || (zone2 && k0_above_min < 13'sd256);
-    above_read_step = top_above >= 13'sd256 ? top_above[7:3] : 5'd0;
     left_read_step = low_left[8] ? 5'd0 : ~low_left[7:3];
   end
 
