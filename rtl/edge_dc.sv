@@ -84,7 +84,7 @@ module edge_dc
   logic [16:0] above_tail;
   logic [16:0] left_tail;
   logic quad_half;
-  logic [2:0] quad_shift;
+  logic [7:0] quad_shift;
   logic [8:0] quad_rounding;
   logic quad_three;
   logic quad_five;
@@ -100,7 +100,7 @@ module edge_dc
     above_tail <= 17'(above_last) * 17'(above_repeats);
     left_tail <= 17'(left_last) * 17'(left_repeats);
     quad_half <= half;
-    quad_shift <= shift;
+    quad_shift <= 8'd1 << shift;
     quad_rounding <= rounding;
     quad_three <= by_three;
     quad_five <= by_five;
@@ -109,7 +109,7 @@ module edge_dc
 
   // Total
   logic total_half;
-  logic [2:0] total_shift;
+  logic [7:0] total_shift;
   logic total_three;
   logic total_five;
   logic total_edge;
@@ -125,21 +125,35 @@ module edge_dc
   end
 
   // Shift, then 85 or 51 times the quotient plus one
+  // The shift is one-hot from the quad stage on, and the factor's terms are picked before a single
+  // four-term add, so neither select lies behind an adder.
   logic [15:0] quotient;
   logic [21:0] scaled;
   logic [21:0] scaled_next;
+  logic [21:0] term_low;
+  logic [21:0] term_middle;
+  logic [21:0] term_high;
   logic divide;
   logic scaled_edge;
 
   always_comb begin
-    quotient = 16'((total >> 2) >> total_shift);
-    if (total_three) begin
-      scaled_next = 22'(quotient) + (22'(quotient) << 2) + (22'(quotient) << 4) + (22'(quotient) << 6);
-    end else if (total_five) begin
-      scaled_next = 22'(quotient) + (22'(quotient) << 1) + (22'(quotient) << 4) + (22'(quotient) << 5);
-    end else begin
-      scaled_next = 22'(quotient);
+    quotient = '0;
+    for (int k = 0; k < 8; k++) begin
+      quotient = quotient | ({16{total_shift[k]}} & 16'(total >> (k + 2)));
     end
+    term_low = '0;
+    term_middle = '0;
+    term_high = '0;
+    if (total_three) begin
+      term_low = 22'(quotient) << 2;
+      term_middle = 22'(quotient) << 4;
+      term_high = 22'(quotient) << 6;
+    end else if (total_five) begin
+      term_low = 22'(quotient) << 1;
+      term_middle = 22'(quotient) << 4;
+      term_high = 22'(quotient) << 5;
+    end
+    scaled_next = 22'(quotient) + term_low + term_middle + term_high;
   end
 
   always_ff @(posedge clk) begin

@@ -135,11 +135,15 @@ module edge_side
   end
 
   // DC partial sums, one for each 4 samples of AboveRow[0..w - 1] or LeftCol[0..h - 1]
-  // Unit u is copy quarter u + quarter. The sums are formed at each group position straight from
-  // the beat or the response, and a one-hot register of the block's quarter then picks them, so the
-  // quarter's fanout stays off the adders. The unit that holds the last available sample counts
-  // only up to it, and the tail's repeats of that sample are added in edge_dc.
+  // Unit u is copy quarter u + quarter, so every unit with the same u mod 4 takes the same quarter of
+  // the beat or the response. A one-hot register of the block's quarter turns the samples to those
+  // four places first, and the sums are then formed once for each place and feed only four units.
+  // This keeps both the quarter's fanout and a wide fanout of the sums off the adders. The unit that
+  // holds the last available sample counts only up to it, and the tail's repeats of that sample are
+  // added in edge_dc.
   logic [3:0] turn;
+  pixel_t [15:0] snoop_turned;
+  pixel_t [15:0] samples_turned;
   logic [3:0][11:0] snoop_full;
   logic [3:0][11:0] snoop_masked;
   logic [3:0][11:0] samples_full;
@@ -154,17 +158,29 @@ module edge_side
   end
 
   always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      snoop_full[position] = '0;
-      snoop_masked[position] = '0;
-      samples_full[position] = '0;
-      samples_masked[position] = '0;
+    snoop_turned = '0;
+    samples_turned = '0;
+    for (int place = 0; place < 4; place++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        for (int p = 0; p < 4; p++) begin
+          snoop_turned[4 * place + p] = snoop_turned[4 * place + p] |
+                                        ({10{turn[shift]}} & snoop_data[4 * ((place + shift) % 4) + p]);
+          samples_turned[4 * place + p] = samples_turned[4 * place + p] |
+                                          ({10{turn[shift]}} & samples[4 * ((place + shift) % 4) + p]);
+        end
+      end
+    end
+    for (int place = 0; place < 4; place++) begin
+      snoop_full[place] = '0;
+      snoop_masked[place] = '0;
+      samples_full[place] = '0;
+      samples_masked[place] = '0;
       for (int p = 0; p < 4; p++) begin
-        snoop_full[position] = snoop_full[position] + 12'(snoop_data[4 * position + p]);
-        samples_full[position] = samples_full[position] + 12'(samples[4 * position + p]);
+        snoop_full[place] = snoop_full[place] + 12'(snoop_turned[4 * place + p]);
+        samples_full[place] = samples_full[place] + 12'(samples_turned[4 * place + p]);
         if (dc_partial_mask[p]) begin
-          snoop_masked[position] = snoop_masked[position] + 12'(snoop_data[4 * position + p]);
-          samples_masked[position] = samples_masked[position] + 12'(samples[4 * position + p]);
+          snoop_masked[place] = snoop_masked[place] + 12'(snoop_turned[4 * place + p]);
+          samples_masked[place] = samples_masked[place] + 12'(samples_turned[4 * place + p]);
         end
       end
     end
@@ -182,23 +198,13 @@ module edge_side
 
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 16; unit++) begin
-      logic [11:0] snooped_sum;
-      logic [11:0] received_sum;
-      snooped_sum = '0;
-      received_sum = '0;
-      for (int shift = 0; shift < 4; shift++) begin
-        if (turn[shift]) begin
-          snooped_sum = dc_partial[unit] ? snoop_masked[(unit + shift) % 4] : snoop_full[(unit + shift) % 4];
-          received_sum = dc_partial[unit] ? samples_masked[(unit + shift) % 4] : samples_full[(unit + shift) % 4];
-        end
-      end
       if (clear) begin
         dc_parts[unit] <= '0;
       end else if (dc_full[unit] || dc_partial[unit]) begin
         if (snoop_write && unit_snooped[unit]) begin
-          dc_parts[unit] <= snooped_sum;
+          dc_parts[unit] <= dc_partial[unit] ? snoop_masked[unit % 4] : snoop_full[unit % 4];
         end else if (unit_received[unit]) begin
-          dc_parts[unit] <= received_sum;
+          dc_parts[unit] <= dc_partial[unit] ? samples_masked[unit % 4] : samples_full[unit % 4];
         end
       end
     end
