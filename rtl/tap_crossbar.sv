@@ -192,75 +192,153 @@ module tap_crossbar
     end
   end
 
-  // Step to the next group
-  logic [15:0] step_row;
-  logic [15:0] step_col;
-  logic [5:0] step_column;
-  logic restart_row;
-  logic restart_col;
+  // Step to the next group, for a group that ends its run (wrap) and for one that does not
+  logic [15:0] plain_row;
+  logic [15:0] plain_col;
+  logic [5:0] plain_column;
+  logic [15:0] wrap_row;
+  logic [15:0] wrap_col;
+  logic [5:0] wrap_column;
+  logic [11:0] run_mask;
 
   always_comb begin
-    step_row = '0;
-    step_col = '0;
-    step_column = '0;
-    restart_row = 1'b0;
-    restart_col = 1'b0;
+    plain_row = '0;
+    plain_col = '0;
+    plain_column = '0;
     if (!column) begin
       if (!wide) begin
-        step_row = dx << (3'(LB) - wlog2);
-      end else if (wrap) begin
-        step_row = dx;
-        restart_col = 1'b1;
+        plain_row = dx << (3'(LB) - wlog2);
       end else begin
-        step_col = dy << LB;
-        step_column = 6'(LANES);
+        plain_col = dy << LB;
+        plain_column = 6'(LANES);
       end
     end else begin
       if (!wide) begin
-        step_col = dy << (3'(LB) - hlog2);
-        step_column = 6'(LANES) >> hlog2;
-      end else if (wrap) begin
-        step_col = dy;
-        step_column = 6'd1;
-        restart_row = 1'b1;
+        plain_col = dy << (3'(LB) - hlog2);
+        plain_column = 6'(LANES) >> hlog2;
       end else begin
-        step_row = dx << LB;
+        plain_row = dx << LB;
+      end
+    end
+    wrap_row = plain_row;
+    wrap_col = plain_col;
+    wrap_column = plain_column;
+    if (wide) begin
+      wrap_row = column ? '0 : dx;
+      wrap_col = column ? dy : '0;
+      wrap_column = column ? 6'd1 : 6'd0;
+    end
+    run_mask = ((12'd1 << run_log) - 12'd1) & ~((12'd1 << LB) - 12'd1);
+  end
+
+  // The steps are the block's own, so later groups take them from registers loaded with the first
+  // group, and only the wrap test reads the issue register's first pixel.
+  logic [15:0] block_plain_row;
+  logic [15:0] block_plain_col;
+  logic [5:0] block_plain_column;
+  logic [15:0] block_wrap_row;
+  logic [15:0] block_wrap_col;
+  logic [5:0] block_wrap_column;
+  logic [11:0] block_run_mask;
+  logic block_wide;
+  logic block_column;
+
+  always_ff @(posedge clk) begin
+    if (iss_valid && iss.first_group) begin
+      block_plain_row <= plain_row;
+      block_plain_col <= plain_col;
+      block_plain_column <= plain_column;
+      block_wrap_row <= wrap_row;
+      block_wrap_col <= wrap_col;
+      block_wrap_column <= wrap_column;
+      block_run_mask <= run_mask;
+      block_wide <= wide;
+      block_column <= column;
+    end
+  end
+
+  logic first_wrap;
+  logic later_wrap;
+  logic first_restart_row;
+  logic first_restart_col;
+  logic later_restart_row;
+  logic later_restart_col;
+  logic [15:0] first_step_row;
+  logic [15:0] first_step_col;
+  logic [5:0] first_step_column;
+
+  always_comb begin
+    // The first group starts at pixel 0, so it ends its run exactly when a run is LANES long
+    first_wrap = run_log == 3'(LB);
+    first_restart_row = column && first_wrap;
+    first_restart_col = !column && first_wrap;
+    first_step_row = first_wrap ? wrap_row : plain_row;
+    first_step_col = first_wrap ? wrap_col : plain_col;
+    first_step_column = first_wrap ? wrap_column : plain_column;
+    later_wrap = block_wide && (iss.first_pixel & block_run_mask) == block_run_mask;
+    later_restart_row = block_column && later_wrap;
+    later_restart_col = !block_column && later_wrap;
+  end
+
+  // Both sums are formed and the group picks between them, which keeps the issue register's
+  // first_group and first pixel off the adders.
+  always_ff @(posedge clk) begin
+    if (iss_valid) begin
+      if (iss.first_group) begin
+        if (first_restart_row) begin
+          ahead_row0 <= dx;
+          ahead_row_min <= first_row_min;
+          ahead_top <= first_top;
+        end else begin
+          ahead_row0 <= dx + first_step_row;
+          ahead_row_min <= first_row_min + first_step_row;
+          ahead_top <= first_top + first_step_row;
+        end
+        if (first_restart_col) begin
+          ahead_col0 <= dy;
+          ahead_col_min <= first_col_min;
+          ahead_column <= '0;
+        end else begin
+          ahead_col0 <= dy + first_step_col;
+          ahead_col_min <= first_col_min + first_step_col;
+          ahead_column <= first_step_column;
+        end
+      end else begin
+        if (later_restart_row) begin
+          ahead_row0 <= dx;
+          ahead_row_min <= first_row_min;
+          ahead_top <= first_top;
+        end else if (later_wrap) begin
+          ahead_row0 <= ahead_row0 + block_wrap_row;
+          ahead_row_min <= ahead_row_min + block_wrap_row;
+          ahead_top <= ahead_top + block_wrap_row;
+        end else begin
+          ahead_row0 <= ahead_row0 + block_plain_row;
+          ahead_row_min <= ahead_row_min + block_plain_row;
+          ahead_top <= ahead_top + block_plain_row;
+        end
+        if (later_restart_col) begin
+          ahead_col0 <= dy;
+          ahead_col_min <= first_col_min;
+          ahead_column <= '0;
+        end else if (later_wrap) begin
+          ahead_col0 <= ahead_col0 + block_wrap_col;
+          ahead_col_min <= ahead_col_min + block_wrap_col;
+          ahead_column <= ahead_column + block_wrap_column;
+        end else begin
+          ahead_col0 <= ahead_col0 + block_plain_col;
+          ahead_col_min <= ahead_col_min + block_plain_col;
+          ahead_column <= ahead_column + block_plain_column;
+        end
       end
     end
   end
 
-  // Both sums are formed and the first group picks between them, which keeps the issue
-  // register's first_group off the adders.
-  always_ff @(posedge clk) begin
-    if (iss_valid) begin
-      if (restart_row) begin
-        ahead_row0 <= dx;
-        ahead_row_min <= first_row_min;
-        ahead_top <= first_top;
-      end else if (iss.first_group) begin
-        ahead_row0 <= dx + step_row;
-        ahead_row_min <= first_row_min + step_row;
-        ahead_top <= first_top + step_row;
-      end else begin
-        ahead_row0 <= ahead_row0 + step_row;
-        ahead_row_min <= ahead_row_min + step_row;
-        ahead_top <= ahead_top + step_row;
-      end
-      if (restart_col) begin
-        ahead_col0 <= dy;
-        ahead_col_min <= first_col_min;
-        ahead_column <= '0;
-      end else if (iss.first_group) begin
-        ahead_col0 <= dy + step_col;
-        ahead_col_min <= first_col_min + step_col;
-        ahead_column <= step_column;
-      end else begin
-        ahead_col0 <= ahead_col0 + step_col;
-        ahead_col_min <= ahead_col_min + step_col;
-        ahead_column <= ahead_column + step_column;
-      end
-    end
-  end
+  // The block's registers stand for the issue register's shape in every later group
+  block_steps_held: assert property (@(posedge clk) disable iff (reset)
+                                     iss_valid && !iss.first_group |->
+                                     later_wrap == wrap && block_plain_row == plain_row && block_plain_col == plain_col)
+    else $error("tap_crossbar: steps held for the block differ from the issued group's shape");
 
   // Lowest k0 of the group
   logic [9:0] base_above;
@@ -377,19 +455,23 @@ module tap_crossbar
   // The top lane's k0 + 1 (k0 alone at a zero weight) is the sum rounded up, so we add the rounding
   // to the shape's constant. A table gives that constant for each shape, and also less 256 and
   // maxBaseX, both scaled to the sum. The compares then become sign tests of three-term sums that
-  // run beside the sum itself.
+  // run beside the sum itself. In the first group the column is 0 and the product is dx shifted up
+  // by top_log, so its table holds the constants shifted down by top_log instead and dx is added
+  // as it is. A later group takes the constants from a register loaded with the first.
   typedef struct packed {
     logic signed [19:0] base;
     logic signed [19:0] cap;
     logic signed [19:0] reach;
+    logic [2:0] drop;
     logic [4:0] cap_step;
   } top_shape_t;
 
-  typedef top_shape_t [255:0] top_table_t;
+  typedef top_shape_t [511:0] top_table_t;
 
-  function automatic top_table_t top_shapes();
+  function automatic top_table_t top_shapes(input bit first);
     top_table_t entries;
-    for (int index = 0; index < 256; index++) begin
+    for (int index = 0; index < 512; index++) begin
+      int negative;
       int up;
       int by_column;
       int wide_log;
@@ -399,7 +481,9 @@ module tap_crossbar
       int shift;
       int limit;
       int base;
-      up = index >> 7;
+      int down;
+      negative = index >> 8;
+      up = (index >> 7) & 1;
       by_column = (index >> 6) & 1;
       wide_log = ((index >> 3) & 7) + 2;
       high_log = (index & 7) + 2;
@@ -408,38 +492,52 @@ module tap_crossbar
       shift = 6 - up;
       limit = 257 + up + (((1 << wide_log) + (1 << high_log) - 1) << up);
       base = ((up != 0 ? 129 : 257) + col) * 64 + (up != 0 ? 31 : 62);
-      entries[index].base = 20'(base);
-      entries[index].cap = 20'(base - (limit << shift));
-      entries[index].reach = 20'(base - (256 << shift));
+      down = 0;
+      if (first && negative == 0) begin
+        if (by_column != 0) begin
+          down = run >= LB ? LB : run;
+        end else begin
+          down = run >= LB ? 0 : LB - run;
+        end
+      end
+      entries[index].base = 20'(base >> down);
+      entries[index].cap = 20'((base >> down) - (limit << (shift - down)));
+      entries[index].reach = 20'((base >> down) - (256 << (shift - down)));
+      entries[index].drop = 3'(shift - down);
       entries[index].cap_step = 5'(limit >> 3);
     end
     return entries;
   endfunction
 
-  localparam top_table_t TOP_SHAPES = top_shapes();
+  localparam top_table_t TOP_SHAPES = top_shapes(1'b0);
+  localparam top_table_t FIRST_SHAPES = top_shapes(1'b1);
 
   function automatic logic [4:0] top_read_step(input top_shape_t shape, input logic [11:0] offset,
-                                               input logic [15:0] product, input logic negative,
-                                               input logic up);
+                                               input logic [15:0] product, input logic negative);
     logic [19:0] term;
     logic signed [19:0] sum;
     logic signed [19:0] over_cap;
     logic signed [19:0] over_reach;
+    logic [19:0] dropped;
     // A negative product is its complement plus one, with the one in the offset's zero low bits
     term = {20{negative}} ^ 20'(product);
     sum = shape.base + 20'({offset[11:1], negative}) + term;
     over_cap = shape.cap + 20'({offset[11:1], negative}) + term;
     over_reach = shape.reach + 20'({offset[11:1], negative}) + term;
+    dropped = sum >> shape.drop;
     if (!over_cap[19]) begin
       return shape.cap_step;
     end
     if (over_reach[19]) begin
       return 5'd0;
     end
-    return up ? sum[12:8] : sum[13:9];
+    return dropped[7:3];
   endfunction
 
-  top_shape_t top_shape;
+  logic [8:0] shape_index;
+  top_shape_t first_shape;
+  top_shape_t block_shape;
+  logic block_zone2;
   logic [4:0] first_read_step;
   logic [4:0] later_read_step;
   logic [8:0] low_left;
@@ -448,15 +546,27 @@ module tap_crossbar
   logic [4:0] above_read_step;
   logic [4:0] left_read_step;
 
-  // The read step takes the group's first column from the register kept one group ahead
+  always_ff @(posedge clk) begin
+    if (iss_valid && iss.first_group) begin
+      block_shape <= TOP_SHAPES[shape_index];
+      block_zone2 <= zone2;
+    end
+  end
+
+  // The read step takes the group's first column and the shape's constants from registers kept
+  // for the block
   column_ahead: assert property (@(posedge clk) disable iff (reset) iss_valid && !iss.first_group |-> ahead_column == col0)
     else $error("tap_crossbar: column %0d kept ahead, the group starts at column %0d", ahead_column, col0);
 
+  shape_held: assert property (@(posedge clk) disable iff (reset)
+                               iss_valid && !iss.first_group |-> block_shape == TOP_SHAPES[shape_index] && block_zone2 == zone2)
+    else $error("tap_crossbar: shape constants held for the block differ from the issued group's shape");
+
   always_comb begin
-    top_shape = TOP_SHAPES[{up_above, column, iss.block.wlog, iss.block.hlog}];
-    // The first group starts at column 0
-    first_read_step = top_read_step(top_shape, '0, zone2 ? dx : first_top, zone2, up_above);
-    later_read_step = top_read_step(top_shape, {ahead_column, 6'd0}, zone2 ? ahead_row0 : ahead_top, zone2, up_above);
+    shape_index = {zone2, up_above, column, iss.block.wlog, iss.block.hlog};
+    first_shape = FIRST_SHAPES[shape_index];
+    first_read_step = top_read_step(first_shape, '0, dx, zone2);
+    later_read_step = top_read_step(block_shape, {ahead_column, 6'd0}, block_zone2 ? ahead_row0 : ahead_top, block_zone2);
     above_read_step = iss.first_group ? first_read_step : later_read_step;
     low_left = k0_left_min + 9'(exact_left);
 
