@@ -426,6 +426,7 @@ module edge_prep
   logic [1:0] snoop_rotation;
   logic [2:0] snoop_quarter_count;
   pixel_t [15:0] snoop_pixels_next;
+  logic [3:0][3:0][11:0] snoop_sums_next;
   logic snoop_above_takes_first_next;
   logic snoop_left_takes_first_next;
   pixel_t snoop_above_first_value_next;
@@ -449,6 +450,15 @@ module edge_prep
         snoop_pixels_next[4 * q + p] = snoop_data[40 * 32'(2'(2'(q) - snoop_rotation)) + 10 * p +: 10];
       end
     end
+    // Sums of the first 1 to 4 pixels of each quarter for the DC parts, formed before the turn
+    for (int q = 0; q < 4; q++) begin
+      logic [11:0] running;
+      running = '0;
+      for (int p = 0; p < 4; p++) begin
+        running = running + 12'(snoop_data[40 * q + 10 * p +: 10]);
+        snoop_sums_next[2'(2'(q) + snoop_rotation)][p] = running;
+      end
+    end
     snoop_above_takes_first_next = snoop_above_quarters_next[block.x4[1:0]];
     snoop_left_takes_first_next = snoop_left_quarters_next[block.y4[1:0]];
     snoop_above_first_value_next = snoop_pixels_next[{block.x4[1:0], 2'b00}];
@@ -462,6 +472,7 @@ module edge_prep
   logic [35:0] snoop_above_quarters;
   logic [35:0] snoop_left_quarters;
   pixel_t [15:0] snoop_pixels;
+  logic [3:0][3:0][11:0] snoop_sums;
   logic snoop_above_takes_first;
   logic snoop_left_takes_first;
   pixel_t snoop_above_first_value;
@@ -498,6 +509,7 @@ module edge_prep
     snoop_above_quarters <= snoop_above_quarters_next;
     snoop_left_quarters <= snoop_left_quarters_next;
     snoop_pixels <= snoop_pixels_next;
+    snoop_sums <= snoop_sums_next;
   end
 
   // Beats of earlier blocks end before a watched block settles
@@ -620,6 +632,7 @@ module edge_prep
     .snoop_write(snoop_above_write),
     .snoop_quarters(snoop_above_quarters),
     .snoop_data(snoop_pixels),
+    .snoop_sums(snoop_sums),
     .snoop_first(snoop_above_takes_first),
     .snoop_first_value(snoop_above_first_value),
     .snoop_first_five(snoop_above_first_five),
@@ -669,6 +682,7 @@ module edge_prep
     .snoop_write(snoop_left_write),
     .snoop_quarters(snoop_left_quarters),
     .snoop_data(snoop_pixels),
+    .snoop_sums(snoop_sums),
     .snoop_first(snoop_left_takes_first),
     .snoop_first_value(snoop_left_first_value),
     .snoop_first_five(snoop_left_first_five),

@@ -39,6 +39,7 @@ module edge_side
   input  logic snoop_write,
   input  logic [35:0] snoop_quarters,
   input  pixel_t [15:0] snoop_data,
+  input  logic [3:0][3:0][11:0] snoop_sums,
   input  logic snoop_first,
   input  pixel_t snoop_first_value,
   input  logic [12:0] snoop_first_five,
@@ -136,13 +137,12 @@ module edge_side
 
   // DC partial sums, one for each 4 samples of AboveRow[0..w - 1] or LeftCol[0..h - 1]
   // Unit u is copy quarter u + quarter, so every unit with the same u mod 4 takes the same quarter of
-  // the beat or the response. A one-hot register of the block's quarter turns the samples to those
-  // four places first, and the sums are then formed once for each place and feed only four units.
-  // This keeps both the quarter's fanout and a wide fanout of the sums off the adders. The unit that
-  // holds the last available sample counts only up to it, and the tail's repeats of that sample are
-  // added in edge_dc.
+  // the beat or the response. A one-hot register of the block's quarter turns the response samples
+  // to those four places before the adders, and the sums then feed only four units each. A beat
+  // comes with the sums of the first 1 to 4 pixels of each quarter already registered, which keeps
+  // the adders out of the snoop register's cycle. The unit that holds the last available sample
+  // counts only up to it, and the tail's repeats of that sample are added in edge_dc.
   logic [3:0] turn;
-  pixel_t [15:0] snoop_turned;
   pixel_t [15:0] samples_turned;
   logic [3:0][11:0] snoop_full;
   logic [3:0][11:0] snoop_masked;
@@ -158,28 +158,30 @@ module edge_side
   end
 
   always_comb begin
-    snoop_turned = '0;
     samples_turned = '0;
+    snoop_full = '0;
+    snoop_masked = '0;
     for (int place = 0; place < 4; place++) begin
       for (int shift = 0; shift < 4; shift++) begin
         for (int p = 0; p < 4; p++) begin
-          snoop_turned[4 * place + p] = snoop_turned[4 * place + p] |
-                                        ({10{turn[shift]}} & snoop_data[4 * ((place + shift) % 4) + p]);
           samples_turned[4 * place + p] = samples_turned[4 * place + p] |
                                           ({10{turn[shift]}} & samples[4 * ((place + shift) % 4) + p]);
         end
+        // The mask covers positions 0 up to that of the last available sample
+        for (int p = 0; p < 4; p++) begin
+          if (dc_partial_mask[p] && (p == 3 || !dc_partial_mask[p + 1 < 4 ? p + 1 : 3])) begin
+            snoop_masked[place] = snoop_masked[place] | ({12{turn[shift]}} & snoop_sums[(place + shift) % 4][p]);
+          end
+        end
+        snoop_full[place] = snoop_full[place] | ({12{turn[shift]}} & snoop_sums[(place + shift) % 4][3]);
       end
     end
     for (int place = 0; place < 4; place++) begin
-      snoop_full[place] = '0;
-      snoop_masked[place] = '0;
       samples_full[place] = '0;
       samples_masked[place] = '0;
       for (int p = 0; p < 4; p++) begin
-        snoop_full[place] = snoop_full[place] + 12'(snoop_turned[4 * place + p]);
         samples_full[place] = samples_full[place] + 12'(samples_turned[4 * place + p]);
         if (dc_partial_mask[p]) begin
-          snoop_masked[place] = snoop_masked[place] + 12'(snoop_turned[4 * place + p]);
           samples_masked[place] = samples_masked[place] + 12'(samples_turned[4 * place + p]);
         end
       end
