@@ -84,8 +84,8 @@ module tap_crossbar
   logic [11:0] group_start;
   logic [5:0] fast0;
   logic [5:0] slow0;
-  logic [5:0] row0;
-  logic [5:0] col0;
+  logic [5:0] row_start;
+  logic [5:0] col_start;
   logic wrap;
 
   always_comb begin
@@ -97,8 +97,8 @@ module tap_crossbar
     group_start = {iss.first_pixel[11:LB], LB'(0)};
     fast0 = 6'(group_start & ((12'd1 << run_log) - 12'd1));
     slow0 = 6'(group_start >> run_log);
-    row0 = column ? fast0 : slow0;
-    col0 = column ? slow0 : fast0;
+    row_start = column ? fast0 : slow0;
+    col_start = column ? slow0 : fast0;
     // A wide run wraps after its group whose start has every bit from LB up to the run's length set
     wrap = 1'b0;
     for (int r = LB; r <= 6; r++) begin
@@ -164,7 +164,10 @@ module tap_crossbar
   logic [15:0] ahead_row_min;
   logic [15:0] ahead_col_min;
   logic [15:0] ahead_top;
+  logic [5:0] ahead_row;
   logic [5:0] ahead_column;
+  logic [5:0] row0;
+  logic [5:0] col0;
   logic [15:0] prod_row0;
   logic [15:0] prod_col0;
   logic [15:0] prod_row_min;
@@ -179,6 +182,8 @@ module tap_crossbar
     first_row_min = dx << row_factor_log;
     first_col_min = dy << col_factor_log;
     first_top = dx << top_log;
+    row0 = iss.first_group ? '0 : ahead_row;
+    col0 = iss.first_group ? '0 : ahead_column;
     if (iss.first_group) begin
       prod_row0 = dx;
       prod_col0 = dy;
@@ -195,19 +200,23 @@ module tap_crossbar
   // Step to the next group, for a group that ends its run (wrap) and for one that does not
   logic [15:0] plain_row;
   logic [15:0] plain_col;
+  logic [5:0] plain_line;
   logic [5:0] plain_column;
   logic [15:0] wrap_row;
   logic [15:0] wrap_col;
+  logic [5:0] wrap_line;
   logic [5:0] wrap_column;
   logic [11:0] run_mask;
 
   always_comb begin
     plain_row = '0;
     plain_col = '0;
+    plain_line = '0;
     plain_column = '0;
     if (!column) begin
       if (!wide) begin
         plain_row = dx << (3'(LB) - wlog2);
+        plain_line = 6'(LANES) >> wlog2;
       end else begin
         plain_col = dy << LB;
         plain_column = 6'(LANES);
@@ -218,14 +227,17 @@ module tap_crossbar
         plain_column = 6'(LANES) >> hlog2;
       end else begin
         plain_row = dx << LB;
+        plain_line = 6'(LANES);
       end
     end
     wrap_row = plain_row;
     wrap_col = plain_col;
+    wrap_line = plain_line;
     wrap_column = plain_column;
     if (wide) begin
       wrap_row = column ? '0 : dx;
       wrap_col = column ? dy : '0;
+      wrap_line = column ? 6'd0 : 6'd1;
       wrap_column = column ? 6'd1 : 6'd0;
     end
     run_mask = ((12'd1 << run_log) - 12'd1) & ~((12'd1 << LB) - 12'd1);
@@ -235,9 +247,11 @@ module tap_crossbar
   // group, and only the wrap test reads the issue register's first pixel.
   logic [15:0] block_plain_row;
   logic [15:0] block_plain_col;
+  logic [5:0] block_plain_line;
   logic [5:0] block_plain_column;
   logic [15:0] block_wrap_row;
   logic [15:0] block_wrap_col;
+  logic [5:0] block_wrap_line;
   logic [5:0] block_wrap_column;
   logic [11:0] block_run_mask;
   logic block_wide;
@@ -247,9 +261,11 @@ module tap_crossbar
     if (iss_valid && iss.first_group) begin
       block_plain_row <= plain_row;
       block_plain_col <= plain_col;
+      block_plain_line <= plain_line;
       block_plain_column <= plain_column;
       block_wrap_row <= wrap_row;
       block_wrap_col <= wrap_col;
+      block_wrap_line <= wrap_line;
       block_wrap_column <= wrap_column;
       block_run_mask <= run_mask;
       block_wide <= wide;
@@ -265,6 +281,7 @@ module tap_crossbar
   logic later_restart_col;
   logic [15:0] first_step_row;
   logic [15:0] first_step_col;
+  logic [5:0] first_step_line;
   logic [5:0] first_step_column;
 
   always_comb begin
@@ -274,6 +291,7 @@ module tap_crossbar
     first_restart_col = !column && first_wrap;
     first_step_row = first_wrap ? wrap_row : plain_row;
     first_step_col = first_wrap ? wrap_col : plain_col;
+    first_step_line = first_wrap ? wrap_line : plain_line;
     first_step_column = first_wrap ? wrap_column : plain_column;
     later_wrap = block_wide && (iss.first_pixel & block_run_mask) == block_run_mask;
     later_restart_row = block_column && later_wrap;
@@ -289,10 +307,12 @@ module tap_crossbar
           ahead_row0 <= dx;
           ahead_row_min <= first_row_min;
           ahead_top <= first_top;
+          ahead_row <= '0;
         end else begin
           ahead_row0 <= dx + first_step_row;
           ahead_row_min <= first_row_min + first_step_row;
           ahead_top <= first_top + first_step_row;
+          ahead_row <= first_step_line;
         end
         if (first_restart_col) begin
           ahead_col0 <= dy;
@@ -308,14 +328,17 @@ module tap_crossbar
           ahead_row0 <= dx;
           ahead_row_min <= first_row_min;
           ahead_top <= first_top;
+          ahead_row <= '0;
         end else if (later_wrap) begin
           ahead_row0 <= ahead_row0 + block_wrap_row;
           ahead_row_min <= ahead_row_min + block_wrap_row;
           ahead_top <= ahead_top + block_wrap_row;
+          ahead_row <= ahead_row + block_wrap_line;
         end else begin
           ahead_row0 <= ahead_row0 + block_plain_row;
           ahead_row_min <= ahead_row_min + block_plain_row;
           ahead_top <= ahead_top + block_plain_row;
+          ahead_row <= ahead_row + block_plain_line;
         end
         if (later_restart_col) begin
           ahead_col0 <= dy;
@@ -553,10 +576,11 @@ module tap_crossbar
     end
   end
 
-  // The read step takes the group's first column and the shape's constants from registers kept
-  // for the block
-  column_ahead: assert property (@(posedge clk) disable iff (reset) iss_valid && !iss.first_group |-> ahead_column == col0)
-    else $error("tap_crossbar: column %0d kept ahead, the group starts at column %0d", ahead_column, col0);
+  // The group's first row and column come from registers kept one group ahead
+  position_ahead: assert property (@(posedge clk) disable iff (reset)
+                                   iss_valid && !iss.first_group |-> ahead_row == row_start && ahead_column == col_start)
+    else $error("tap_crossbar: row %0d and column %0d kept ahead, the group starts at row %0d and column %0d",
+                ahead_row, ahead_column, row_start, col_start);
 
   shape_held: assert property (@(posedge clk) disable iff (reset)
                                iss_valid && !iss.first_group |-> block_shape == TOP_SHAPES[shape_index] && block_zone2 == zone2)
