@@ -713,12 +713,19 @@ module tap_crossbar
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
     // Lane multiples of dx and dy (t+1)
-    logic [13:0] dx_part_q1;
+    // A multiple that the lane subtracts is kept as its complement with a sign bit, and the one that
+    // completes the negation goes into the offset's zero low bit. The zone's select then stays out
+    // of the lane adders.
+    logic [14:0] dx_part_q1;
     logic [10:0] dy_part_q1;
+    logic carry_above;
+    logic carry_left;
 
     if (l == 0) begin : g_first
       assign dx_part_q1 = '0;
       assign dy_part_q1 = '0;
+      assign carry_above = 1'b0;
+      assign carry_left = 1'b0;
     end else begin : g_other
       logic [13:0] dx_part;
       logic [10:0] dy_part;
@@ -741,10 +748,13 @@ module tap_crossbar
 
       always_ff @(posedge clk) begin
         if (!hold) begin
-          dx_part_q1 <= dx_part;
-          dy_part_q1 <= dy_part;
+          dx_part_q1 <= {zone2, dx_part ^ {14{zone2}}};
+          dy_part_q1 <= dy_part ^ {11{left_only}};
         end
       end
+
+      assign carry_above = zone2_q1;
+      assign carry_left = left_only_q1;
     end
 
     // Lane offsets from lane 0
@@ -776,8 +786,8 @@ module tap_crossbar
     logic [4:0] shift_left;
 
     always_comb begin
-      sum_above = zone2_q1 ? sum_above_q1 + col_part - 19'(dx_part_q1) : sum_above_q1 + col_part + 19'(dx_part_q1);
-      sum_left = left_only_q1 ? sum_left_q1 - row_part - dy_part_q1 : sum_left_q1 - row_part + dy_part_q1;
+      sum_above = sum_above_q1 + (col_part | 19'(carry_above)) + 19'($signed(dx_part_q1));
+      sum_left = sum_left_q1 + ((11'd0 - row_part) | 11'(carry_left)) + dy_part_q1;
       k0_above = up_above_q1 ? 13'(sum_above >>> 5) : 13'(sum_above >>> 6);
       k0_left = up_left_q1 ? sum_left[9:5] : sum_left[10:6];
       shift_above = up_above_q1 ? sum_above[4:0] : sum_above[5:1];
