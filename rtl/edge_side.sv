@@ -137,13 +137,14 @@ module edge_side
 
   // DC partial sums, one for each 4 samples of AboveRow[0..w - 1] or LeftCol[0..h - 1]
   // Unit u is copy quarter u + quarter, so every unit with the same u mod 4 takes the same quarter of
-  // the beat or the response. A one-hot register of the block's quarter turns the response samples
-  // to those four places before the adders, and the sums then feed only four units each. A beat
-  // comes with the sums of the first 1 to 4 pixels of each quarter already registered, which keeps
-  // the adders out of the snoop register's cycle. The unit that holds the last available sample
-  // counts only up to it, and the tail's repeats of that sample are added in edge_dc.
+  // the beat or the response. A response's sums are formed straight from its samples, and a beat
+  // comes with the sums of the first 1 to 4 pixels of each quarter already registered. A one-hot
+  // register of the block's quarter then turns the sums to those four places, so each sum feeds
+  // four places and each place four units. The unit that holds the last available sample counts
+  // only up to it, and the tail's repeats of that sample are added in edge_dc.
   logic [3:0] turn;
-  pixel_t [15:0] samples_turned;
+  logic [3:0][11:0] samples_full_raw;
+  logic [3:0][11:0] samples_masked_raw;
   logic [3:0][11:0] snoop_full;
   logic [3:0][11:0] snoop_masked;
   logic [3:0][11:0] samples_full;
@@ -158,15 +159,22 @@ module edge_side
   end
 
   always_comb begin
-    samples_turned = '0;
+    for (int position = 0; position < 4; position++) begin
+      samples_full_raw[position] = '0;
+      samples_masked_raw[position] = '0;
+      for (int p = 0; p < 4; p++) begin
+        samples_full_raw[position] = samples_full_raw[position] + 12'(samples[4 * position + p]);
+        if (dc_partial_mask[p]) begin
+          samples_masked_raw[position] = samples_masked_raw[position] + 12'(samples[4 * position + p]);
+        end
+      end
+    end
     snoop_full = '0;
     snoop_masked = '0;
+    samples_full = '0;
+    samples_masked = '0;
     for (int place = 0; place < 4; place++) begin
       for (int shift = 0; shift < 4; shift++) begin
-        for (int p = 0; p < 4; p++) begin
-          samples_turned[4 * place + p] = samples_turned[4 * place + p] |
-                                          ({10{turn[shift]}} & samples[4 * ((place + shift) % 4) + p]);
-        end
         // The mask covers positions 0 up to that of the last available sample
         for (int p = 0; p < 4; p++) begin
           if (dc_partial_mask[p] && (p == 3 || !dc_partial_mask[p + 1 < 4 ? p + 1 : 3])) begin
@@ -174,16 +182,8 @@ module edge_side
           end
         end
         snoop_full[place] = snoop_full[place] | ({12{turn[shift]}} & snoop_sums[(place + shift) % 4][3]);
-      end
-    end
-    for (int place = 0; place < 4; place++) begin
-      samples_full[place] = '0;
-      samples_masked[place] = '0;
-      for (int p = 0; p < 4; p++) begin
-        samples_full[place] = samples_full[place] + 12'(samples_turned[4 * place + p]);
-        if (dc_partial_mask[p]) begin
-          samples_masked[place] = samples_masked[place] + 12'(samples_turned[4 * place + p]);
-        end
+        samples_full[place] = samples_full[place] | ({12{turn[shift]}} & samples_full_raw[(place + shift) % 4]);
+        samples_masked[place] = samples_masked[place] | ({12{turn[shift]}} & samples_masked_raw[(place + shift) % 4]);
       end
     end
     for (int unit = 0; unit < 16; unit++) begin
