@@ -132,30 +132,18 @@ module tap_crossbar
   // Lanes that hold the lowest k0: lane 0 for the above row, the last row's
   // first column in zone 2, and the last lane for the left column
   logic [5:0] last_row;
-  logic [2:0] row_factor_log;
-  logic [2:0] col_factor_log;
 
   always_comb begin
     if (column) begin
       last_row = wide ? 6'(LANES - 1) : 6'((7'd1 << hlog2) - 7'd1);
-      row_factor_log = wide ? 3'(LB) : hlog2;
-      col_factor_log = wide ? 3'd0 : 3'(LB) - hlog2;
     end else begin
       last_row = wide ? 6'd0 : 6'((LANES >> wlog2) - 1);
-      row_factor_log = wide ? 3'd0 : 3'(LB) - wlog2;
-      col_factor_log = wide ? 3'(LB) : wlog2;
-    end
-    if (zone2) begin
-      col_factor_log = 3'd0;
-    end else begin
-      row_factor_log = 3'd0;
     end
   end
 
   // Products of the current group, kept one group ahead
   // The top lane's above product is kept too, for the read step. Its row is one below a power of
   // two in every shape, so its first product is a shift of dx.
-  logic [2:0] top_log;
   logic [15:0] first_row_min;
   logic [15:0] first_col_min;
   logic [15:0] first_top;
@@ -170,30 +158,104 @@ module tap_crossbar
   logic [5:0] col0;
   logic [15:0] prod_row0;
   logic [15:0] prod_col0;
-  logic [15:0] prod_row_min;
-  logic [15:0] prod_col_min;
+
+  // The first group's products and steps are dx or dy shifted by 0 to 4, and a table of the shape
+  // gives each shift one-hot. A step in the direction that restarts is 0, so that the first group's
+  // next product is always its own product plus its step.
+  typedef struct packed {
+    logic [4:0] row_min;
+    logic [4:0] col_min;
+    logic [4:0] top;
+    logic [4:0] step_row;
+    logic [4:0] step_col;
+  } first_shifts_t;
+
+  typedef first_shifts_t [255:0] first_shift_table_t;
+
+  function automatic first_shift_table_t first_shift_table();
+    first_shift_table_t entries;
+    for (int index = 0; index < 256; index++) begin
+      int in_zone2;
+      int by_column;
+      int wide_log;
+      int high_log;
+      int run;
+      int is_wide;
+      int row_log;
+      int col_log;
+      int top;
+      in_zone2 = index >> 7;
+      by_column = (index >> 6) & 1;
+      wide_log = ((index >> 3) & 7) + 2;
+      high_log = (index & 7) + 2;
+      run = by_column != 0 ? high_log : wide_log;
+      is_wide = run >= LB ? 1 : 0;
+      entries[index] = '0;
+      if (by_column != 0) begin
+        row_log = is_wide != 0 ? LB : high_log;
+        col_log = is_wide != 0 ? 0 : LB - high_log;
+        top = is_wide != 0 ? LB : run;
+        if (is_wide == 0) begin
+          entries[index].step_col = 5'(1 << (LB - high_log));
+        end else if (run == LB) begin
+          entries[index].step_col = 5'd1;
+        end else begin
+          entries[index].step_row = 5'(1 << LB);
+        end
+      end else begin
+        row_log = is_wide != 0 ? 0 : LB - wide_log;
+        col_log = is_wide != 0 ? LB : wide_log;
+        top = is_wide != 0 ? 0 : LB - run;
+        if (is_wide == 0) begin
+          entries[index].step_row = 5'(1 << (LB - wide_log));
+        end else if (run == LB) begin
+          entries[index].step_row = 5'd1;
+        end else begin
+          entries[index].step_col = 5'(1 << LB);
+        end
+      end
+      if (in_zone2 != 0) begin
+        col_log = 0;
+      end else begin
+        row_log = 0;
+      end
+      entries[index].row_min = 5'(1 << row_log);
+      entries[index].col_min = 5'(1 << col_log);
+      entries[index].top = 5'(1 << top);
+    end
+    return entries;
+  endfunction
+
+  localparam first_shift_table_t FIRST_SHIFTS = first_shift_table();
+
+  function automatic logic [15:0] shifted(input logic [15:0] value, input logic [4:0] shift);
+    logic [15:0] result;
+    result = '0;
+    for (int k = 0; k < 5; k++) begin
+      result = result | ({16{shift[k]}} & (value << k));
+    end
+    return result;
+  endfunction
+
+  first_shifts_t first_shifts;
+  logic [15:0] first_step_row;
+  logic [15:0] first_step_col;
 
   always_comb begin
-    if (column) begin
-      top_log = wide ? 3'(LB) : run_log;
-    end else begin
-      top_log = wide ? 3'd0 : 3'(LB) - run_log;
-    end
-    first_row_min = dx << row_factor_log;
-    first_col_min = dy << col_factor_log;
-    first_top = dx << top_log;
+    first_shifts = FIRST_SHIFTS[{zone2, column, iss.block.wlog, iss.block.hlog}];
+    first_row_min = shifted(dx, first_shifts.row_min);
+    first_col_min = shifted(dy, first_shifts.col_min);
+    first_top = shifted(dx, first_shifts.top);
+    first_step_row = shifted(dx, first_shifts.step_row);
+    first_step_col = shifted(dy, first_shifts.step_col);
     row0 = iss.first_group ? '0 : ahead_row;
     col0 = iss.first_group ? '0 : ahead_column;
     if (iss.first_group) begin
       prod_row0 = dx;
       prod_col0 = dy;
-      prod_row_min = first_row_min;
-      prod_col_min = first_col_min;
     end else begin
       prod_row0 = ahead_row0;
       prod_col0 = ahead_col0;
-      prod_row_min = ahead_row_min;
-      prod_col_min = ahead_col_min;
     end
   end
 
@@ -279,8 +341,6 @@ module tap_crossbar
   logic first_restart_col;
   logic later_restart_row;
   logic later_restart_col;
-  logic [15:0] first_step_row;
-  logic [15:0] first_step_col;
   logic [5:0] first_step_line;
   logic [5:0] first_step_column;
 
@@ -289,8 +349,6 @@ module tap_crossbar
     first_wrap = run_log == 3'(LB);
     first_restart_row = column && first_wrap;
     first_restart_col = !column && first_wrap;
-    first_step_row = first_wrap ? wrap_row : plain_row;
-    first_step_col = first_wrap ? wrap_col : plain_col;
     first_step_line = first_wrap ? wrap_line : plain_line;
     first_step_column = first_wrap ? wrap_column : plain_column;
     later_wrap = block_wide && (iss.first_pixel & block_run_mask) == block_run_mask;
@@ -303,26 +361,13 @@ module tap_crossbar
   always_ff @(posedge clk) begin
     if (iss_valid) begin
       if (iss.first_group) begin
-        if (first_restart_row) begin
-          ahead_row0 <= dx;
-          ahead_row_min <= first_row_min;
-          ahead_top <= first_top;
-          ahead_row <= '0;
-        end else begin
-          ahead_row0 <= dx + first_step_row;
-          ahead_row_min <= first_row_min + first_step_row;
-          ahead_top <= first_top + first_step_row;
-          ahead_row <= first_step_line;
-        end
-        if (first_restart_col) begin
-          ahead_col0 <= dy;
-          ahead_col_min <= first_col_min;
-          ahead_column <= '0;
-        end else begin
-          ahead_col0 <= dy + first_step_col;
-          ahead_col_min <= first_col_min + first_step_col;
-          ahead_column <= first_step_column;
-        end
+        ahead_row0 <= dx + first_step_row;
+        ahead_row_min <= first_row_min + first_step_row;
+        ahead_top <= first_top + first_step_row;
+        ahead_row <= first_restart_row ? '0 : first_step_line;
+        ahead_col0 <= dy + first_step_col;
+        ahead_col_min <= first_col_min + first_step_col;
+        ahead_column <= first_restart_col ? '0 : first_step_column;
       end else begin
         if (later_restart_row) begin
           ahead_row0 <= dx;
@@ -364,25 +409,35 @@ module tap_crossbar
     else $error("tap_crossbar: steps held for the block differ from the issued group's shape");
 
   // Lowest k0 of the group
-  logic [9:0] base_above;
-  logic [8:0] base_left;
-  logic [10:0] shifted_above;
-  logic [8:0] shifted_left;
-  logic exact_above;
-  logic exact_left;
-  logic [5:0] row_min;
-  logic signed [12:0] k0_above_min;
-  logic [8:0] k0_left_min;
-  logic [6:0] window_quad;
+  // The window start, the left read step and the left-branch test are formed twice, once for a
+  // first group from the issue register and once for a later group from the registers kept for the
+  // block and one group ahead, and the group picks one at the end.
+  typedef struct packed {
+    logic [6:0] window_quad;
+    logic [4:0] left_step;
+    logic reads_left;
+  } lowest_t;
 
-  always_comb begin
-    row_min = row0 | last_row;
-    base_above = 10'd257 + 10'(up_above) + (10'(col0) << up_above);
+  function automatic lowest_t lowest_k0(input logic [5:0] row_min, input logic [5:0] col,
+                                        input logic [15:0] row_product, input logic [15:0] col_product,
+                                        input logic up_above, input logic up_left, input logic zone2,
+                                        input logic left_only, input logic [9:0] kmax);
+    lowest_t lowest;
+    logic [9:0] base_above;
+    logic [8:0] base_left;
+    logic [10:0] shifted_above;
+    logic [8:0] shifted_left;
+    logic exact_above;
+    logic exact_left;
+    logic signed [12:0] k0_above_min;
+    logic [8:0] k0_left_min;
+    logic [8:0] low_left;
+    base_above = 10'd257 + 10'(up_above) + (10'(col) << up_above);
     base_left = 9'd254 - 9'(up_left) - (9'(row_min) << up_left);
-    shifted_above = up_above ? 11'(prod_row_min >> 5) : 11'(prod_row_min >> 6);
-    shifted_left = up_left ? 9'(prod_col_min >> 5) : 9'(prod_col_min >> 6);
-    exact_above = up_above ? prod_row_min[4:0] == '0 : prod_row_min[5:0] == '0;
-    exact_left = up_left ? prod_col_min[4:0] == '0 : prod_col_min[5:0] == '0;
+    shifted_above = up_above ? 11'(row_product >> 5) : 11'(row_product >> 6);
+    shifted_left = up_left ? 9'(col_product >> 5) : 9'(col_product >> 6);
+    exact_above = up_above ? row_product[4:0] == '0 : row_product[5:0] == '0;
+    exact_left = up_left ? col_product[4:0] == '0 : col_product[5:0] == '0;
     if (zone2) begin
       k0_above_min = 13'(base_above) + ~13'(shifted_above) + 13'(exact_above);
       k0_left_min = base_left + shifted_left + 9'(!exact_left);
@@ -390,13 +445,54 @@ module tap_crossbar
       k0_above_min = 13'(base_above) + 13'(shifted_above);
       k0_left_min = base_left + ~shifted_left + 9'd1;
     end
-    if (left_only || (zone2 && k0_above_min < 13'sd256)) begin
-      window_quad = k0_left_min[8:2];
+    lowest.reads_left = left_only || (zone2 && k0_above_min < 13'sd256);
+    if (lowest.reads_left) begin
+      lowest.window_quad = k0_left_min[8:2];
     end else if (k0_above_min >= $signed(13'(kmax))) begin
-      window_quad = kmax[8:2];
+      lowest.window_quad = kmax[8:2];
     end else begin
-      window_quad = k0_above_min[8:2];
+      lowest.window_quad = k0_above_min[8:2];
     end
+    low_left = k0_left_min + 9'(exact_left);
+    lowest.left_step = low_left[8] ? 5'd0 : ~low_left[7:3];
+    return lowest;
+  endfunction
+
+  logic block_zone2;
+  logic block_up_above;
+  logic block_up_left;
+  logic block_left_only;
+  logic [9:0] block_kmax;
+  logic [5:0] block_last_row;
+
+  always_ff @(posedge clk) begin
+    if (iss_valid && iss.first_group) begin
+      block_up_above <= up_above;
+      block_up_left <= up_left;
+      block_left_only <= left_only;
+      block_kmax <= kmax;
+      block_last_row <= last_row;
+    end
+  end
+
+  block_form_held: assert property (@(posedge clk) disable iff (reset)
+                                    iss_valid && !iss.first_group |->
+                                    block_up_above == up_above && block_up_left == up_left &&
+                                    block_left_only == left_only && block_kmax == kmax && block_last_row == last_row)
+    else $error("tap_crossbar: tap forms held for the block differ from the issued group's");
+
+  lowest_t first_lowest;
+  lowest_t later_lowest;
+  lowest_t lowest;
+  logic [6:0] window_quad;
+
+  always_comb begin
+    // The first group starts at row 0 and column 0
+    first_lowest = lowest_k0(last_row, '0, first_row_min, first_col_min, up_above, up_left, zone2, left_only, kmax);
+    later_lowest = lowest_k0(ahead_row | block_last_row, ahead_column, ahead_row_min, ahead_col_min, block_up_above,
+                             block_up_left, block_zone2, block_left_only, block_kmax);
+    lowest = iss.first_group ? first_lowest : later_lowest;
+    window_quad = lowest.window_quad;
   end
 
   // Edge-store read address (t+1)
@@ -479,8 +575,8 @@ module tap_crossbar
   // to the shape's constant. A table gives that constant for each shape, and also less 256 and
   // maxBaseX, both scaled to the sum. The compares then become sign tests of three-term sums that
   // run beside the sum itself. In the first group the column is 0 and the product is dx shifted up
-  // by top_log, so its table holds the constants shifted down by top_log instead and dx is added
-  // as it is. A later group takes the constants from a register loaded with the first.
+  // by the top lane's shift, so its table holds the constants shifted down by as much instead, and
+  // dx is added as it is. A later group takes the constants from a register loaded with the first.
   typedef struct packed {
     logic signed [19:0] base;
     logic signed [19:0] cap;
@@ -560,10 +656,8 @@ module tap_crossbar
   logic [8:0] shape_index;
   top_shape_t first_shape;
   top_shape_t block_shape;
-  logic block_zone2;
   logic [4:0] first_read_step;
   logic [4:0] later_read_step;
-  logic [8:0] low_left;
   logic reads_above;
   logic reads_left;
   logic [4:0] above_read_step;
@@ -578,25 +672,26 @@ module tap_crossbar
 
   // The group's first row and column come from registers kept one group ahead
   position_ahead: assert property (@(posedge clk) disable iff (reset)
-                                   iss_valid && !iss.first_group |-> ahead_row == row_start && ahead_column == col_start)
+                                   iss_valid && !iss.first_group |->
+                                   ahead_row == row_start && ahead_column == col_start)
     else $error("tap_crossbar: row %0d and column %0d kept ahead, the group starts at row %0d and column %0d",
                 ahead_row, ahead_column, row_start, col_start);
 
   shape_held: assert property (@(posedge clk) disable iff (reset)
-                               iss_valid && !iss.first_group |-> block_shape == TOP_SHAPES[shape_index] && block_zone2 == zone2)
+                               iss_valid && !iss.first_group |->
+                               block_shape == TOP_SHAPES[shape_index] && block_zone2 == zone2)
     else $error("tap_crossbar: shape constants held for the block differ from the issued group's shape");
 
   always_comb begin
     shape_index = {zone2, up_above, column, iss.block.wlog, iss.block.hlog};
     first_shape = FIRST_SHAPES[shape_index];
     first_read_step = top_read_step(first_shape, '0, dx, zone2);
-    later_read_step = top_read_step(block_shape, {ahead_column, 6'd0}, block_zone2 ? ahead_row0 : ahead_top, block_zone2);
+    later_read_step = top_read_step(block_shape, {ahead_column, 6'd0}, block_zone2 ? ahead_row0 : ahead_top,
+                                    block_zone2);
     above_read_step = iss.first_group ? first_read_step : later_read_step;
-    low_left = k0_left_min + 9'(exact_left);
-
     reads_above = !left_only && iss.params.pred_class != CLASS_DC;
-    reads_left = left_only || (zone2 && k0_above_min < 13'sd256);
-    left_read_step = low_left[8] ? 5'd0 : ~low_left[7:3];
+    reads_left = lowest.reads_left;
+    left_read_step = lowest.left_step;
   end
 
   logic reads_above_q1;
