@@ -261,9 +261,12 @@ non-zero weight: the above step of its highest k0 + 1 (k0 alone where the
 weight of E[k0 + 1] is 0, and maxBaseX past the edge) and the left step of its
 lowest k0 (k0 + 1 where the weight of E[k0] is 0). The highest k0 is that of
 the group's last lane in zone 1 and for the other classes, and that of the
-first row's last column in zone 2. The tap register forms both from the issue
-register with its own copy of the lane sums, one cycle ahead of the lanes, and
-keeps them as step numbers, so the hold compares registers only. A zone-2
+first row's last column in zone 2. The tap register forms both one cycle ahead
+of the lanes and keeps them as step numbers, so the hold compares registers
+only. The top lane's above product and the group's first row and column are
+kept one group ahead like lane 0's products, and the block's steps and the
+constants of its shape are held from its first group, so a later group's read
+step adds registers alone. A zone-2
 group also waits for above step 0, which holds the corner. Smooth and Paeth
 groups wait for the above steps of the AboveRow[j] that they read, and for the
 side registers of the half, which are current once the first pass has sampled
