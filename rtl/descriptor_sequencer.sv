@@ -312,8 +312,8 @@ module descriptor_sequencer
     end
   end
 
-  // prep_done comes while the last step is still a cycle from the edge-store pins, so a held group
-  // takes the half as settled only from the cycle after, when a read meets that write at the forward
+  // prep_done comes in the cycle in which the last step drives the edge-store pins, and a held group
+  // takes the half as settled from the cycle after, when that write is in the store
   assign half_settled = half_ready;
 
   // The last beat's restart lowers the written mark in prep_clear's first cycle, and a corner hit

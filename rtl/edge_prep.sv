@@ -790,9 +790,11 @@ module edge_prep
   end
 
   // Written mark: the count of steps, from step 0, whose results are at the edge-store pins
-  // A restart takes the mark back to its first redone step in its own cycle, and the step in the
-  // filter stage then is not counted, since its window was read before the beat. Once the redo
-  // writes the end of its range, the steps after it stand as an earlier pass wrote them.
+  // A step counts from its filter cycle, the one in which it drives the pins, so the mark takes it at
+  // the end of its sample cycle. A restart takes the mark back to its first redone step in its own
+  // cycle, and the step sampled then is dropped and not counted, since its window was read before the
+  // beat. Once the redo reaches the end of its range, the steps after it stand as an earlier pass
+  // wrote them.
   logic [5:0] written_count;
   logic [5:0] written_high;
 
@@ -804,14 +806,14 @@ module edge_prep
       if (6'(restart_from) < written_count) begin
         written_count <= 6'(restart_from);
       end
-    end else if (filter_valid && 6'(filter_step) == written_count) begin
-      if (filter_step == stop_step && written_high > 6'(filter_step) + 6'd1) begin
+    end else if (sample_valid && 6'(sample_step) == written_count) begin
+      if (sample_step == stop_step && written_high > 6'(sample_step) + 6'd1) begin
         written_count <= written_high;
       end else begin
-        written_count <= 6'(filter_step) + 6'd1;
+        written_count <= 6'(sample_step) + 6'd1;
       end
-      if (6'(filter_step) + 6'd1 > written_high) begin
-        written_high <= 6'(filter_step) + 6'd1;
+      if (6'(sample_step) + 6'd1 > written_high) begin
+        written_high <= 6'(sample_step) + 6'd1;
       end
     end
   end
@@ -846,6 +848,8 @@ module edge_prep
   );
 
   // Above step i writes bank pair i mod 4 and the left side pair 3 - i mod 4
+  // The filter's second stage drives the write pins with no register between, so a step is written
+  // at the end of its filter cycle and a read at that edge takes it through the store's forward.
   logic [1:0] above_pair;
   logic [1:0] left_pair;
   logic above_writes;
@@ -856,29 +860,20 @@ module edge_prep
   assign above_writes = filter_valid && filter_step <= above_steps;
   assign left_writes = filter_valid && filter_step <= left_steps;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
+      es_wen[2 * pair] = (above_writes && 2'(pair) == above_pair) || (left_writes && 2'(pair) == left_pair);
+      es_wen[2 * pair + 1] = es_wen[2 * pair];
       if (2'(pair) == above_pair) begin
-        es_waddr[2 * pair] <= {half, 4'd8 + 4'(filter_step[4:2])};
-        es_waddr[2 * pair + 1] <= {half, 4'd8 + 4'(filter_step[4:2])};
-        es_wdata[2 * pair] <= {above_result[3], above_result[2], above_result[1], above_result[0]};
-        es_wdata[2 * pair + 1] <= {above_result[7], above_result[6], above_result[5], above_result[4]};
+        es_waddr[2 * pair] = {half, 4'd8 + 4'(filter_step[4:2])};
+        es_waddr[2 * pair + 1] = {half, 4'd8 + 4'(filter_step[4:2])};
+        es_wdata[2 * pair] = {above_result[3], above_result[2], above_result[1], above_result[0]};
+        es_wdata[2 * pair + 1] = {above_result[7], above_result[6], above_result[5], above_result[4]};
       end else begin
-        es_waddr[2 * pair] <= {half, 4'd7 - 4'(filter_step[4:2])};
-        es_waddr[2 * pair + 1] <= {half, 4'd7 - 4'(filter_step[4:2])};
-        es_wdata[2 * pair] <= {left_result[4], left_result[5], left_result[6], left_result[7]};
-        es_wdata[2 * pair + 1] <= {left_result[0], left_result[1], left_result[2], left_result[3]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      es_wen <= '0;
-    end else begin
-      for (int pair = 0; pair < 4; pair++) begin
-        es_wen[2 * pair] <= (above_writes && 2'(pair) == above_pair) || (left_writes && 2'(pair) == left_pair);
-        es_wen[2 * pair + 1] <= (above_writes && 2'(pair) == above_pair) || (left_writes && 2'(pair) == left_pair);
+        es_waddr[2 * pair] = {half, 4'd7 - 4'(filter_step[4:2])};
+        es_waddr[2 * pair + 1] = {half, 4'd7 - 4'(filter_step[4:2])};
+        es_wdata[2 * pair] = {left_result[4], left_result[5], left_result[6], left_result[7]};
+        es_wdata[2 * pair + 1] = {left_result[0], left_result[1], left_result[2], left_result[3]};
       end
     end
   end
@@ -1187,7 +1182,7 @@ module edge_prep
 
   // The done pulse needs one more clock edge to fall, and the last write and the DC value still
   // run after it, so busy covers them
-  assign busy = state != STATE_IDLE || prep_done || window_valid || sample_valid || filter_valid || es_wen != '0 ||
+  assign busy = state != STATE_IDLE || prep_done || window_valid || sample_valid || filter_valid ||
                 dc_busy || load_pending || !corner_ready;
 
 endmodule
