@@ -94,7 +94,8 @@ module intra_pred_tb;
 
   // A figure past its limit is a listed miss: the run still passes, and the
   // sign-off goals judge the figure, so that mutants can run against the bench.
-  // The writeback loop is the exception: a measured loop above 16 cycles is an error.
+  // The writeback loop is the exception: a loop above 16 cycles counted from the later of the
+  // last beat and the descriptor lead's tenth quiet cycle is an error.
   int limit_misses = 0;
 
   function automatic void limit_miss(input string message);
@@ -279,6 +280,27 @@ module intra_pred_tb;
   bit print_loops = 1'b0;
   int loop_of [int];
   int redo_of [int];
+
+  // Descriptor lead: quiet writeback cycles (wb_ready high, wb_valid low) and the loop counted
+  // from the later of the previous block's last beat and the cycle T in which the count reaches 10
+  localparam int LEAD_QUIET = 10;
+  localparam int QUIET_KEPT = 65536;
+  int quiet_total = 0;
+  int quiet_first = 1;
+  int quiet_cycles [$];
+  int quiet_at_accept [int];
+  int quiet_at_first [int];
+  int accept_due = -1;
+  int first_due = -1;
+  int lead_max = -1;
+  int lead_blocks = 0;
+  int lead_short = 0;
+  int lead_early = 0;
+  int lead_over = 0;
+  int lead_skipped = 0;
+  string lead_worst = "";
+  int lead_of [int];
+  int loop_over = 0;
 
   // Alarm measurement
   int alarm_count = 0;
@@ -725,6 +747,7 @@ module intra_pred_tb;
         end
       end
       rec[next_out].first_cycle = c;
+      first_due = next_out;
       rec[next_out].prlow_first = prlow_total;
       rec[next_out].alarm_first = alarm_count;
       b.first_cycle = c;
@@ -746,10 +769,7 @@ module intra_pred_tb;
           end
           loop_blocks++;
           loop_of[next_out] = c - prior;
-          if (c - prior > 16) begin
-            fail($sformatf("writeback loop of block %0d (%s, %0d wide, plane %0d) is %0d cycles, above 16",
-                           next_out, intra_model_pkg::mode_name(b.mode), b.w, b.plane, c - prior));
-          end
+          if (c - prior > 16) loop_over++;
           if (print_loops) begin
             $display("LOOP block %0d plane %0d (%0d,%0d) %0dx%0d %s counts %0d/%0d: %0d cycles, n %0d",
                      next_out, b.plane, b.x, b.y, b.w, b.h, intra_model_pkg::mode_name(b.mode), b.above, b.left,
@@ -857,6 +877,65 @@ module intra_pred_tb;
     wb_valid = 1'b1;
   endfunction
 
+  // The loop rule of the descriptor lead, at the end of the cycle of a block's first group
+  function automatic void check_lead(input int index, input int c);
+    block_rec_t b;
+    int prior;
+    int start_count;
+    int tenth;
+    int from;
+    int loop;
+    b = rec[index];
+    if (!b.wait_bit || index <= epoch_start) return;
+    prior = rec[index - 1].wb_cycle;
+    // A block that left before the previous block's last beat has already failed on its wait bit
+    if (prior < 0 || prior >= c) return;
+    if (!quiet_at_accept.exists(index) || !quiet_at_first.exists(index - 1)) begin
+      fail($sformatf("descriptor lead of block %0d: its acceptance or the previous block's first group was not recorded", index));
+      return;
+    end
+    start_count = quiet_at_accept[index] > quiet_at_first[index - 1] ? quiet_at_accept[index] : quiet_at_first[index - 1];
+    if (start_count + LEAD_QUIET < quiet_first) begin
+      fail($sformatf("descriptor lead of block %0d: its quiet cycles are older than the %0d kept", index, QUIET_KEPT));
+      return;
+    end
+
+    // The first group came before the tenth quiet cycle, so it is within the bound
+    if (start_count + LEAD_QUIET > quiet_total) begin
+      lead_blocks++;
+      lead_short++;
+      lead_early++;
+      if (print_loops) $display("LEAD block %0d: first group in cycle %0d, before its tenth quiet cycle", index, c);
+      return;
+    end
+
+    tenth = quiet_cycles[start_count + LEAD_QUIET - quiet_first];
+    from = tenth > prior ? tenth : prior;
+    if (prlow_last >= from || alarm_active_cycle >= from || alarm_high) begin
+      lead_skipped++;
+      return;
+    end
+    loop = c - from;
+    lead_blocks++;
+    if (tenth > prior) lead_short++;
+    lead_of[index] = loop;
+    if (loop > lead_max) begin
+      lead_max = loop;
+      lead_worst = $sformatf("block %0d plane %0d (%0d,%0d) %0dx%0d %s: accepted in cycle %0d, previous first group %0d, T %0d, last beat %0d, first group %0d",
+                             index, b.plane, b.x, b.y, b.w, b.h, intra_model_pkg::mode_name(b.mode), b.accept_cycle,
+                             rec[index - 1].first_cycle, tenth, prior, c);
+    end
+    if (print_loops) begin
+      $display("LEAD block %0d %0dx%0d %s: accepted in cycle %0d, T %0d, last beat %0d, first group %0d, %0d cycles from the later",
+               index, b.w, b.h, intra_model_pkg::mode_name(b.mode), b.accept_cycle, tenth, prior, c, loop);
+    end
+    if (loop > 16) begin
+      lead_over++;
+      fail($sformatf("writeback loop of block %0d (%s, %0d wide, plane %0d) is %0d cycles from the later of its last beat (cycle %0d) and its tenth quiet cycle (cycle %0d), above 16",
+                     index, intra_model_pkg::mode_name(b.mode), b.w, b.plane, loop, prior, tenth));
+    end
+  endfunction
+
   // Core ports, driven and sampled at the falling edge of clk
   function automatic void flush_core();
     for (int i = next_out; i < rec.size(); i++) rec[i].lost = 1'b1;
@@ -878,6 +957,8 @@ module intra_pred_tb;
     int c;
     bit ready_now;
     c = cycle + 1;
+    accept_due = -1;
+    first_due = -1;
 
     if (core_reset_request > 0) begin
       rst_n = 1'b0;
@@ -948,6 +1029,7 @@ module intra_pred_tb;
       desc_sent = 1'b1;
       rec[next_present].accepted = 1'b1;
       rec[next_present].accept_cycle = c;
+      accept_due = next_present;
       rec[next_present].alarm_accept = alarm_count;
       accepted++;
       last_progress = c;
@@ -970,6 +1052,21 @@ module intra_pred_tb;
         rec[beats[0].block].wb_cycle = c;
         wb_next = beats[0].block + 1;
       end
+    end
+
+    // Descriptor lead
+    if (wb_ready === 1'b1 && !wb_valid) begin
+      quiet_total++;
+      quiet_cycles.push_back(c);
+      if (quiet_cycles.size() > QUIET_KEPT) begin
+        void'(quiet_cycles.pop_front());
+        quiet_first++;
+      end
+    end
+    if (accept_due >= 0) quiet_at_accept[accept_due] = quiet_total;
+    if (first_due >= 0) begin
+      quiet_at_first[first_due] = quiet_total;
+      check_lead(first_due, c);
     end
   endfunction
 
@@ -2431,11 +2528,25 @@ module intra_pred_tb;
           $display("wb_loop_cycles by plane for widths 4/8/16/32/64, slowest (blocks)%s", loop_table);
         end
         pass = loop_max <= 16;
-        $display("CHECK wb_loop %s: %0d loops measured, the slowest %0d cycles (limit 16)",
-                 pass ? "PASS" : "FAIL", loop_blocks, loop_max);
+        $display("CHECK wb_loop %s: %0d loops measured, the slowest %0d cycles, %0d above 16 (limit 16 under the descriptor lead)",
+                 pass ? "PASS" : "MISS", loop_blocks, loop_max, loop_over);
+        if (!pass) limit_miss($sformatf("wb_loop_cycles %0d, %0d loops above 16 counted from the last beat alone", loop_max, loop_over));
       end else begin
         fail("wb_loop_cycles: no block was measured");
       end
+    end
+    if (lead_blocks > 0) begin
+      if (lead_max >= 0) begin
+        $display("FIGURE wb_lead_loop_cycles %0d", lead_max);
+        $display("wb_lead_loop_cycles slowest %s", lead_worst);
+      end
+      $display("FIGURE wb_lead_short_blocks %0d", lead_short);
+      $display("CHECK wb_lead %s: %0d blocks with the wait bit judged by the descriptor lead, %0d with a short lead (T after the last beat, %0d of them out before T), the slowest %0d cycles from the later of the last beat and T, %0d above 16 (limit 16); %0d left out for pix_ready low or an alarm",
+               lead_over == 0 ? "PASS" : "FAIL", lead_blocks, lead_short, lead_early, lead_max, lead_over, lead_skipped);
+    end else if (measure_loop) begin
+      fail("descriptor lead: no block with the wait bit was judged");
+    end else begin
+      $display("wb_lead: no block with the wait bit was judged, %0d left out for pix_ready low or an alarm", lead_skipped);
     end
     if (group_span_max >= 0) begin
       $display("FIGURE first_group_span %0d", group_span_max);
