@@ -300,6 +300,7 @@ module intra_pred_tb;
   int lead_skipped = 0;
   string lead_worst = "";
   int lead_of [int];
+  int forge_lead = -1;
   int loop_over = 0;
 
   // Alarm measurement
@@ -916,6 +917,7 @@ module intra_pred_tb;
       return;
     end
     loop = c - from;
+    if (forge_lead >= 0 && lead_blocks == 0) loop = forge_lead;
     lead_blocks++;
     if (tenth > prior) lead_short++;
     lead_of[index] = loop;
@@ -2719,6 +2721,7 @@ module intra_pred_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74;
     if (!$value$plusargs("forge_redo_steps=%d", forge_redo)) forge_redo = -1;
+    if (!$value$plusargs("forge_lead_loop=%d", forge_lead)) forge_lead = -1;
     clk_period_ps = int'(period_ns * 1000.0);
     clk_high_ps = clk_period_ps / 2;
     clk_low_ps = clk_period_ps - clk_high_ps;
