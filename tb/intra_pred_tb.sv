@@ -290,6 +290,7 @@ module intra_pred_tb;
   int quiet_cycles [$];
   int quiet_at_accept [int];
   int quiet_at_first [int];
+  bit wait_forced [int];
   int accept_due = -1;
   int first_due = -1;
   int lead_max = -1;
@@ -855,7 +856,7 @@ module intra_pred_tb;
     if (present_offset.exists(b.index)) begin
       if (!wb_last_ready.exists(b.index - 1) || cycle + 1 < wb_last_ready[b.index - 1] + present_offset[b.index]) return;
     end
-    wait_bit = b.dep >= wb_next;
+    wait_bit = b.dep >= wb_next || wait_forced.exists(b.index);
     rec[next_present].wait_bit = wait_bit;
     rec[next_present].presented = 1'b1;
     if (next_out < next_present && !wait_bit && next_present > epoch_start) begin
@@ -1939,6 +1940,52 @@ module intra_pred_tb;
     end
 
     stale_sweep();
+    lead_sweep();
+  endtask
+
+  // R4-2: the target's descriptor is accepted from 1 cycle after to 10 cycles before the last
+  // beat, AboveRow[0..15], with every loop judged by the descriptor lead. The wait bit is set
+  // on every target, so that a descriptor taken after the beat is judged as well.
+  localparam int LEAD_OFFSETS = 12;
+
+  int lead_seen [4][LEAD_OFFSETS];
+
+  task automatic lead_sweep();
+    int modes [4];
+    modes = '{intra_model_pkg::V_PRED, intra_model_pkg::D67_PRED, intra_model_pkg::DC_PRED,
+              intra_model_pkg::FILTER_INTRA_PRED};
+    foreach (lead_seen[m, i]) lead_seen[m][i] = 0;
+    foreach (modes[m]) begin
+      for (int offset = 1; offset >= 2 - LEAD_OFFSETS; offset--) begin
+        int accepted_at;
+        quad(0, 32, 16, 16, modes[m], 0, 1'b0);
+        scene_writeback(quad_w, '{segment(0, 32, 16)}, 30);
+        present_offset[quad_t] = offset;
+        wait_forced[quad_t] = 1'b1;
+        scene_run();
+        accepted_at = rec[quad_t].accept_cycle - rec[quad_w].wb_cycle;
+        $display("CASE R4-2 16x16 %s, accepted %0d cycles from the last beat: first group %0d cycles after the beat, %0d after the later of the beat and T",
+                 intra_model_pkg::mode_name(modes[m]), accepted_at, rec[quad_t].first_cycle - rec[quad_w].wb_cycle,
+                 lead_of.exists(quad_t) ? lead_of[quad_t] : -1);
+        if (accepted_at <= 1 && accepted_at > 1 - LEAD_OFFSETS && lead_of.exists(quad_t)) lead_seen[m][1 - accepted_at]++;
+      end
+    end
+    begin
+      int missing;
+      string text;
+      missing = 0;
+      text = "";
+      foreach (modes[m]) begin
+        text = {text, " | ", intra_model_pkg::mode_name(modes[m])};
+        for (int i = 0; i < LEAD_OFFSETS; i++) begin
+          text = {text, $sformatf(" %0d", lead_seen[m][i])};
+          if (lead_seen[m][i] == 0) missing++;
+        end
+      end
+      $display("CHECK R4-2 %s: acceptance from 1 cycle after to 10 before the last beat, judged cases at offsets 1..-10%s; %0d offsets not reached",
+               missing == 0 ? "PASS" : "FAIL", text, missing);
+      if (missing != 0) fail("R4-2: offsets of the acceptance not reached");
+    end
   endtask
 
   // Alarms at random phases against clk, half of them at the minimum width, inside streaming blocks
