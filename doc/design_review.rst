@@ -548,15 +548,19 @@ at n = 3, and the following faults.
        descriptor queue.
      - A sweep of the lead from -1 to 10 cycles for V_PRED, D67, DC and
        filter intra, each loop checked against the stated lead.
-     - stated, not yet covered: the interface states the lead as 10 quiet
-       writeback cycles (Interface of the intra predictor, section Descriptor
-       lead), derived and held against the bench runs of eaeab3e in the
-       specification (Writeback loop, Descriptor lead). The bench sweep is
-       not yet written, and the three runs that fail on the loop bound still
-       fail. The first pass still starts from edge preparation, not from the
-       queue. Two misses that no lead removes are open, an 8 x 8 D67_PRED
-       block and a 32 x 32 filter-intra block whose last beat lands at the
-       start of its edge, both at 17 cycles
+     - answered by the interface and covered: the interface states the lead
+       as 10 quiet writeback cycles (Interface of the intra predictor,
+       section Descriptor lead), derived in the specification (Writeback
+       loop, Descriptor lead). The bench judges every loop by that rule, and
+       test wbloop_hold sweeps the acceptance of 16 x 16 V_PRED, D67_PRED,
+       DC_PRED and filter-intra blocks from 1 cycle after to 10 cycles before
+       the last beat (commits 4bce22e and 774fedf, every loop within the
+       rule in run func-s10). The 64 x 64 DC and 32 x 32 filter-intra blocks
+       are not swept, and the first pass still starts from edge preparation,
+       not from the queue. The 8 x 8 D67_PRED miss was a write register
+       behind the filter, removed in commit ed5ff83. A 32 x 32 filter-intra
+       block whose last beat lands at the start of its edge takes 17 cycles
+       in a scratch sweep and has no bench case
    * - R4-3
      - The corner-store load of a superblock origin reads left-store rows
        that a late beat of the previous superblock's last block has not yet

@@ -894,40 +894,41 @@ The output writer's registers are the two-group buffers on each side of the
 prediction buffer and the tags, and filter intra holds its operand stores and
 two cell pipelines.
 
-The fourth design of edge preparation (runs record, wbloop-4) adds the raw
-copy of the edge, the snoop register, the written marks and the tap-register
-hold. Synthesized by the same script from commit 41a4f94 (the netlist of run
-flow-s7), the design has 15,198 more cells than the frozen RTL, 12,535 of them
-in edge preparation:
+The fifth design of edge preparation (runs records wbloop-4 and wbloop-5)
+adds the raw copy, the snoop register, the quarter bits, the tap-register
+hold on the steps that a group reads, the forward into the side registers and
+the DC sum from partial sums of the copy. Synthesized by the same script from
+commit 774fedf (the netlist of run flow-s10), the design has 24,506 more cells
+than the frozen RTL, 18,652 of them in edge preparation:
 
 ================= ==================== ======= ========= ========
 Unit              Module                 Cells Registers Area um2
 ================= ==================== ======= ========= ========
-u_edge_prep       edge_prep             40,670     7,545  5,759.6
-u_output_writer   output_writer         18,829     4,193  2,649.2
-u_lane_array      lane_array            17,727     2,933  2,609.7
-u_filter_intra    filter_intra          15,420     3,194  2,317.3
-u_neighbor_stores neighbor_stores       10,189     2,387  1,508.2
-u_sequencer       descriptor_sequencer   2,459       586    343.4
-gen_edge_store    regfile_32x46          1,415       328    170.9
-u_*_crossing      held_data_crossing       624       186     92.2
-u_apb_regs        apb_regs                 202        45     27.1
-u_sensor_ctrl     sensor_ctrl              115        39     17.3
-u_*_sync          sync_2ff                  14         8      2.6
-u_*_clock_gate    clock_gate                15         0      2.0
-top               intra_pred               216        34     24.6
-between units     (none)                   183         0     21.1
+u_edge_prep       edge_prep             46,787     7,958  6,575.9
+u_lane_array      lane_array            19,383     3,157  2,804.7
+u_output_writer   output_writer         18,943     4,193  2,647.9
+u_filter_intra    filter_intra          15,549     3,194  2,331.4
+u_neighbor_stores neighbor_stores       10,449     2,387  1,542.0
+u_sequencer       descriptor_sequencer   2,466       598    345.7
+gen_edge_store    regfile_32x46          2,545       328    338.8
+u_*_crossing      held_data_crossing       625       186     92.3
+u_apb_regs        apb_regs                 201        45     27.1
+u_sensor_ctrl     sensor_ctrl              114        39     17.3
+u_*_sync          sync_2ff                  13         8      2.6
+u_*_clock_gate    clock_gate                12         0      1.7
+top               intra_pred               205        34     24.2
+between units     (none)                    94         0     12.3
 macros            fakeram7_128x64           12         0  4,127.8
 macros            fakeram7_256x32           10         0  3,439.9
 macros            fakeram_32x46              4         0    247.2
 macros            fakeregfile_32x46          8         0    659.3
 macros            volt_temp_sensor           1         0    108.0
-Total                                  108,113    21,478 24,127.4
+Total                                  117,421    22,127 25,346.1
 ================= ==================== ======= ========= ========
 
 The edge store's wrappers grow by the forward of a word read at the edge at
-which it is written. On the frozen outline the design reaches 68% utilization
-in the flow's report, against 61.2% for the frozen RTL.
+which it is written. On the frozen outline the design reaches 71% utilization
+in the flow's final report (run flow-s10), against 61.2% for the frozen RTL.
 
 With 8 lanes an east group holds two lane groups. The output writer sends it
 once its second lane group is done, so the second lane group of a group
