@@ -37,3 +37,6 @@ clock-spread-1,de0f7b6,flow to GDS without the last-gasp repair,8,,-0.06,,9,,,,
 ci-7,cb6f6dc,continuous integration to GDS (failed: slew on 3 pins),8,108113,-18,,3,,0,18314,67.6
 eco-1,b70c0fd,ECO stage on the routed layout of 3f7d1f9 (sign-off slack and electrical),8,108113,3.9,,7.9,,0,,
 flow-s8,79b20a2,flow to GDS with the routed repair (RTL of 048b5fd),8,107653,-12,-315,7,,0,,
+flow-s9,599d974,flow to GDS with the routed repair (RTL of 828870c),8,115437,-1,-2,7,,0,,71
+layout-s9,599d974,sign-off slack and electrical on flow-s9 (both pass; clock check stopped),8,115437,,,,,,,71
+flow-s10,774fedf,flow to GDS with the routed repair (RTL of 774fedf),8,117421,10,0,10,,0,,71
