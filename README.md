@@ -25,25 +25,31 @@ git checkout v1.0        # or commit 45e0e8f
 make signoff SIGNOFF_ARGS=--release
 ```
 
-Main now carries the fourth design of edge preparation (runs record,
-wbloop-4), which is not closed. The figures of main below come from the runs
-that the runs record names, on the commits given.
+Main now carries the fifth design of edge preparation (runs records
+wbloop-4 and wbloop-5), with the timing structure of its new paths and an ECO
+stage that repairs the last misses on the routed wires (runs records eco-1
+and closure-1). The figures of main below come from the runs named, on the
+commits given.
 
 | Figure | Main | Release 1.0 |
 |---|---|---|
-| Writeback loop, every width and plane | 17 cycles (DR-3, run bench-s9, commit 828870c); up to 20 in the directed cases | 29 |
-| Testbench | every pixel matches; 3 of 12 runs fail on the 16-cycle loop bound (bench-s9) | 10 of 10 pass |
-| Coverage and mutants | listed: they need every run to pass; pass on a copy without the loop bound (func-noloop, ef08628) | 100%, 99.8%; 29 of 30 |
-| Setup slack at SS | -11.6 ps by the routed repair's own extraction on the layout of commit 048b5fd (flow-s8), not yet read by sign-off; +3.9 ps from sign-off's slack check on the layout of 3f7d1f9 (run eco-1) | +26.4 ps |
-| Hold slack at FF | +6.9 ps by the routed repair (flow-s8); +7.9 ps from sign-off (eco-1) | +8.7 ps |
-| Slew at SS | met (run eco-1); 3 pins at 0.345 ns against 0.32 without the ECO stage | met |
-| Synthesized cells | 108,113 (flow-s7) | 92,885 |
-| Utilization of the frozen outline | 68% (flow-s7) | 61.2% |
+| Writeback loop under the descriptor lead of the interface | 16 cycles at most, every bench run (func-s10, commit 774fedf) | not judged |
+| Writeback loop from the last beat, every width and plane | 16 cycles (DR-3, func-s10); 18 and 19 in the directed runs, whose descriptors come with too short a lead | 29 |
+| Testbench | 12 of 12 runs pass, every pixel matches (func-s10) | 10 of 10 pass |
+| Coverage | passes (func-s10) | 100%, 99.8% |
+| Mutants | 83.3% of all against 85% (25 of 30), control passes (func-s10) | 29 of 30 |
+| Setup slack at SS | +10.1 ps by the flow's routed repair on the layout of 774fedf (flow-s10); sign-off's whole run on it is recorded in runs/closure-1.rst | +26.4 ps |
+| Hold slack at FF | +9.7 ps by the routed repair (flow-s10) | +8.7 ps |
+| Synthesized cells | 117,421 (flow-s10) | 92,885 |
+| Utilization of the frozen outline | 71% (flow-s10) | 61.2% |
 | rtl check | every point proved in 963 s, on the frozen RTL with the edge filter's cure (runs record rtl-proof-1) | 144 points on random cycles, 8,035 s |
 
-Every miss of main stands in signoff/pending. No whole sign-off run has been
-made on main since release 1.0. The layout now ends with an ECO stage that
-repairs the last misses on the routed wires (runs record, eco-1).
+Every miss of main stands in signoff/pending. The interface now states the
+lead between a block's descriptor and the last writeback beat that the loop
+figure assumes (Interface of the intra predictor, section Descriptor lead),
+because no design can send a block's first pixels 16 cycles after a beat
+that comes before its own descriptor. Sign-off's loop goal still reads the
+loop from the last beat alone, so it stays open.
 
 ## Release 1.0
 
