@@ -175,3 +175,47 @@ Not done and weaknesses
 - The clock gate check was not rerun. Edge preparation's busy covers the DC
   pipeline through its write history, and the forward needs no clock beyond
   the snoop register's.
+
+After the record
+----------------
+
+The open points above were taken up on main as follows.
+
+========= ==================================================================
+Commit    Change
+========= ==================================================================
+224a875   The tap crossbar's first rows and columns, its top lane's product
+to        and its read steps come from registers kept one group ahead and
+5d428fd   from constants of the block's shape, and the DC sums add the
+          samples before they are turned to their unit's place (synthesis
+          at SS: read step -304.6 to -38.1 ps, snoop register to DC parts
+          -211.7 to -19.3 ps, total to quotient -161.6 to +4.8 ps; no cycle
+          added, every bench figure unchanged).
+ed5ff83   The edge-store write register behind the filter is removed, so a
+          step counts in the written mark in cycle 4 + n as the table has
+          it. The 8 x 8 D67_PRED blocks with an upsampled above side fall
+          from 17 to 16 cycles, and DR-3 from 17 to 16.
+950e7af   The interface states the descriptor lead that the loop figure
+          assumes (review finding R4-2).
+4bce22e   The testbench judges every loop by that lead and sweeps the
+to        acceptance around the last beat, and all 12 runs pass (run
+774fedf   func-s10). Coverage passes, and mutants reach 83.3% of all.
+========= ==================================================================
+
+A filter-intra start on the side registers being current, without waiting
+for edge preparation to settle, was also built and run on the bench. It took
+the filter-intra loops of 8 and 16 wide blocks from 15 and 16 to 13 cycles,
+but the filter run's 32 x 32 figure rose from 98 to 193 cycles, above the 160
+of the specification, because the changed timing moved the stimulus so that
+a 32 x 32 block waited behind three lane blocks. It was not taken onto main.
+A 32 x 32 filter-intra block whose last beat lands at the start of its edge
+therefore still takes 17 cycles in a scratch sweep (no bench case holds it).
+
+Four surviving mutants were tried against new directed cases, and none was
+killed: 0 (the above DC count when the count is a multiple of 4) leaves the
+sum unchanged, because the partial mask then covers the whole unit; 2 (one
+multiplexer input of the above copy) is reached only at an odd base, which
+only 4-wide blocks have, and they read no further than copy index 31; 5 (the
+90-degree zone test) gives the same taps in zone 2 with zero steps; 26 (a bit
+of the later groups' read step) only changes how long a later group may wait.
+These are readings of the RTL, not proofs.
