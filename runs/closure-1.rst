@@ -16,8 +16,8 @@ eco-1    b70c0fd fourth design (41a4f94)        -23.4 ps  -0.8 ps    +3.9 ps set
 flow-s8  79b20a2 hold on samples read (048b5fd) -33.3 ps  -11.6 ps   not run
 flow-s9  599d974 DC partial sums (828870c)      -31.5 ps  -1.0 ps    layout-s9: slack and
                                                                      electrical pass
-flow-s10 774fedf timing structure, D67 fix      -22.6 ps  +10.1 ps   signoff-5
-                 (774fedf)
+flow-s10 774fedf timing structure, D67 fix      -22.6 ps  +10.1 ps   signoff-5, not
+                 (774fedf)                                           finished
 ======== ======= ============================== ========= ========== ===========================
 
 Slacks are setup at SS by the flow's extraction. The ECO column is the routed
@@ -61,5 +61,8 @@ differs only elsewhere, because it relaxes the whole clock when one path
 far out. The synthesized worst path of flow-s10 is that path, and it misses
 the synthesis aim by 167 ps with ideal clocks. It closes in layout but is the
 first to fix. The layout-s9 run of sign-off's clock check was stopped after an
-hour, when the RTL had moved on. Utilization of the frozen outline is 71% on
+hour, when the RTL had moved on. A whole sign-off run on flow-s10 (signoff-5,
+``make signoff`` with 4 jobs) was started and had not finished its DRC
+windows and timing audits when the session ended, so it gave no verdict, and
+the layout of flow-s10 has not been read by sign-off. Utilization of the frozen outline is 71% on
 flow-s10.

@@ -38,7 +38,7 @@ commits given.
 | Testbench | 12 of 12 runs pass, every pixel matches (func-s10) | 10 of 10 pass |
 | Coverage | passes (func-s10) | 100%, 99.8% |
 | Mutants | 83.3% of all against 85% (25 of 30), control passes (func-s10) | 29 of 30 |
-| Setup slack at SS | +10.1 ps by the flow's routed repair on the layout of 774fedf (flow-s10); sign-off's whole run on it is recorded in runs/closure-1.rst | +26.4 ps |
+| Setup slack at SS | +10.1 ps by the flow's routed repair on the layout of 774fedf (flow-s10), not yet read by sign-off; on the layout of 828870c sign-off's slack and electrical checks passed (layout-s9) | +26.4 ps |
 | Hold slack at FF | +9.7 ps by the routed repair (flow-s10) | +8.7 ps |
 | Synthesized cells | 117,421 (flow-s10) | 92,885 |
 | Utilization of the frozen outline | 71% (flow-s10) | 61.2% |
