@@ -402,6 +402,9 @@ module intra_pred_tb;
   endfunction
 
   // Reconstruction: residual, clip, frame, then the writeback beats of the block
+  // Directed scenes may fix the residual's amplitude, so that neighbor pixels take every value
+  int residual_amplitude = -1;
+
   function automatic void reconstruct(input int index, input int ready_cycle);
     int amplitude;
     int value;
@@ -419,6 +422,7 @@ module intra_pred_tb;
       2: amplitude = 96;
       default: amplitude = 1023;
     endcase
+    if (residual_amplitude >= 0) amplitude = residual_amplitude;
     for (int r = 0; r < b.h; r++) begin
       for (int c = 0; c < b.w; c++) begin
         residual = amplitude == 0 ? 0 : rng.range(-amplitude, amplitude);
@@ -1746,6 +1750,55 @@ module intra_pred_tb;
     else if (loops[0] != loops[1]) limit_miss("R3-15: the 4-pixel last row segment changes the loop");
 
     tile_edge_cases();
+    edge_count_cases();
+  endtask
+
+  // Above counts that end on a 4-pixel boundary inside the block, as at a right frame edge,
+  // and 64x64 blocks whose angle reads far into the above-right pixels (only 64x64 blocks read
+  // AboveRow[100]). Each far read is a tile of its own with full-range residuals, so
+  // AboveRow[100] takes fresh values, and the cases only count when bit 1 of that pixel was
+  // set at least once.
+  task automatic edge_count_cases();
+    int far_modes [4];
+    int far_deltas [4];
+    int far_set;
+
+    // short above counts for DC
+    for (int count = 4; count < 16; count += 4) begin
+      $display("CASE 16x16 DC_PRED at the right frame edge, above count %0d", count);
+      quad(0, 32, 16, 16, intra_model_pkg::DC_PRED, 0, 1'b0);
+      scene_counts(quad_t, count, 16);
+      scene_writeback(quad_w, '{segment(0, 32, 16)});
+      scene_run();
+    end
+    $display("CASE 16x16 UV_CFL_PRED plane 1 at the right frame edge, above count 8");
+    quad(1, 32, 16, 16, intra_model_pkg::UV_CFL_PRED, 0, 1'b0);
+    scene_counts(quad_t, 8, 16);
+    scene_writeback(quad_w, '{segment(0, 32, 16)});
+    scene_run();
+
+    // far above-right reads of 64x64 blocks
+    far_modes = '{intra_model_pkg::D45_PRED, intra_model_pkg::D45_PRED, intra_model_pkg::D45_PRED,
+                  intra_model_pkg::D67_PRED};
+    far_deltas = '{-3, 0, 3, -3};
+    far_set = 0;
+    residual_amplitude = 1023;
+    foreach (far_modes[m]) begin
+      int target;
+      $display("CASE 64x64 %s delta %0d, above count 128", intra_model_pkg::mode_name(far_modes[m]), far_deltas[m]);
+      scene_begin(128, 128);
+      void'(scene_emit(0, 0, 0, 64, 64, intra_model_pkg::DC_PRED));
+      void'(scene_emit(0, 64, 0, 64, 64, intra_model_pkg::SMOOTH_PRED));
+      target = scene_emit(0, 0, 64, 64, 64, far_modes[m], far_deltas[m]);
+      scene_run();
+      if (rec[target].above != 128) fail($sformatf("far above read: block %0d has above count %0d", target, rec[target].above));
+      $display("far above read: AboveRow[100] of block %0d is %0d", target, model.frame[0][63][100]);
+      if (model.frame[0][63][100][1]) far_set++;
+    end
+    residual_amplitude = -1;
+    $display("CHECK far above reads %s: bit 1 of AboveRow[100] set in %0d of %0d blocks",
+             far_set != 0 ? "PASS" : "FAIL", far_set, $size(far_modes));
+    if (far_set == 0) fail("far above reads: AboveRow[100] never had bit 1 set");
   endtask
 
   localparam int STALE_READ = 3;
