@@ -46,11 +46,8 @@ the DC sums' paths from -211.7 to -19.3 ps). On flow-s10 the routed layout
 misses by 22.6 ps before the repair, against 31.5 on flow-s9, and the repair
 closes it in 2 rounds with no clock change.
 
-::
-
-    [INFO RCX-0910] Routed: setup slack -22.596, total -102.141, hold slack 8.478, pins at or over limits 0.
-    [INFO RCX-0911] Round 1 kept: setup slack 9.599, total 0.000, hold slack 9.712, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack 10.103, total 0.000, hold slack 9.712, pins at or over limits 0.
+The stage's rounds on flow-s10 read -22.6, +9.6 and +10.1 ps of setup, with
+total negative slack at zero after the first round and hold at +9.7 ps.
 
 What is not settled
 -------------------

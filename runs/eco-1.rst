@@ -25,11 +25,9 @@ hold at FF, sign-off    +3.5 ps (ci-7)           +7.9 ps (eco-1)
 pins over slew at SS    3, worst 0.345 ns (ci-7) 0, worst 0.269 ns (eco-1)
 ======================= ======================== =========================
 
-The stage's log::
-
-    [INFO RCX-0910] Routed: setup slack -23.351, total -669.527, hold slack 6.079, pins at or over limits 3.
-    [INFO RCX-0911] Round 1 kept: setup slack -1.476, total -4.132, hold slack 7.946, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack -0.815, total -1.363, hold slack 7.922, pins at or over limits 0.
+The stage reported -23.4 ps routed, -1.5 ps after its first round and -0.8
+ps after its second, with no pin at a limit after either (the log lines are
+in tools/README.rst, Routed repair).
 
 Sign-off's lines::
 
