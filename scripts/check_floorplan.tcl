@@ -23,7 +23,7 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
-foreach key {PLACE_DENSITY MAX_ROUTING_LAYER} {
+foreach key {MAX_ROUTING_LAYER} {
     if {![dict exists $settings $key]} {
         puts "check_floorplan: $::env(CHECK_CONFIG) sets no $key"
         exit 1
@@ -72,7 +72,12 @@ proc area {box} {
     expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}
 }
 
-# Utilization
+# Outline and utilization
+# The outline was frozen with the RTL and chip integration places the block from
+# it, so the die and the core must equal the frozen boxes (FROZEN_DIE and
+# FROZEN_CORE in um override them). Utilization on that outline is reported, not
+# bounded: the cells that the design adds after the freeze raise it, and placement
+# and routing judge whether they fit.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -84,12 +89,39 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $size}]
     }
 }
+proc frozen_box {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+proc same_box {box frozen} {
+    upvar #0 dbu dbu
+    if {[llength $frozen] != 4} {
+        return 0
+    }
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] limit $frozen {
+        if {abs($value - round($limit * $dbu)) > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc box_um {box} {
+    upvar #0 dbu dbu
+    set corners {}
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        lappend corners [format %.3f [expr {double($value) / $dbu}]]
+    }
+    return $corners
+}
+set frozen_die [frozen_box FROZEN_DIE "0 0 252.72 168.48"]
+set frozen_core [frozen_box FROZEN_CORE "2.16 2.16 250.56 166.32"]
 set utilization [expr {($cell_area + $macro_area) / [area $core]}]
-set density [dict get $settings PLACE_DENSITY]
-report utilization [expr {$utilization <= $density}] \
-    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), target at most %.1f%%" \
-        [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
-        [expr {100 * $density}]]
+report outline [expr {$cell_area > 0 && [same_box $die $frozen_die] && [same_box $core $frozen_core]}] \
+    [format "die {%s} core {%s} um, frozen die {%s} core {%s}; utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2)" \
+        [box_um $die] [box_um $core] $frozen_die $frozen_core \
+        [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 
 # Macros
 set bad {}
