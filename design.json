@@ -27,6 +27,7 @@
   "rtl/intra_pred.sv",
   "rtl/edge_prep_checks.sv",
   "rtl/regfile_checks.sv",
+  "rtl/clock_gate_checks.sv",
   "rtl/checks_bind.sv"
  ],
  "inc": [

@@ -2,3 +2,4 @@
 bind edge_prep edge_prep_checks u_edge_prep_checks (.*, .dc_rounding(u_dc.rounding), .above_copy(u_above.copy),
                                                      .left_copy(u_left.copy));
 bind regfile_32x46 regfile_checks u_regfile_checks (.*);
+bind clock_gate clock_gate_checks u_clock_gate_checks (.*);
