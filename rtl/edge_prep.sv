@@ -450,7 +450,9 @@ module edge_prep
         snoop_pixels_next[4 * q + p] = snoop_data[40 * 32'(2'(2'(q) - snoop_rotation)) + 10 * p +: 10];
       end
     end
-    // Sums of the first 1 to 4 pixels of each quarter for the DC parts, formed before the turn
+    // Sums of the first 1 to 4 pixels of each quarter for the DC parts, formed before the turn; the
+    // turned write covers every entry, and the default keeps the block free of a loop
+    snoop_sums_next = '0;
     for (int q = 0; q < 4; q++) begin
       logic [11:0] running;
       running = '0;
