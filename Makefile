@@ -82,7 +82,7 @@ floorplan: $(BUILD)/floorplan/2_floorplan.odb
 
 # Placement: global placement with the scan chains stitched, detailed placement,
 # then setup repair on the placed wires; the placed database is the repaired one
-PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha $(CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha $(CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/pin_map.tcl flow/port_buffers.tcl \
 	flow/rc.tcl tools/tools.mk
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/2_floorplan.odb $(RESTAMP)

@@ -43,3 +43,9 @@ set_io_pin_constraint -pin_names [pins_named {apb_*}] -region top:0-40
 
 # South: clocks, resets and scan
 set_io_pin_constraint -pin_names [pins_named {clk pclk sens_clk rst_n presetn sens_rst_n scan_*}] -region bottom:*
+
+# Release 1.0's pin map
+# Chip integration placed the block from the abstract of release 1.0, so every
+# signal pin goes back to the place that abstract gives it. The placer would
+# otherwise order the pins along each edge by the new netlist.
+source [file join [file dirname [info script]] pin_map.tcl]
