@@ -275,7 +275,7 @@ signoff-run:
 	signoff run signoff/intra_pred.toml $(SIGNOFF_ARGS)
 
 view-checks: views
-	$(MAKE) --no-print-directory -j1 -k check-abstract check-abstract-fault check-model check-model-fault
+	$(MAKE) --no-print-directory -j1 -k check-abstract check-abstract-fault check-pin-map check-pin-map-fault check-model check-model-fault
 
 # Continuous integration
 # Independent steps run side by side, each tool at its pinned thread count: the

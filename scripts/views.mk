@@ -18,9 +18,9 @@ FINAL = $(BUILD)/final
 VIEWS_CORNERS = ss tt ff
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: views check-abstract check-abstract-fault check-model check-model-fault
+.PHONY: views check-abstract check-abstract-fault check-pin-map check-pin-map-fault check-model check-model-fault
 
-views check-abstract check-abstract-fault check-model check-model-fault: FLOW_THREADS = $(VIEWS_THREADS)
+views check-abstract check-abstract-fault check-pin-map check-pin-map-fault check-model check-model-fault: FLOW_THREADS = $(VIEWS_THREADS)
 
 # Libraries of a corner
 # The cells of all three Vt flavours in the flow's order, the memories' single
@@ -156,6 +156,22 @@ model_probe = PROBE_SIDE=model PROBE_LIBS=$(abspath $(1)) PROBE_OUT=$(abspath $(
 
 model_compare = python3 scripts/views/compare_model.py --flat $(VIEWS_CHECK)/flat_$(3).tsv --model $(2) \
 	--lib $(1) --corner $(3) --table $(2:.tsv=.txt)
+
+# Pin map check
+# The rebuilt abstract must keep the frozen outline and every signal pin of
+# release 1.0, since chip integration placed the block from that abstract.
+pin_map_check = python3 scripts/views/check_pin_map.py --map flow/pin_map.tcl --die "252.72 168.48"
+
+check-pin-map: $(VIEWS)/MANIFEST
+	$(pin_map_check) $(VIEWS)/intra_pred.lef
+
+check-pin-map-fault: $(VIEWS)/MANIFEST
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views/break_view.py pin $(VIEWS)/intra_pred.lef $(VIEWS_CHECK)/pin_moved.lef
+	@if $(pin_map_check) $(VIEWS_CHECK)/pin_moved.lef > $(VIEWS_CHECK)/pin_map_fault.log 2>&1; then \
+		echo "check-pin-map passed an abstract with a moved pin"; exit 1; fi; \
+	grep '^CHECK pin_map FAIL .*1 moved' $(VIEWS_CHECK)/pin_map_fault.log \
+		|| { echo "check-pin-map failed the moved pin for another reason"; cat $(VIEWS_CHECK)/pin_map_fault.log; exit 1; }
 
 check-model: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/flat_$(corner).tsv)
 	@rm -f $(VIEWS_CHECK)/model.log

@@ -62,10 +62,33 @@ def shift_arc(source, target, pin, shift):
         handle.writelines(out)
 
 
+def move_pin(source, target):
+    """The abstract with its first signal pin two tracks along its edge."""
+    with open(source) as handle:
+        lines = handle.readlines()
+    pin = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin and words[:1] == ["USE"] and words[1] != "SIGNAL":
+            pin = None
+        elif pin and words[:1] == ["RECT"]:
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            lines[index] = f"        RECT  {x1 + 0.144:.3f} {y1:.3f} {x2 + 0.144:.3f} {y2:.3f} ;\n"
+            break
+    else:
+        sys.exit(f"break_view: no signal pin shape in {source}")
+    with open(target, "w") as handle:
+        handle.writelines(lines)
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "abstract":
         close_m7(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 4 and sys.argv[1] == "pin":
+        move_pin(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 6 and sys.argv[1] == "model":
         shift_arc(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
     else:
-        sys.exit("usage: break_view.py abstract IN.lef OUT.lef | model IN.lib OUT.lib PIN SHIFT_PS")
+        sys.exit("usage: break_view.py abstract IN.lef OUT.lef | pin IN.lef OUT.lef | model IN.lib OUT.lib PIN SHIFT_PS")
