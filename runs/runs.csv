@@ -40,3 +40,4 @@ flow-s8,79b20a2,flow to GDS with the routed repair (RTL of 048b5fd),8,107653,-12
 flow-s9,599d974,flow to GDS with the routed repair (RTL of 828870c),8,115437,-1,-2,7,,0,,71
 layout-s9,599d974,sign-off slack and electrical on flow-s9 (both pass; clock check stopped),8,115437,,,,,,,71
 flow-s10,774fedf,flow to GDS with the routed repair (RTL of 774fedf),8,117421,10,0,10,,0,,71
+flow-s11,039d658,flow to GDS with the routed repair and the 1.0 pin map,8,117421,10,0,10,,0,,
