@@ -20,9 +20,9 @@ to place, connect, time and test the block.
 Figures are read from the routed layout of commit 05ae2d6 and its release
 sign-off run release-1, unless a sentence or table names run signoff-4
 (commit 6364686), the previous whole sign-off run, which the runs record
-describes. The flow's inputs are the same at both commits. Pin positions come
-from the pin placer and move from one layout to the next, so the abstract of
-the layout that is handed off is the reference for them.
+describes. The flow's inputs are the same at both commits. From release 1.1
+on, every signal pin stays where the abstract of release 1.0 puts it, so the
+chip can keep the block's placement and its routes to the pins.
 
 Outline
 -------
@@ -50,10 +50,13 @@ Pins
 The block has 559 signal pins and the supply pins VDD and VSS. Each signal
 pin is one rectangle on the die's edge, 0.084 um deep and 0.024 um wide, on
 M4 on the east and west edges and on M5 on the north and south edges. The pin
-script (flow/pins.tcl) gives each group a stretch of its edge, and the pin
-placer orders the pins inside it by the block's own wiring, not by bit. For
-example ``wb_data[94]`` lies at y 144.588 and ``wb_data[95]`` at y 107.436.
-We give the pins of the routed layout's DEF by group.
+script (flow/pins.tcl) gave each group a stretch of its edge in release 1.0,
+and the pin placer ordered the pins inside it by the block's own wiring, not
+by bit. For example ``wb_data[94]`` lies at y 144.588 and ``wb_data[95]`` at
+y 107.436. Later layouts place every signal pin from a map of the 1.0
+abstract (flow/pin_map.tcl), and a view check holds the rebuilt abstract to
+that map, so no pin has moved since 1.0 (runs record footprint-1). We give
+the pins of the routed layout's DEF by group.
 
 ====== =========== ==================================================== ===== =================== =====
 Edge   Group       Ports                                                Layer Span along the edge Count
