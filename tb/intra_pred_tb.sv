@@ -225,6 +225,27 @@ module intra_pred_tb;
   int wb_last_ready [int];
   int present_offset [int];
 
+  // Left store as the interface defines it, the last right-column pixel of each superblock row,
+  // and how many pixels of each block's last column beat were new to it
+  logic [9:0] left_rows [3][128];
+  int column_changed [int];
+
+  function automatic int left_rows_write(input beat_t beat);
+    int plane;
+    int rows;
+    int changed;
+    plane = int'(beat.addr[22:21]);
+    rows = plane == 0 ? 128 : 64;
+    changed = 0;
+    for (int p = 0; p < (4 << beat.addr[19:18]); p++) begin
+      int row;
+      row = (4 * int'(beat.addr[7:0]) + p) % rows;
+      if (left_rows[plane][row] != beat.data[10 * p +: 10]) changed++;
+      left_rows[plane][row] = beat.data[10 * p +: 10];
+    end
+    return changed;
+  endfunction
+
   bit desc_sent = 1'b0;
   bit wb_sent = 1'b0;
   int desc_gap = 0;
@@ -1055,6 +1076,7 @@ module intra_pred_tb;
       last_progress = c;
       beat_log.push_back('{addr: beats[0].addr, cycle: c});
       if (beat_log.size() > 256) void'(beat_log.pop_front());
+      if (beats[0].addr[20]) column_changed[beats[0].block] = left_rows_write(beats[0]);
       if (beats[0].addr[23]) begin
         rec[beats[0].block].wb_cycle = c;
         wb_next = beats[0].block + 1;
@@ -1861,6 +1883,57 @@ module intra_pred_tb;
     end
   endtask
 
+  // The read of the second left group, LeftCol[16..31] of a 32x32 block, is accepted in the
+  // cycle of the last beat's take, so its response comes after the beat has reached the copy and
+  // carries the store's older pixels of LeftCol[24..27]. The DC sum and the smooth block's
+  // LeftCol must keep the beat's pixels. Group 1 is read a cycle after group 0, STALE_READ + 1
+  // cycles after acceptance in these quiet scenes. The residuals span 511 values without clipping,
+  // so that the beat changes the store's pixels.
+  int second_seen [2][2];
+
+  task automatic stale_second_group();
+    int modes [2];
+    modes = '{intra_model_pkg::DC_PRED, intra_model_pkg::SMOOTH_PRED};
+    foreach (second_seen[m, wide]) second_seen[m][wide] = 0;
+    residual_amplitude = 255;
+    foreach (modes[m]) begin
+      for (int wide = 0; wide < 2; wide++) begin
+        for (int offset = 2; offset <= 6; offset++) begin
+          int lag;
+          int changed;
+          segment_t tail[$];
+          quad(0, 32, 32, 32, modes[m], 0, 1'b1);
+          tail.delete();
+          for (int p = 0; p < 32; p += 4) tail.push_back(segment(0, p, 4));
+          tail.push_back(wide ? segment(1, 48, 16) : segment(1, 56, 4));
+          scene_writeback(quad_l, tail, 30);
+          present_offset[quad_t] = offset;
+          scene_run();
+          lag = rec[quad_l].wb_cycle - rec[quad_t].accept_cycle - STALE_READ - 1;
+          changed = column_changed.exists(quad_l) ? column_changed[quad_l] : 0;
+          $display("CASE 32x32 %s, last beat LeftCol[%s], offset %0d: taken %0d cycles after the read of the second left group, %0d pixels new to the left store",
+                   intra_model_pkg::mode_name(modes[m]), wide ? "16..31" : "24..27", offset, lag, changed);
+          if (lag == 0 && changed != 0) second_seen[m][wide]++;
+        end
+      end
+    end
+    residual_amplitude = -1;
+    begin
+      int missing;
+      string text;
+      missing = 0;
+      text = "";
+      foreach (modes[m]) begin
+        text = {text, $sformatf(" | %s %0d %0d", intra_model_pkg::mode_name(modes[m]), second_seen[m][0], second_seen[m][1])};
+        if (second_seen[m][0] == 0) missing++;
+        if (second_seen[m][1] == 0) missing++;
+      end
+      $display("CHECK second left group %s: last beat taken with the read of its group, new pixels, cases by 4- and 16-pixel beat%s; %0d not reached",
+               missing == 0 ? "PASS" : "FAIL", text, missing);
+      if (missing != 0) fail("second left group: the last beat was not taken with the read of its group");
+    end
+  endtask
+
   // R4-4: the only present side's first pixel lands after the block has settled, so the
   // substituted side changes along its whole length
   task automatic tile_edge_cases();
@@ -1993,6 +2066,7 @@ module intra_pred_tb;
     end
 
     stale_sweep();
+    stale_second_group();
     lead_sweep();
   endtask
 
