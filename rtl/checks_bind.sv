@@ -1,5 +1,4 @@
 // Simulation checks bound into the design, not part of the synthesized RTL
-bind edge_prep edge_prep_checks u_edge_prep_checks (.*, .dc_rounding(u_dc.rounding), .above_copy(u_above.copy),
-                                                     .left_copy(u_left.copy));
+bind edge_prep edge_prep_checks u_edge_prep_checks (.*);
 bind regfile_32x46 regfile_checks u_regfile_checks (.*);
 bind clock_gate clock_gate_checks u_clock_gate_checks (.*);

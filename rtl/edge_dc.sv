@@ -29,6 +29,7 @@ module edge_dc
   output logic dc_half,
   output pixel_t dc_value,
   output logic [17:0] total,
+  output logic [8:0] rounding,
   output logic busy
 );
 
@@ -38,7 +39,6 @@ module edge_dc
   logic [2:0] shift_next;
   logic [8:0] rounding_next;
   logic [2:0] shift;
-  logic [8:0] rounding;
   logic by_three;
   logic by_five;
   logic have_edge;

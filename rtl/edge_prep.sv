@@ -606,6 +606,11 @@ module edge_prep
   logic above_received_all;
   logic left_received_all;
 
+  // Raw copies and the DC rounding, read only by the bound checks
+  pixel_t [143:0] above_copy;
+  pixel_t [143:0] left_copy;
+  logic [8:0] dc_rounding;
+
   edge_side #(.LEFT(0)) u_above (
     .clk(clk),
     .reset(reset),
@@ -653,7 +658,8 @@ module edge_prep
     .dc_partial_mask(above_dc_mask),
     .dc_parts(above_dc_parts),
     .written_now(above_written_now),
-    .received_all(above_received_all)
+    .received_all(above_received_all),
+    .copy(above_copy)
   );
 
   edge_side #(.LEFT(1)) u_left (
@@ -703,7 +709,8 @@ module edge_prep
     .dc_partial_mask(left_dc_mask),
     .dc_parts(left_dc_parts),
     .written_now(left_written_now),
-    .received_all(left_received_all)
+    .received_all(left_received_all),
+    .copy(left_copy)
   );
 
   // Step pipeline: issue, window, filter, edge-store write
@@ -1062,6 +1069,7 @@ module edge_prep
     .dc_half(dc_half),
     .dc_value(dc_value),
     .total(dc_total),
+    .rounding(dc_rounding),
     .busy(dc_busy)
   );
 

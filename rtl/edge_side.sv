@@ -58,7 +58,8 @@ module edge_side
   input  logic [3:0] dc_partial_mask,
   output logic [15:0][11:0] dc_parts,
   output logic written_now,
-  output logic received_all
+  output logic received_all,
+  output pixel_t [143:0] copy
 );
 
   localparam int OFFSET = LEFT != 0 ? 2 : 3;
@@ -95,7 +96,6 @@ module edge_side
   end
 
   // Raw copy and the quarters that beats have written
-  pixel_t [COPY-1:0] copy;
   logic [COPY/4-1:0] beat_quarter;
   logic [COPY/4-1:0] response_quarter;
   logic [COPY/4-1:0] response_open;
