@@ -16,9 +16,9 @@ Main is between releases. Release 1.0 stands: tag v1.0, commit 45e0e8f,
 which carries the RTL and layout of commit 05ae2d6. Work towards release 1.1,
 which is to bring the writeback loop within 16 cycles, lands on main step by
 step, each step once the testbench passes on it, with a row in signoff/pending
-for whatever it leaves open. The figures below are those of release 1.0
-unless a row names another commit. Release 1.0 is rebuilt and judged from its
-own checkout:
+for whatever it leaves open. The first table below sets main's figures
+beside those of release 1.0, and the section Release 1.0 gives that release's
+own. Release 1.0 is rebuilt and judged from its own checkout:
 
 ```
 git checkout v1.0        # or commit 45e0e8f
@@ -26,30 +26,38 @@ make signoff SIGNOFF_ARGS=--release
 ```
 
 Main now carries the fifth design of edge preparation (runs records
-wbloop-4 and wbloop-5), with the timing structure of its new paths and an ECO
+wbloop-4 and wbloop-5), with the timing structure of its new paths, an ECO
 stage that repairs the last misses on the routed wires (runs records eco-1
-and closure-1). The figures of main below come from the runs named, on the
-commits given.
+and closure-1), and every signal pin back at its place in the 1.0 abstract
+(runs record footprint-1). The whole run signoff-7 read the layout of commit
+039d658, which later commits leave unchanged; the figures of main below come
+from it unless a row names another run.
 
 | Figure | Main | Release 1.0 |
 |---|---|---|
-| Writeback loop under the descriptor lead of the interface | 16 cycles at most, every bench run (func-s10, commit 774fedf) | not judged |
-| Writeback loop from the last beat, every width and plane | 16 cycles (DR-3, func-s10); 18 and 19 in the directed runs, whose descriptors come with too short a lead | 29 |
-| Testbench | 12 of 12 runs pass, every pixel matches (func-s10) | 10 of 10 pass |
-| Coverage | passes (func-s10) | 100%, 99.8% |
-| Mutants | 83.3% of all against 85% (25 of 30), control passes (func-s10) | 29 of 30 |
-| Setup slack at SS | +10.1 ps by the flow's routed repair on the layout of 774fedf (flow-s10), not yet read by sign-off; on the layout of 828870c sign-off's slack and electrical checks passed (layout-s9) | +26.4 ps |
-| Hold slack at FF | +9.7 ps by the routed repair (flow-s10) | +8.7 ps |
-| Synthesized cells | 117,421 (flow-s10) | 92,885 |
-| Utilization of the frozen outline | 71% (flow-s10) | 61.2% |
-| rtl check | every point proved in 963 s, on the frozen RTL with the edge filter's cure (runs record rtl-proof-1) | 144 points on random cycles, 8,035 s |
+| Whole sign-off | signoff-7: 26 checks pass; the rtl check could not read the RTL (fixed in 74bee81, see below); the loop goal is open; SIGNOFF FAIL | SIGNOFF FAIL under the release bars, goal open |
+| Writeback loop under the descriptor lead of the interface | 16 cycles at most in every bench run (14 to 16 over the 12 runs) | not judged |
+| Writeback loop from the last beat | 16 over every width and plane (DR-3); 18 and 21 in the two directed runs, whose descriptors come with too short a lead on purpose | 29 |
+| Testbench | 12 of 12 runs pass on the RTL and on both netlists, every pixel matches | 10 of 10 pass |
+| Coverage | 99.9% of lines, 99.9% of branches | 100%, 99.8% |
+| Mutants | 26 of 30, 16 of 20 control (runs record mutants-4) | 29 of 30 |
+| Setup slack at SS | +15.5 ps (func), +55.9 ps (shift) | +26.4 ps |
+| Hold slack at FF | +9.3 ps | +8.7 ps |
+| Static drop, VDD and VSS | 2.08%, 1.89% | 2.08%, 1.89% |
+| Power in the workload | 240 mW | 230.6 mW |
+| Synthesized cells | 117,386 by sign-off's count, 117,421 by synthesis | 92,885 |
+| Utilization of the frozen outline | 70.97% | 61.2% |
+| Pins and outline | the abstract equals that of 1.0 (check-pin-map) | |
+| rtl check | not read in signoff-7; see below | 144 points on random cycles, 8,035 s |
 
-Every miss of main stands in signoff/pending. The interface now states the
-lead between a block's descriptor and the last writeback beat that the loop
-figure assumes (Interface of the intra predictor, section Descriptor lead),
-because no design can send a block's first pixels 16 cycles after a beat
-that comes before its own descriptor. Sign-off's loop goal still reads the
-loop from the last beat alone, so it stays open.
+Every miss of main stands in signoff/pending. The interface states the lead
+between a block's descriptor and the last writeback beat that the loop figure
+assumes (Interface of the intra predictor, section Descriptor lead), because
+no design can send a block's first pixels 16 cycles after a beat that comes
+before its own descriptor. Sign-off's loop goal reads the loop from the last
+beat alone, so it stays open. The rtl check of signoff-7 stopped at the bound
+checks' hierarchical references; commit 74bee81 removes them without changing
+the netlist.
 
 ## Release 1.0
 
