@@ -70,3 +70,15 @@ Sign-off's lines::
     coverage lines pass 99.914 % (at least 90), 2314 of 2316 covered; not rtl/edge_prep.sv:786, rtl/edge_prep.sv:787
 
 runs/signoff.csv holds this run's record.
+
+The next whole run
+------------------
+
+Run signoff-8, the same command on a clean checkout of commit 0df5c34 (with
+the rtl check's fix), was stopped after 106 minutes with no verdict, to end
+the working session. By then its mutants check had caught 26 of 30 (16 of 20
+control), and the rtl check had read the RTL and finished its proof step, then
+spent 60 more minutes on the points left to it, at 23.7 GB for the whole run.
+An rtl check run alone beside that run had been stopped by the machine's
+memory limit. The rtl check's verdict on this design is still to come from a
+whole run with nothing beside it.

@@ -48,7 +48,7 @@ from it unless a row names another run.
 | Synthesized cells | 117,386 by sign-off's count, 117,421 by synthesis | 92,885 |
 | Utilization of the frozen outline | 70.97% | 61.2% |
 | Pins and outline | the abstract equals that of 1.0 (check-pin-map) | |
-| rtl check | not read in signoff-7; see below | 144 points on random cycles, 8,035 s |
+| rtl check | not yet judged: signoff-7 could not read the RTL, and signoff-8 (commit 0df5c34, with the fix) was stopped before its verdict | 144 points on random cycles, 8,035 s |
 
 Every miss of main stands in signoff/pending. The interface states the lead
 between a block's descriptor and the last writeback beat that the loop figure
