@@ -8,7 +8,7 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside, with 8 pixel lanes.
 
-![Floorplan of the routed layout of release 1.0: macros by store, the sensor and its keep-out, the units by where their registers sit, and the pins by edge. Drawn by make picture-final at commit 5688b96 from a rebuild of the flow inputs of run release-1](doc/figures/routed.png)
+![Floorplan of the routed layout of main, the candidate for release 1.1: macros by store, the sensor and its keep-out, the units by where their registers sit, and the pins by edge. Drawn by make picture-final at commit 4b60045 in the build folder of the whole run signoff-9; release 1.0's picture is in its tag](doc/figures/routed.png)
 
 ## Between releases
 
