@@ -82,3 +82,5 @@ spent 60 more minutes on the points left to it, at 23.7 GB for the whole run.
 An rtl check run alone beside that run had been stopped by the machine's
 memory limit. The rtl check's verdict on this design is still to come from a
 whole run with nothing beside it.
+Run signoff-9 then gave it, on commit 4b60045 with nothing else running: the
+rtl check passed in 13,698 s (runs record signoff-9).
