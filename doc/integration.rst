@@ -17,12 +17,15 @@ intra predictor), and how the design works in the specification (Intra
 predictor specification). These notes give what the chip's integration needs
 to place, connect, time and test the block.
 
-Figures are read from the routed layout of commit 05ae2d6 and its release
-sign-off run release-1, unless a sentence or table names run signoff-4
-(commit 6364686), the previous whole sign-off run, which the runs record
-describes. The flow's inputs are the same at both commits. From release 1.1
-on, every signal pin stays where the abstract of release 1.0 puts it, so the
-chip can keep the block's placement and its routes to the pins.
+Figures are read from the routed layout of release 1.1 and its whole
+sign-off run signoff-9 (``make signoff`` on a clean checkout of commit
+4b60045), unless a sentence or table names release 1.0 and its release run
+release-1 (commit 05ae2d6). The runs record describes both runs. From release
+1.1 on, every signal pin stays where the abstract of release 1.0 puts it, so
+the chip can keep the block's placement and its routes to the pins: the
+outline, the pins, the macros, the sensor, its keep-out, the power grid and
+the reserved M7 tracks are those of release 1.0, and nothing at the block's
+boundary has moved.
 
 Outline
 -------
@@ -104,7 +107,8 @@ driver or a larger load at the chip is outside what was signed off. In
 release-1 the structure check of sign-off found 26 inputs that the design does
 not read (``apb_pwdata[7:1]``, ``apb_pwdata[31:16]``, ``desc_data[40:39]`` and
 ``desc_data[63]``), all of them listed with their reason in the sign-off
-configuration. They have a pin and nothing behind it.
+configuration. They have a pin and nothing behind it. The structure check of
+signoff-9 found the same 26 listed inputs and nothing unlisted.
 
 Reserved M7 tracks
 ------------------
@@ -131,8 +135,9 @@ Two free tracks lie between two reserved ones. The block's M7 power straps sit
 midway between reserved tracks, so a pair takes 4 of every 14 free tracks, and
 the block's M7 signals use the other 10. The layout check of the routed layout
 (check ``m7_reserved``) found no signal shape on a reserved track among the
-27,614 M7 signal shapes. Its fault case, a copy with one signal wire added on
-the reserved track at x 132.880, fails it as it must.
+48,435 M7 shapes of the 144,952 routed nets in signoff-9. Its fault case, a
+copy with one signal wire added on the reserved track at x 132.880, fails it
+as it must.
 
 The chip may run its buses across the block on the reserved tracks, from
 the north edge to the south edge or part of the way. A chip wire there must be
@@ -149,9 +154,9 @@ ones, and its check fails when any M7 obstruction or pin shape overlaps a
 reserved track or comes closer to it than the M7 spacing. This is the fix of
 DR-12 in the design review (Design review). An abstract that blocked the
 tracks would pass every check of the block and still stop the chip's buses.
-The check (``make check-abstract``) is built and passed in release-1, with the
-1,317 reserved tracks clear and 1,316 M7 obstructions between them, and a
-chip net routed on the reserved track at x 21.136 crossed the block with no
+The check (``make check-abstract``) passed in signoff-9, with the 1,317
+reserved tracks clear and 1,316 M7 obstructions between them, and a chip net
+routed on the reserved track at x 21.136 crossed the block with no
 violation. Its fault case, an abstract with the whole of M7 obstructed,
 failed it.
 
@@ -190,18 +195,18 @@ the project's own check reads from sign-off's voltage files. The chip's own
 grid must therefore bring the M9 pins within its budget less 3%. Sign-off
 computes the drop statically at the typical corner, for the power of the
 workload bench, with each net fed at its 12 M9 pin shapes as ideal sources.
-The worst drop of release-1 lies at register files of the edge store, at
+The worst drop of signoff-9 lies at register files of the edge store, at
 (82.798, 101.424) on VDD (``gen_edge_store[1]``) and at (102.076, 100.656) on
-VSS (``gen_edge_store[3]``).
+VSS (``gen_edge_store[3]``), the same places as in release-1.
 
 ================================== ========= =============================== ========================
-Figure                             Limit     release-1 (05ae2d6)             signoff-4 (6364686)
+Figure                             Limit     signoff-9 (4b60045)             release-1 (05ae2d6)
 ================================== ========= =============================== ========================
 static drop in the block, VDD      3%        2.08% (14.6 mV of 0.70 V)       2.08%
 static drop in the block, VSS      3%        1.89% (13.2 mV)                 1.89%
 drop at the sensor's supply pins   1.5%      VDD 0.32 mV, VSS 0.35 mV        0.05%
                                              (0.05%)
-power in the workload              none      230.6 mW, 189.8 mW of it in     231 mW
+power in the workload              none      240.0 mW, 189.7 mW of it in     230.6 mW
                                              the macros
 ================================== ========= =============================== ========================
 
@@ -223,27 +228,30 @@ sens_clk    sens_clk   20 ns               10 ns        always-on domain
 The tree builder bounds skew to 25 ps, and the SRAMs' and the sensor's clock
 pins are sinks of the register trees like the flops. The port budgets below
 count from the mean clock arrival at the block's registers, midway between
-early and late, and the clocks check of release-1 gives that arrival at each
+early and late, and the clocks check of signoff-9 gives that arrival at each
 corner with the constraints' driving cell on the clock port.
 
 ========= =========== =========== ===========
 Clock     SS (ps)     TT (ps)     FF (ps)
 ========= =========== =========== ===========
-clk       333.9       241.7       188.9
-pclk      149.6       110.8       88.0
-sens_clk  177.8       131.8       104.8
+clk       321.3       234.4       184.3
+pclk      173.8       131.0       105.4
+sens_clk  188.8       138.0       108.8
 ========= =========== =========== ===========
 
 A chip register that talks to the block on clk sees the budgets as given only
 when its own clock arrives about as late as this mean, and any difference
-comes out of the budget or adds to it. The registers on port paths lie close
-to the mean. Sign-off found them at most 6.6 ps (SS), 6.9 ps (TT) and 9.0 ps
-(FF) away from it for clk in release-1, against its limit of 37 ps. The
+comes out of the budget or adds to it. Sign-off found the 462 registers on
+port paths of clk at most 27.9 ps (SS), 26.4 ps (TT) and 25.0 ps (FF) away
+from the mean in signoff-9, against its limit of 37 ps, where release-1 had
+6.6, 6.9 and 9.0 ps. The farthest is a descriptor register of the sequencer
+(``u_sequencer.west_block[20]``, 349.2 ps at SS against the mean of 321.3 ps),
+which is clocked late. The
 boundary Liberty views carry each clock's latency at their corner for the
 chip's tree.
 
 The clock report of the routed layout (``make check-final``, run in the whole
-sign-off of release-1) gives the spread over all register clock pins. It
+sign-off of signoff-9) gives the spread over all register clock pins. It
 takes the late rising arrival from the clock port with the constraints'
 derates, at the flow's two corners, so its figures lie above sign-off's
 mean.
@@ -251,33 +259,39 @@ mean.
 ====== ========= ====== ======== ======== ========= =========
 Corner Clock     Sinks  Min (ps) Max (ps) Mean (ps) Skew (ps)
 ====== ========= ====== ======== ======== ========= =========
-SS     clk       18,753 344.0    382.3    360.1     38.4
-SS     pclk      140    162.3    163.8    163.3     1.5
-SS     sens_clk  84     189.0    191.6    191.2     2.7
-FF     clk       18,753 189.4    213.7    202.3     24.3
-FF     pclk      140    94.3     96.9     95.6      2.6
-FF     sens_clk  84     106.8    111.8    111.1     5.0
+SS     clk       21,938 337.4    372.7    347.1     35.3
+SS     pclk      140    185.0    188.2    187.2     3.2
+SS     sens_clk  84     200.8    203.7    203.3     2.9
+FF     clk       21,938 184.8    222.3    197.5     37.4
+FF     pclk      140    110.8    113.5    112.6     2.7
+FF     sens_clk  84     112.7    117.2    116.1     4.6
 ====== ========= ====== ======== ======== ========= =========
 
-The sinks of clk are 18,719 flops and the 34 SRAMs, whose clock pins lie
-between 8.1 ps before and 3.9 ps after the flops' mean at SS, and between
-8.5 ps before and 9.6 ps after it at FF. The sinks of sens_clk are 83 flops
-and the sensor's clock pin. The spread of clk at SS (38.4 ps) lies above the
-tree builder's 25 ps. The tree itself is balanced to 9.0 ps; the setup repair
-at global routing then moves about 25 ps of it on purpose (it gave one tap
-crossbar register a clock buffer of its own, which sets the latest arrival at
-382.3 ps, and a north-west leaf of ungated registers sets the earliest), and
-the routed wires add about 5 ps (runs record, clock-spread-1). Neither the
-SRAM clock pins nor the port registers set either end. Sign-off counts skew over
-every pair of registers, clock-gate enables included, and read 32.1 ps in
-release-1. It sets no limit on that figure. The worst clock slew at a register
-is 29.3 ps at TT, against sign-off's limit of 60 ps.
+The sinks of clk are 21,904 flops and the 34 SRAMs, whose clock pins lie
+between 1.9 ps before and 25.6 ps after the flops' mean at SS, and between 0.8
+ps before and 24.8 ps after it at FF. The sinks of sens_clk are 83 flops and
+the sensor's clock pin. The spread of clk (35.3 ps at SS) lies above the tree
+builder's 25 ps. A query of the same database at SS (a scratch script, not
+committed) lists every clk sink by arrival: the earliest are pipeline
+registers of pixel lane 3 at 337.4 ps, the latest flops are registers of the
+neighbor stores and descriptor registers of the sequencer at 368.6 ps (the
+latter are port registers of ``desc_data``), and two line-buffer SRAMs
+(``line_bank[0].slice[2]`` at 372.7 ps and ``line_bank[1].slice[0]`` at 371.9
+ps) come after every flop. The flops alone therefore spread over 31.2 ps, and
+those two SRAM clock pins add 4.1 ps. Release 1.0's layout spread over 38.4
+ps, of which about 25 ps was skew that the setup repair at global routing
+spent on purpose (runs record, clock-spread-1); the cause of 1.1's spread was
+not traced stage by stage. Sign-off counts skew over every pair of registers,
+clock-gate enables included, read 37.8 ps in signoff-9, and sets no limit on
+that figure. The worst clock slew at a register is 27.3 ps at TT, against
+sign-off's limit of 60 ps.
 
 The views' own clock reports (build/views/reports) count from the block's
-clock pins without the driving cell, at all three corners. In release-1 they
-put the mean arrival of clk at 328.1 ps (SS), 241.7 ps (TT) and 191.2 ps (FF),
-of pclk at 140.1, 106.7 and 86.8 ps, and of sens_clk at 158.8, 122.4 and
-100.1 ps.
+clock pins without the driving cell, at all three corners. In signoff-9 they
+put the mean arrival of clk at 319.1 ps (SS), 235.4 ps (TT) and 187.2 ps
+(FF), of pclk at 160.8, 124.8 and 102.9 ps, and of sens_clk at 176.6, 131.8
+and 106.1 ps. The latest clk sink is a line-buffer SRAM at every corner,
+25.6 ps (SS), 25.4 ps (TT) and 24.8 ps (FF) after the flops' mean.
 
 Resets
 ------
@@ -350,26 +364,30 @@ the functional mode, and every port has 0 to 2.0 ns in the shift mode.
 Sign-off fails the SDC if a minimum lies above the first number or a maximum
 below the second.
 
-The worst setup path of the functional mode starts at a port. It runs from
-``wb_data[3]`` into the writeback input register
-(``u_neighbor_stores.beat_data[3]``) in release-1, with 26.4 ps to spare, so
-the writeback inputs have little beyond their 370 ps. The worst setup path of
-the shift mode is the alarm wire inside the block (see Sensor).
+The worst setup path of the functional mode lies inside the block in
+signoff-9. It runs from the left store's read register
+(``u_neighbor_stores.left_rdata[31]``) into the DC sum of edge preparation
+(``u_edge_prep.u_left.dc_parts[59]``) with 15.5 ps to spare. The worst
+output path leaves 104.8 ps at SS (``pix_data[109]``). In release-1 the worst
+path ran from ``wb_data[3]`` into the writeback input register with 26.4 ps
+to spare. The worst setup path of the shift mode is the alarm wire inside the
+block (see Sensor).
 
 ================================= ========= ============= =============
-Slack                             Corner    release-1     signoff-4
+Slack                             Corner    signoff-9     release-1
 ================================= ========= ============= =============
-setup, functional                 SS        +26.4 ps      +26.4 ps
-setup, shift                      SS        +55.0 ps      not recorded
-hold                              FF        +8.7 ps       +8.7 ps
+setup, functional                 SS        +15.5 ps      +26.4 ps
+setup, shift                      SS        +55.9 ps      +55.0 ps
+hold                              FF        +9.3 ps       +8.7 ps
 ================================= ========= ============= =============
 
-The record of signoff-4 does not give its shift slack.
+The worst hold path of signoff-9 is a scan path inside the lane array's tap
+crossbar (``left_last[0]`` to the scan input of ``tap_far[53]``).
 
 Scan
 ----
 
-Every register of the block is a scan flop, 18,942 in all, with no lockup
+Every register of the block is a scan flop, 22,127 in all, with no lockup
 latch and no falling-edge flop. ``scan_en`` selects the scan input of every
 flop and opens the clock gates through their test enable. ``scan_mode`` lets
 the synchronized resets follow the reset ports. Both must be 0 in functional
@@ -387,41 +405,44 @@ netlist finds the same.
 ===== ========= ===== ============ ============= =========
 Chain Clock     Flops scan_in x    scan_out x    Inverting
 ===== ========= ===== ============ ============= =========
-0     clk       1,039 7.116        9.900         yes
-1     clk       1,040 19.884       22.092        no
-2     clk       1,040 26.892       33.420        no
-3     clk       1,040 43.308       47.340        no
-4     clk       1,040 48.780       57.516        no
-5     clk       1,040 60.492       65.004        no
-6     clk       1,040 65.772       72.972        no
-7     clk       1,040 75.468       81.900        no
-8     clk       1,040 84.204       90.540        no
-9     clk       1,040 92.940       98.604        no
-10    clk       1,040 105.612      111.660       no
-11    clk       1,040 113.484      122.412       no
-12    clk       1,040 136.332      188.748       no
-13    clk       1,040 154.668      165.228       no
-14    clk       1,040 178.764      203.628       no
-15    clk       1,040 190.188      208.044       no
-16    clk       1,040 205.836      222.156       no
-17    clk       1,040 225.708      239.148       no
+0     clk       1,216 7.116        9.900         no
+1     clk       1,217 19.884       22.092        yes
+2     clk       1,217 26.892       33.420        yes
+3     clk       1,217 43.308       47.340        yes
+4     clk       1,217 48.780       57.516        yes
+5     clk       1,217 60.492       65.004        yes
+6     clk       1,217 65.772       72.972        yes
+7     clk       1,217 75.468       81.900        yes
+8     clk       1,217 84.204       90.540        yes
+9     clk       1,216 92.940       98.604        no
+10    clk       1,217 105.612      111.660       yes
+11    clk       1,217 113.484      122.412       yes
+12    clk       1,217 136.332      188.748       yes
+13    clk       1,217 154.668      165.228       yes
+14    clk       1,217 178.764      203.628       yes
+15    clk       1,217 190.188      208.044       yes
+16    clk       1,217 205.836      222.156       yes
+17    clk       1,217 225.708      239.148       yes
 18    pclk      140   8.652        12.108        no
 19    sens_clk  83    10.956       30.924        yes
 ===== ========= ===== ============ ============= =========
 
-A full load takes 1,040 shift cycles, which is 10.4 us at the 10 ns shift
+A full load takes 1,217 shift cycles, which is 12.17 us at the 10 ns shift
 clock. Each flop passes its inverted output on, so a chain with an odd number
-of flops inverts. Chains 0 and 19 do, so the tester must expect the inverse
-of their input stream at their ``scan_out``.
+of flops inverts. In release 1.1 every chain of 1,217 flops and chain 19
+invert, and chains 0, 9 and 18 do not, so the tester must expect the inverse
+of the input stream at the ``scan_out`` of an inverting chain. The count, and
+with it the inversion, changes with each layout; the stitch log and the scan
+trace give them.
 
 The shift SDC times every chain at 10 ns with 2.0 ns (20%) of input and output
 delay on the scan ports, against the clock of the chain's domain, and holds
 the functional ports to the same budget against their interface's clock. The
 scan shift simulation (tests/scan_shift) shifts a random stream through all
-20 chains of the routed layout's netlist. In release-1 it ran 1,104 shift
+20 chains of the routed layout's netlist. In signoff-9 it ran 1,281 shift
 cycles, no known bit left a chain before the chain was full, and every bit
-after that came out as expected (64 or 65 bits on each chain of clk, 964 on
-chain 18 and 1,021 on chain 19). With the scan input of chain 5's middle flop
+after that came out as expected (64 or 65 bits on each chain of clk, 1,141 on
+chain 18 and 1,198 on chain 19). With the scan input of chain 5's middle flop
 tied low, it fails chain 5 alone, as it must. Sign-off times two modes,
 functional and shift. No capture mode is constrained, and the simulation runs
 no capture cycles.
@@ -450,19 +471,20 @@ Figure                                       Limit     Measured
 ============================================ ========= ====================================
 first cycle without lane group issue         3 cycles
 first cycle without filter-intra cell issue  4 cycles
-alarm to stall at the ports                  4 cycles  4 cycles (release-1)
+alarm to stall at the ports                  4 cycles  3 cycles (signoff-9), 4 (release-1)
 minimum alarm width                          2 cycles
-wire from the alarm pin to the first stage   100 ps    met with 55.0 ps to spare (release-1)
+wire from the alarm pin to the first stage   100 ps    met with 55.9 ps to spare (signoff-9)
 ============================================ ========= ====================================
 
 Cycles are clk cycles, counted from the first edge after the alarm rises. The
 stall at the ports is the bench's ``alarm_stall_cycles``, the cycle of the
 first missing group at ``pix_*`` less the 9 cycles of the issue pipeline, so
-reconstruction sees the first missing group at most 13 cycles after the
-alarm. In release-1 it was 4 cycles in the RTL bench and in sign-off's
-gate-level runs of the synthesized and the routed netlist, from each of their
-four start states. The wire's slack of 55.0 ps is that of SS, and TT and FF
-leave 65.8 ps and 69.5 ps. STATUS.ALARM is set from the synchronized alarm.
+reconstruction sees the first missing group at most 13 cycles after the alarm.
+In signoff-9 it was 3 cycles in the RTL bench, and sign-off's gate-level runs
+of the synthesized and the routed netlist passed the alarm test from each of
+their four start states (4 cycles in release-1). The wire's slack of 55.9 ps
+is that of SS, and TT and FF leave 65.8 ps and 69.5 ps. STATUS.ALARM is set
+from the synchronized alarm.
 
 The sensor's views are written by the project and were not characterized. Its
 LEF gives the outline, the pins and obstructions over M1 to M4. Its Liberty
@@ -482,10 +504,11 @@ stage alone (its database build/final/6_final.odb, with the GDS and the SPEF
 beside it), the two SDCs and the sensor's views. It never rebuilds the
 layout. The step is content stamped like the flow's stages, so it reruns only
 when one of these changes. The abstract and the boundary Liberty are also
-committed under views/, and a rebuild must reproduce them. In release-1 the
+committed under views/, and a rebuild must reproduce them. In signoff-9 the
 rebuilt check of sign-off compared the committed views with the rebuilt ones
-and found the abstract identical and no entry of the SS, TT or FF Liberty
-different.
+and passed all four (the abstract and the SS, TT and FF Liberty). The
+abstract of 1.1 is byte for byte that of 1.0 (runs record footprint-1), and
+the pin map check found all 559 signal pins at their 1.0 shape.
 
 ======================================= ================================================
 View                                    Content
@@ -512,9 +535,10 @@ the chip's own drivers count once. Its clock pins carry the latency of their
 trees at that corner. Its check compares, for every port, the setup and hold
 requirement of the input paths and the clock-to-output delay of the output
 paths with the flat routed timing at the same corner, within 2% or 2 ps,
-whichever is larger. In release-1 all 1,050 values agreed at every corner,
-the largest difference being 0.79 ps at SS, and its fault case, a model with
-the setup of ``desc_valid`` moved by 10 ps, failed it.
+whichever is larger. In signoff-9 all 1,050 values agreed at every corner,
+the largest difference being 1.15 ps (clock to ``pix_data[63]`` at SS), and
+its fault case, a model with the setup of ``desc_valid`` moved by 10 ps,
+failed it.
 
 Estimates and open items
 ------------------------
@@ -527,43 +551,47 @@ Some figures rest on estimates:
 * The sensor's views are the project's own and give the same numbers at every
   corner.
 * One set of RC rules serves every corner, so the SPEF of each extraction
-  corner has the same wire capacitance (147.5 pF at SS, TT and FF in
-  release-1).
+  corner has the same wire capacitance (206.7 pF at SS, TT and FF in
+  signoff-9; 147.5 pF in release-1).
 * The SRAMs' and the sensor's power is only what their Liberty states, so the
   power and the drop are estimates. The drop is static, and dynamic drop and
   current density were not judged.
-* The DRC deck ran on 89 of the die's 442 windows of 10 um in release-1, as
+* The DRC deck ran on 89 of the die's 442 windows of 10 um in signoff-9, as
   sign-off draws them. The rest of the die was not checked. Inside those
-  windows, 83,643 markers of 13 rules that stock blocks also break were not
-  judged.
+  windows, 92,172 markers of 14 rules that stock blocks also break were not
+  judged (83,643 of 13 rules in release-1).
 * LVS traced the GDS's metal and vias to the cells' pins and extracted no
   device, with the SRAMs and the sensor as black boxes.
 * The clock report reads one SPEF for both of its corners.
 
 Still open:
 
-* Run release-1 ended in SIGNOFF FAIL with 29 checks passed, the goals check
-  failed, and the frozen, antenna, levels and faults checks not applicable.
-  The goals check fails on the writeback loop alone. The loop is the one row
-  of the pending list, which sign-off quotes, but a release run fails on it.
-  Every own check of the run and of the views passed, and each of their fault
-  cases failed as it must.
-* The writeback loop takes 29 cycles against the specification's 16, the
-  worst over every block width and plane. The specification (section
-  Writeback loop) explains it.
-* The rtl check passed, but 144 of its 59,377 compare points rest on 64
-  random runs of 20,000 cycles rather than a proof (registers of the edge
-  filter in edge preparation, such as ``u_edge_prep.u_above_filter.base``).
-  The rtl and equivalence checks compare the design with ``scan_en`` and
-  ``scan_mode`` at 0 and leave out the scan outputs, so only the scan shift
-  simulation exercises the chains.
+* Release 1.1 is not made yet. The whole run signoff-9 on commit 4b60045
+  ended in SIGNOFF OPEN with 28 checks passed, the goals check open on the
+  writeback loop alone, and the frozen, antenna, levels, faults and record
+  checks not applicable (the record was written, not compared). Every own
+  check passed and each of their fault cases failed as it must. A release
+  run, which allows no open item, fails on the loop row, as release-1 did.
+* The writeback loop's goal reads 21 cycles from the last writeback beat,
+  against the specification's 16. Under the lead between a descriptor and the
+  last beat that the interface states (Interface of the intra predictor,
+  section Descriptor lead), the bench measures 14 to 16 cycles over its 12
+  runs; the 21 comes from a directed case whose descriptors come too soon
+  after the beat on purpose. Release 1.0 took 29 cycles.
+* The rtl check passed in signoff-9 (13,698 s), but 34 of its 68,986 compare
+  points rest on 64 random runs of 20,000 cycles rather than a proof
+  (registers of the DC sum in edge preparation, such as
+  ``u_edge_prep.u_dc.above_tail[10]``; 144 points in release-1). The rtl and
+  equivalence checks compare the design with ``scan_en`` and ``scan_mode`` at
+  0 and leave out the scan outputs, so only the scan shift simulation
+  exercises the chains.
 * The coupling of chip wires on the reserved M7 tracks to the block's wires is
   not in the block's timing (see Reserved M7 tracks).
-* Hold at FF has 8.7 ps of slack in release-1, which leaves little for the
-  chip's flat timing.
-* Four mutants of sign-off's mutants check survive the testbench (19, 95, 101
-  and 109, 29 of 30 and 17 of 20 control caught in release-1). None changes a
-  port. Mutant 19, a clock gate held open by its test enable, is caught by the
-  project's clock gate check, which runs beside sign-off and was added after
-  release-1. The runs record (mutants-3) gives the reasons for the other
-  three. They do not change the layout.
+* Hold at FF has 9.3 ps of slack in signoff-9, which leaves little for the
+  chip's flat timing, and the registers on the descriptor ports are clocked
+  up to 27.9 ps after the mean arrival (see Clocks).
+* Four mutants of sign-off's mutants check survive the testbench in
+  signoff-9 (0, 2, 20 and 26; 26 of 30 and 16 of 20 control caught, runs
+  record mutants-4). None changes a port. Mutant 20 holds a clock gate's test
+  enable at 1; the project's clock gate check catches that fault on the RTL,
+  but the mutant runs simulate a netlist without the bound checks.
