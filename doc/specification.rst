@@ -928,7 +928,9 @@ Total                                  117,421    22,127 25,346.1
 
 The edge store's wrappers grow by the forward of a word read at the edge at
 which it is written. On the frozen outline the design reaches 71% utilization
-in the flow's final report (run flow-s10), against 61.2% for the frozen RTL.
+in the flow's final report (run flow-s10), and 70.97% of the core with
+138,668 placed cells in the layout check of the whole run signoff-9 (commit
+4b60045), against 61.2% for the frozen RTL.
 
 With 8 lanes an east group holds two lane groups. The output writer sends it
 once its second lane group is done, so the second lane group of a group

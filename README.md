@@ -29,13 +29,15 @@ Main now carries the fifth design of edge preparation (runs records
 wbloop-4 and wbloop-5), with the timing structure of its new paths, an ECO
 stage that repairs the last misses on the routed wires (runs records eco-1
 and closure-1), and every signal pin back at its place in the 1.0 abstract
-(runs record footprint-1). The whole run signoff-7 read the layout of commit
-039d658, which later commits leave unchanged; the figures of main below come
-from it unless a row names another run.
+(runs record footprint-1). The figures of main below come from the whole run
+signoff-9, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of
+commit 4b60045 (runs record signoff-9), unless a row names another run. Later
+commits change only documents and runs records.
 
 | Figure | Main | Release 1.0 |
 |---|---|---|
-| Whole sign-off | signoff-7: 26 checks pass; the rtl check could not read the RTL (fixed in 74bee81, see below); the loop goal is open; SIGNOFF FAIL | SIGNOFF FAIL under the release bars, goal open |
+| Whole sign-off | signoff-9: 28 checks pass, the lock compared; the loop goal is open; SIGNOFF OPEN | SIGNOFF FAIL under the release bars, goal open |
+| Release run | not yet made for 1.1 | release-1 |
 | Writeback loop under the descriptor lead of the interface | 16 cycles at most in every bench run (14 to 16 over the 12 runs) | not judged |
 | Writeback loop from the last beat | 16 over every width and plane (DR-3); 18 and 21 in the two directed runs, whose descriptors come with too short a lead on purpose | 29 |
 | Testbench | 12 of 12 runs pass on the RTL and on both netlists, every pixel matches | 10 of 10 pass |
@@ -43,21 +45,26 @@ from it unless a row names another run.
 | Mutants | 26 of 30, 16 of 20 control (runs record mutants-4) | 29 of 30 |
 | Setup slack at SS | +15.5 ps (func), +55.9 ps (shift) | +26.4 ps |
 | Hold slack at FF | +9.3 ps | +8.7 ps |
+| Port registers of clk from the mean clock arrival | 27.9 ps at SS (at most 37) | 6.6 ps |
 | Static drop, VDD and VSS | 2.08%, 1.89% | 2.08%, 1.89% |
-| Power in the workload | 240 mW | 230.6 mW |
+| Power in the workload | 240.0 mW | 230.6 mW |
+| Alarm to stall at the ports | 3 cycles | 4 |
+| 32x32 filter intra | 98 cycles | 114 |
 | Synthesized cells | 117,386 by sign-off's count, 117,421 by synthesis | 92,885 |
-| Utilization of the frozen outline | 70.97% | 61.2% |
+| Utilization of the frozen outline | 70.97% (138,668 placed cells) | 61.2% |
 | Pins and outline | the abstract equals that of 1.0 (check-pin-map) | |
-| rtl check | not yet judged: signoff-7 could not read the RTL, and signoff-8 (commit 0df5c34, with the fix) was stopped before its verdict | 144 points on random cycles, 8,035 s |
+| rtl check | passes in 13,698 s; 34 of 68,986 points (the DC sum's two tail products) rest on random cycles | passes in 8,035 s; 144 of 59,377 points on random cycles |
 
 Every miss of main stands in signoff/pending. The interface states the lead
 between a block's descriptor and the last writeback beat that the loop figure
 assumes (Interface of the intra predictor, section Descriptor lead), because
 no design can send a block's first pixels 16 cycles after a beat that comes
 before its own descriptor. Sign-off's loop goal reads the loop from the last
-beat alone, so it stays open. The rtl check of signoff-7 stopped at the bound
-checks' hierarchical references; commit 74bee81 removes them without changing
-the netlist.
+beat alone, so it stays open, and a release run, which allows no open item,
+fails on it as release-1 did. The release run of 1.1, the tag and the
+integration notes' last figures from that run are still to come; a whole run
+takes about 4 hours on this machine, most of it in the rtl check's random
+runs. doc/integration.rst already gives the 1.1 figures of signoff-9.
 
 ## Release 1.0
 
