@@ -18,8 +18,9 @@ module clock_gate_checks (
     started <= 1'b1;
   end
 
-  // Sampled at the falling edge, the gated clock still shows the high phase
+  // Sampled at the falling edge, the gated clock still shows the high phase; the
+  // message prints the sampled values, since both have changed by the time it runs
   gate_follows_enable: assert property (@(negedge clk) started |-> gated_clk === open_now)
-    else $error("clock_gate: gated clock %b in a cycle whose enable was %b", gated_clk, open_now);
+    else $error("clock_gate: gated clock %b in a cycle whose enable was %b", $sampled(gated_clk), $sampled(open_now));
 
 endmodule
