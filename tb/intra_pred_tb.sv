@@ -226,7 +226,9 @@ module intra_pred_tb;
   int present_offset [int];
 
   // Left store as the interface defines it, the last right-column pixel of each superblock row,
-  // and how many pixels of each block's last column beat were new to it
+  // and how many pixels of each block's last column beat were new to it. A core reset leaves the
+  // store without valid pixels (Interface of the intra predictor, section Clocks and resets), so
+  // the model forgets its rows and every pixel written after the reset counts as new.
   logic [9:0] left_rows [3][128];
   int column_changed [int];
 
@@ -240,7 +242,7 @@ module intra_pred_tb;
     for (int p = 0; p < (4 << beat.addr[19:18]); p++) begin
       int row;
       row = (4 * int'(beat.addr[7:0]) + p) % rows;
-      if (left_rows[plane][row] != beat.data[10 * p +: 10]) changed++;
+      if (left_rows[plane][row] !== beat.data[10 * p +: 10]) changed++;
       left_rows[plane][row] = beat.data[10 * p +: 10];
     end
     return changed;
@@ -993,6 +995,7 @@ module intra_pred_tb;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
       rst_low_steps = 0;
+      foreach (left_rows[plane, row]) left_rows[plane][row] = 'x;
       flush_core();
       return;
     end
