@@ -44,3 +44,4 @@ flow-s11,039d658,flow to GDS with the routed repair and the 1.0 pin map,8,117421
 signoff-7,5f66586,whole sign-off (rtl check failed to read the RTL; loop goal open),8,117386,15.5,,9.3,,0,19708,70.97
 signoff-8,0df5c34,whole sign-off (stopped before its verdict; mutants 26 of 30),8,,,,,,,,
 signoff-9,4b60045,whole sign-off (SIGNOFF OPEN; only the loop goal open; rtl check 13698 s),8,117386,15.5,,9.3,,0,19708,70.97
+func-s12,9059d31,function checks (lock design bench coverage mutants) after the bench and clock gate check edits: 26 of 30 mutants (16 of 20 control); coverage 99.9% and 99.9%,8,,,,,,,,

@@ -32,7 +32,10 @@ and closure-1), and every signal pin back at its place in the 1.0 abstract
 (runs record footprint-1). The figures of main below come from the whole run
 signoff-9, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of
 commit 4b60045 (runs record signoff-9), unless a row names another run. Later
-commits change only documents and runs records.
+commits change documents, runs records, the clock gate check's message and
+the left-store model of one bench case; the netlist and layout are unchanged,
+and sign-off's function checks on commit 9059d31 (run func-s12: lock, design,
+bench, coverage and mutants) gave the same figures as signoff-9.
 
 | Figure | Main | Release 1.0 |
 |---|---|---|
