@@ -555,12 +555,14 @@ at n = 3, and the following faults.
        test wbloop_hold sweeps the acceptance of 16 x 16 V_PRED, D67_PRED,
        DC_PRED and filter-intra blocks from 1 cycle after to 10 cycles before
        the last beat (commits 4bce22e and 774fedf, every loop within the
-       rule in run func-s10). The 64 x 64 DC and 32 x 32 filter-intra blocks
-       are not swept, and the first pass still starts from edge preparation,
-       not from the queue. The 8 x 8 D67_PRED miss was a write register
-       behind the filter, removed in commit ed5ff83. A 32 x 32 filter-intra
-       block whose last beat lands at the start of its edge takes 17 cycles
-       in a scratch sweep and has no bench case
+       rule in run func-s10). The first pass still starts from edge
+       preparation, not from the queue. The 8 x 8 D67_PRED miss was a write
+       register behind the filter, removed in commit ed5ff83. Run
+       lead-sweep-1 (test ``lead_large``, not one of sign-off's bench runs)
+       sweeps larger blocks at leads of 10 to 24 cycles: 64 x 64 DC, 32 x 32
+       V_PRED and D67_PRED, and 8 and 16 wide filter-intra blocks stay within
+       16, but 32 x 32 filter-intra blocks take 17 to 18 cycles and 64 x 64
+       smooth and Paeth blocks up to 22, both open with the loop goal
    * - R4-3
      - The corner-store load of a superblock origin reads left-store rows
        that a late beat of the previous superblock's last block has not yet

@@ -20,7 +20,9 @@ to place, connect, time and test the block.
 Figures are read from the routed layout of release 1.1 and its whole
 sign-off run signoff-9 (``make signoff`` on a clean checkout of commit
 4b60045), unless a sentence or table names release 1.0 and its release run
-release-1 (commit 05ae2d6). The runs record describes both runs. From release
+release-1 (commit 05ae2d6). The release run of 1.1, release-2 on a clean
+checkout of commit 9f27bec, rebuilt the same layout, and its record check
+found the figures that signoff-9 recorded. The runs record describes both runs. From release
 1.1 on, every signal pin stays where the abstract of release 1.0 puts it, so
 the chip can keep the block's placement and its routes to the pins: the
 outline, the pins, the macros, the sensor, its keep-out, the power grid and
@@ -566,18 +568,28 @@ Some figures rest on estimates:
 
 Still open:
 
-* Release 1.1 is not made yet. The whole run signoff-9 on commit 4b60045
+* Release 1.1 is not signed off. The whole run signoff-9 on commit 4b60045
   ended in SIGNOFF OPEN with 28 checks passed, the goals check open on the
   writeback loop alone, and the frozen, antenna, levels, faults and record
   checks not applicable (the record was written, not compared). Every own
-  check passed and each of their fault cases failed as it must. A release
-  run, which allows no open item, fails on the loop row, as release-1 did.
+  check passed and each of their fault cases failed as it must. The release
+  run release-2, which allows no open item, ended in SIGNOFF FAIL on the
+  loop row alone (runs record release-2).
 * The writeback loop's goal reads 21 cycles from the last writeback beat,
   against the specification's 16. Under the lead between a descriptor and the
   last beat that the interface states (Interface of the intra predictor,
   section Descriptor lead), the bench measures 14 to 16 cycles over its 12
   runs; the 21 comes from a directed case whose descriptors come too soon
   after the beat on purpose. Release 1.0 took 29 cycles.
+* Two kinds of block miss the 16 cycles even under that lead (runs record
+  lead-sweep-1, not one of sign-off's bench runs): a 32 x 32 filter-intra
+  block takes 17 to 18 cycles after the last beat at every lead, and a
+  64 x 64 smooth or Paeth block takes up to 22 when the last beat lands on
+  its left column 10 to 18 cycles after its descriptor, or on its above row
+  10 to 14 cycles after it. With the descriptor 20 or more cycles before the
+  last beat, the sweep's 64 x 64 blocks took 13 to 15 cycles, but it held one
+  pattern of neighbor beats, so that is no bound; the filter-intra figure
+  held at every lead that it tried (10 to 24 cycles).
 * The rtl check passed in signoff-9 (13,698 s), but 34 of its 68,986 compare
   points rest on 64 random runs of 20,000 cycles rather than a proof
   (registers of the DC sum in edge preparation, such as
@@ -590,8 +602,12 @@ Still open:
 * Hold at FF has 9.3 ps of slack in signoff-9, which leaves little for the
   chip's flat timing, and the registers on the descriptor ports are clocked
   up to 27.9 ps after the mean arrival (see Clocks).
-* Four mutants of sign-off's mutants check survive the testbench in
-  signoff-9 (0, 2, 20 and 26; 26 of 30 and 16 of 20 control caught, runs
-  record mutants-4). None changes a port. Mutant 20 holds a clock gate's test
-  enable at 1; the project's clock gate check catches that fault on the RTL,
-  but the mutant runs simulate a netlist without the bound checks.
+* Eight mutants of sign-off's mutants check survive the testbench in
+  signoff-9 and release-2. Of the whole draw (26 of 30 caught, runs record
+  mutants-4), 0 and 2 change no port by a reading of the RTL, not a proof,
+  20 holds a clock gate's test enable at 1, which the project's clock gate
+  check catches on the RTL but the mutant runs, simulating a netlist without
+  the bound checks, do not, and 26 may change only when a later group
+  leaves, which was not argued in full. Of the control draw (16 of 20
+  caught), 90, 103, 104 and 105, four registers of edge preparation, had not
+  been examined by any record at the release run's commit.

@@ -209,6 +209,13 @@ the following one with ``wb_ready`` low. Reconstruction that writes back in a
 dense stream should therefore send the next descriptor before the stream, or
 leave 10 quiet cycles between the descriptor and the last beat.
 
+Release 1.1 does not keep the 16-cycle bound for every block. A 32 x 32
+filter-intra block takes 17 to 18 cycles at every lead, and a 64 x 64 smooth
+or Paeth block whose last beat lands inside the first pass of its edge
+preparation takes up to 22 (runs record lead-sweep-1). The integration notes
+list both (Integration of the intra predictor, section Estimates and open
+items).
+
 Predicted pixels
 ----------------
 

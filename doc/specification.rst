@@ -797,6 +797,23 @@ writeback stream, because its reads still wait for free store cycles, and
 every loop over 16 of the bench runs but the two D67_PRED blocks is of that
 kind. We built neither change.
 
+On the RTL of release 1.1 (commit 9f27bec) the 8 x 8 D67_PRED miss is gone
+(write register removed, design review finding R4-2), and every loop of the
+12 bench runs is within 16 cycles under the rule. Run lead-sweep-1 sweeps the
+lead of larger blocks from 10 to 24 cycles (test ``lead_large``, not one of
+the bench runs of sign-off). A 32 x 32 filter-intra block takes 17 to 18
+cycles after the last beat at every lead, the second miss above. A 64 x 64
+smooth or Paeth block takes 21 to 22 cycles when the last beat lands on its
+left column with a lead of 10 to 18 cycles, or on its above row with a lead
+of 10 to 14, and 13 to 15 at longer leads. Traces of one block of each kind
+(runs record lead-sweep-1) show the cause. The filter-intra block redoes
+every step of its edge, five, written in cycles 5 to 9 after the beat, and
+its engine starts after the last and reaches the port 9 cycles later. The
+64 x 64 block's first pass was not yet ready when the neighbor's beats came,
+so its first group waited for the whole redone pass (nine cycles of steps),
+where at a longer lead it issued while the later steps were redone; the
+derivation of L above does not count that wait. Both stay open with the loop goal.
+
 Floorplan
 ---------
 

@@ -45,3 +45,5 @@ signoff-7,5f66586,whole sign-off (rtl check failed to read the RTL; loop goal op
 signoff-8,0df5c34,whole sign-off (stopped before its verdict; mutants 26 of 30),8,,,,,,,,
 signoff-9,4b60045,whole sign-off (SIGNOFF OPEN; only the loop goal open; rtl check 13698 s),8,117386,15.5,,9.3,,0,19708,70.97
 func-s12,9059d31,function checks (lock design bench coverage mutants) after the bench and clock gate check edits: 26 of 30 mutants (16 of 20 control); coverage 99.9% and 99.9%,8,,,,,,,,
+lead-sweep-1,9f27bec,descriptor lead sweep of larger blocks outside sign-off (test lead_large): 32x32 filter intra 18 cycles and 64x64 smooth and Paeth 22 under the lead; listed miss,8,,,,,,,,
+release-2,9f27bec,release run (SIGNOFF FAIL under the release bars on the loop goal alone; record equal to signoff-9; rtl check 11177 s),8,117386,15.5,,9.3,,0,19708,70.97

@@ -8,124 +8,110 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside, with 8 pixel lanes.
 
-![Floorplan of the routed layout of main, the candidate for release 1.1: macros by store, the sensor and its keep-out, the units by where their registers sit, and the pins by edge. Drawn by make picture-final at commit 4b60045 in the build folder of the whole run signoff-9; release 1.0's picture is in its tag](doc/figures/routed.png)
+![Floorplan of the routed layout of release 1.1: macros by store, the sensor and its keep-out, the units by where their registers sit, and the pins by edge. Drawn by make picture-final at commit 4b60045 in the build folder of the whole run signoff-9, whose layout the release run release-2 rebuilt; release 1.0's picture is in its tag](doc/figures/routed.png)
 
-## Between releases
+## Release 1.1
 
-Main is between releases. Release 1.0 stands: tag v1.0, commit 45e0e8f,
-which carries the RTL and layout of commit 05ae2d6. Work towards release 1.1,
-which is to bring the writeback loop within 16 cycles, lands on main step by
-step, each step once the testbench passes on it, with a row in signoff/pending
-for whatever it leaves open. The first table below sets main's figures
-beside those of release 1.0, and the section Release 1.0 gives that release's
-own. Release 1.0 is rebuilt and judged from its own checkout:
+This is release 1.1, tag v1.1. The block is not signed off. It brings the
+writeback loop from 29 cycles to 21 from the last writeback beat, and to 16
+for every block of the bench runs under the descriptor lead that the
+interface states, with the fifth design of edge preparation (runs records
+wbloop-4 and wbloop-5). The outline, the pin map, the macros, the sensor, its
+keep-out, the power grid and the reserved M7 tracks are those of release 1.0,
+so the chip keeps the block's placement (runs record footprint-1). The
+layout is routed to GDS with its hand-off views: the GDS, the routed
+netlists, SPEF, the SDC of each mode, an abstract that keeps the reserved M7
+tracks free, a boundary Liberty view for SS, TT and FF, and the sensor's
+views (`make views`).
+
+Every target of the specification is met but the writeback loop, the one row
+of signoff/pending. The whole run on a clean checkout ends in SIGNOFF OPEN on
+that row; the release run, whose bars allow no open item, ends in SIGNOFF
+FAIL on it alone:
+
+```
+SIGNOFF OPEN intra_pred (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF FAIL intra_pred (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+```
+
+The first line is the whole run signoff-9, `make signoff SIGNOFF_ARGS="--record -j 8"`
+on a clean checkout of commit 4b60045; the second is the release run
+release-2, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+commit 9f27bec. Between the two commits only documents, runs records, the
+message of the clock gate check and one bench case's model of the left store
+changed; the netlist and the layout are the same, and the release run's
+record check found its figures equal to those that signoff-9 recorded. The
+release commit adds only documents, runs records and the reason of the
+pending row to commit 9f27bec. Release 1.1 is made with the loop open under the fallback that its plan
+allowed: every other check passes, and the loop is shorter than release
+1.0's 29 cycles.
+
+## Targets and results
+
+Figures of release 1.1 come from the release run release-2 on commit
+9f27bec unless the row names another run; those of release 1.0 from its
+release run release-1 on commit 05ae2d6.
+
+| Target | Limit | Release 1.1 | Status | Release 1.0 |
+|---|---|---|---|---|
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | 29 checks pass; goals fails on the writeback loop; SIGNOFF FAIL under the release bars (SIGNOFF OPEN in signoff-9) | open | 29 checks pass, goals open; SIGNOFF FAIL under the release bars |
+| Writeback loop | at most 16 cycles | 21 from the last beat (bench run wbloop_hold, whose descriptors come too soon after the beat on purpose); under the descriptor lead, 14 to 16 in every bench run, but 17 to 18 for 32 x 32 filter-intra blocks and up to 22 for 64 x 64 smooth and Paeth blocks in the lead sweep lead-sweep-1, which is not a sign-off run | open, pending | 29 |
+| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +15.5 ps (func), +55.9 ps (shift) | met | +26.4 ps |
+| Hold slack, FF | at least 0 | +9.3 ps | met | +8.7 ps |
+| Port registers of clk from the mean arrival | at most 37 ps | 27.9 ps at SS | met | 6.6 ps |
+| Router and DRC violations | none | 0 and 0 (DRC on 89 of 442 sampled windows) | met | 0 and 0 |
+| LVS | clean | passes (metal and vias traced; SRAMs and sensor as black boxes) | met | passes |
+| Static drop, typical corner | at most 3% | 2.08% VDD, 1.89% VSS | met | 2.08%, 1.89% |
+| Drop at the sensor's supply pins (own check) | at most 1.5% | 0.05% | met | 0.05% |
+| SLVT share | at most 25% of cells | 10.6% | met | 9.2% |
+| Outline | 42,578.3 um2, 3:2 | 42,578.3 um2, 1.500 | met | the same |
+| Utilization of the frozen core | reported from the run | 70.97% (138,668 placed cells) | recorded | 61.2% |
+| Testbench against the reference model | every run passes | 12 of 12 runs on the RTL, the synthesized and the final netlist | met | 10 of 10 |
+| Coverage | 90% of lines and branches | 99.9% and 99.9% | met | 100%, 99.8% |
+| Mutants | 85% of all, 70% of control | 26 of 30, 16 of 20 control; survivors 0, 2, 20, 26 of all (runs record mutants-4) and 90, 103, 104, 105 of control, which no record had examined by this run | met | 29 of 30, 17 of 20 |
+| Alarm to stall at the ports | at most 4 cycles | 3 | met | 4 |
+| 32x32 filter intra | at most 160 cycles | 98 | met | 114 |
+| Planned size | about 80,000 placed cells (first estimate) | 117,386 synthesized, 138,668 placed; by unit in the specification | over | 92,885 synthesized |
+| rtl check | passes | passes in 11,177 s (13,698 s in signoff-9); 34 of 68,986 points (the DC sum's two tail products) rest on random runs | met, not a full proof | 8,035 s; 144 of 59,377 on random runs |
+| Hand-off views and their checks | abstract keeps reserved M7 tracks free; model within 2 ps or 2% | pass, with fault cases; rebuilt views equal the committed ones; the abstract equals that of 1.0 | met | pass |
+| Power in the workload | none set | 240.0 mW (189.7 mW in the macros) | recorded | 230.6 mW |
+
+What is open: the writeback loop, listed in signoff/pending. Sign-off's goal
+reads it from the last beat alone, which no design meets for a descriptor
+accepted at or after that beat, so the interface states a lead between a
+block's descriptor and the last beat (Interface of the intra predictor,
+section Descriptor lead). Under that lead every block of the 12 bench runs
+stays within 16 cycles, but the lead sweep lead-sweep-1 finds two kinds of
+block above it: 32 x 32 filter-intra blocks (17 to 18 cycles, at every lead)
+and 64 x 64 smooth and Paeth blocks whose last beat lands inside their first
+pass of edge preparation (up to 22). The sweep is not one of sign-off's
+runs, because a failing run stops its gate-level runs and mutants; the
+integration notes list both misses.
+
+Other weak points: the rtl check rests 34 of 68,986 compare points on random
+runs (runs record signoff-9); hold margin at FF is 9.3 ps; the descriptor
+ports' registers are clocked 27.9 ps after the mean; eight mutants survive,
+four of them with readings of the RTL, not proofs, and four of control logic
+not yet examined at the run's commit; the SRAM timing is typical-only and
+the sensor views are the project's own, so those paths are estimates; the
+synthesized netlist misses the clock by 167 ps on the corner value of edge
+preparation and closes only in layout. runs/release-2.rst records the
+release run and runs/signoff-9.rst the whole run, with what each found.
+
+## Release 1.0
+
+Release 1.0 (tag v1.0, commit 45e0e8f, which carries the RTL and layout of
+commit 05ae2d6) took 29 cycles in the writeback loop. It is rebuilt and
+judged from its own checkout:
 
 ```
 git checkout v1.0        # or commit 45e0e8f
 make signoff SIGNOFF_ARGS=--release
 ```
 
-Main now carries the fifth design of edge preparation (runs records
-wbloop-4 and wbloop-5), with the timing structure of its new paths, an ECO
-stage that repairs the last misses on the routed wires (runs records eco-1
-and closure-1), and every signal pin back at its place in the 1.0 abstract
-(runs record footprint-1). The figures of main below come from the whole run
-signoff-9, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of
-commit 4b60045 (runs record signoff-9), unless a row names another run. Later
-commits change documents, runs records, the clock gate check's message and
-the left-store model of one bench case; the netlist and layout are unchanged,
-and sign-off's function checks on commit 9059d31 (run func-s12: lock, design,
-bench, coverage and mutants) gave the same figures as signoff-9.
-
-| Figure | Main | Release 1.0 |
-|---|---|---|
-| Whole sign-off | signoff-9: 28 checks pass, the lock compared; the loop goal is open; SIGNOFF OPEN | SIGNOFF FAIL under the release bars, goal open |
-| Release run | not yet made for 1.1 | release-1 |
-| Writeback loop under the descriptor lead of the interface | 16 cycles at most in every bench run (14 to 16 over the 12 runs) | not judged |
-| Writeback loop from the last beat | 16 over every width and plane (DR-3); 18 and 21 in the two directed runs, whose descriptors come with too short a lead on purpose | 29 |
-| Testbench | 12 of 12 runs pass on the RTL and on both netlists, every pixel matches | 10 of 10 pass |
-| Coverage | 99.9% of lines, 99.9% of branches | 100%, 99.8% |
-| Mutants | 26 of 30, 16 of 20 control (runs record mutants-4) | 29 of 30 |
-| Setup slack at SS | +15.5 ps (func), +55.9 ps (shift) | +26.4 ps |
-| Hold slack at FF | +9.3 ps | +8.7 ps |
-| Port registers of clk from the mean clock arrival | 27.9 ps at SS (at most 37) | 6.6 ps |
-| Static drop, VDD and VSS | 2.08%, 1.89% | 2.08%, 1.89% |
-| Power in the workload | 240.0 mW | 230.6 mW |
-| Alarm to stall at the ports | 3 cycles | 4 |
-| 32x32 filter intra | 98 cycles | 114 |
-| Synthesized cells | 117,386 by sign-off's count, 117,421 by synthesis | 92,885 |
-| Utilization of the frozen outline | 70.97% (138,668 placed cells) | 61.2% |
-| Pins and outline | the abstract equals that of 1.0 (check-pin-map) | |
-| rtl check | passes in 13,698 s; 34 of 68,986 points (the DC sum's two tail products) rest on random cycles | passes in 8,035 s; 144 of 59,377 points on random cycles |
-
-Every miss of main stands in signoff/pending. The interface states the lead
-between a block's descriptor and the last writeback beat that the loop figure
-assumes (Interface of the intra predictor, section Descriptor lead), because
-no design can send a block's first pixels 16 cycles after a beat that comes
-before its own descriptor. Sign-off's loop goal reads the loop from the last
-beat alone, so it stays open, and a release run, which allows no open item,
-fails on it as release-1 did. The release run of 1.1, the tag and the
-integration notes' last figures from that run are still to come; a whole run
-takes about 4 hours on this machine, most of it in the rtl check's random
-runs. doc/integration.rst already gives the 1.1 figures of signoff-9.
-
-## Release 1.0
-
-This is release 1.0. The block is not signed off. The RTL is frozen, the
-outline is fixed (die 252.72 x 168.48 um), and the layout is routed to GDS
-with its hand-off views: the GDS, the routed netlists, SPEF, the SDC of each
-mode, an abstract that keeps the reserved M7 tracks free, a boundary Liberty
-view for SS, TT and FF, and the sensor's views (`make views`). Everything the
-specification asks for is met except the writeback loop, which takes 29
-cycles against 16 and is the one row of signoff/pending. Three designs of
-edge preparation have missed it (runs record, wbloop-3). The release run of
-the sign-off command, which allows no open item, therefore ends in SIGNOFF
-FAIL on that goal alone:
-
-```
-SIGNOFF FAIL intra_pred (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
-```
-
-## Targets and results
-
-Figures come from the release run release-1, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit 05ae2d6, unless the row
-names another run. The release commit adds only documents and runs records to
-it. CI run ci-6 on a clean checkout of commit fa40cc4, the same layout, passed
-in 61 minutes. The commit after the release adds the clock gate check, an own
-check that release-1 did not run.
-
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | 29 checks pass; goals fails on the writeback loop; SIGNOFF FAIL under the release bars (SIGNOFF OPEN in signoff-4) | open |
-| Setup slack at 0.740 ns, SS 0.63 V 100 C | at least 0 | +26.4 ps (func), +55.0 ps (shift); three placements +17.9 to +27.1 ps (setup-1) | met |
-| Hold slack, FF | at least 0 | +8.7 ps | met |
-| Router and DRC violations | none | 0 and 0 (DRC on 89 of 442 sampled windows) | met |
-| LVS | clean | passes (metal and vias traced; SRAMs and sensor as black boxes) | met |
-| Static drop, typical corner | at most 3% | 2.08% VDD, 1.89% VSS | met |
-| Drop at the sensor's supply pins (own check) | at most 1.5% | 0.05% | met |
-| SLVT share | at most 25% of cells | 9.2% | met |
-| Outline | 42,578.3 um2, 3:2 | 42,578.3 um2, 1.500 | met |
-| Testbench against the reference model | every run passes | 10 of 10 runs, RTL, synthesized and final netlists | met |
-| Coverage | 90% of lines and branches | 100% and 99.8% | met |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; survivors 19, 95, 101, 109 (runs record, mutants-2); after the release, the own clock gate check catches 19 (mutants-3) | met |
-| Writeback loop | at most 16 cycles | 29 cycles over every width and plane; 18 on the testbench with a third design that was never merged (wbloop-3) | open, pending |
-| Alarm to stall at the ports | at most 4 cycles | 4 in the RTL bench and in sign-off's gate-level runs of the synthesized and final netlists | met |
-| 32x32 filter intra | at most 160 cycles | 114 cycles | met |
-| Planned size | about 80,000 placed cells (first estimate) | 92,885 synthesized, about 108,500 placed; by unit in the specification | over |
-| Hand-off views and their checks | abstract keeps reserved M7 tracks free; model within 2 ps or 2% | pass, with fault cases; rebuilt views equal the committed ones | met |
-| Power in the workload | none set | 230.6 mW (189.8 mW in the macros) | recorded |
-
-What is open: the writeback loop (29 cycles; at a superblock origin the
-corner-store load of 13 cycles runs before edge preparation reports the block
-done, and elsewhere a late beat restarts the steps by reading the stores
-again and redoing up to 7 steps), listed in signoff/pending. Other weak
-points: the rtl check rests 144 of 59,377 compare points on random cycles
-(runs record, rtl-proof-1), hold margin is 8.7 ps, the SRAM timing is
-typical-only and the sensor views are the project's own, so those paths are
-estimates. runs/release-1.rst records the release run, and runs/signoff-1.rst
-to signoff-4.rst the earlier whole runs with what each found. Flat timing
-across a hierarchy does not apply: the block is flat and has no partitions.
+Its release run release-1 ended in
+`SIGNOFF FAIL intra_pred (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults`,
+on the loop alone, and its README gives its own figures.
 
 ## Documents
 
