@@ -18,7 +18,7 @@ BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth floorplan place cts grt route eco final picture picture-final early check-floorplan check-floorplan-fault regions bench \
-	check-scan check-fi-loop check-reset-x check-clock-gating check-final own-checks signoff ci ci-function ci-flow ci-layout \
+	check-scan check-fi-loop check-reset-x check-clock-gating check-final own-checks lead-sweep signoff ci ci-function ci-flow ci-layout \
 	ci-own ci-early ci-views signoff-run view-checks sizing clean FORCE
 all: place
 
@@ -259,6 +259,10 @@ check-final: $(BUILD)/final/6_final.gds
 		LAYOUT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/final/6_final.spef
 
 own-checks: check-scan check-fi-loop check-reset-x check-clock-gating check-final
+
+# Descriptor lead sweep of larger blocks: a listed miss, not part of ci or signoff (runs record lead-sweep-1)
+lead-sweep:
+	$(SUB_MAKE) -f tests/lead_sweep/lead_sweep.mk lead-sweep BUILD=$(abspath $(BUILD))/lead_sweep
 
 # Whole sign-off from a clean checkout: the layout to GDS and its views, our own
 # checks beside the sign-off command, then the drop at the sensor from the

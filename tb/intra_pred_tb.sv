@@ -2118,6 +2118,69 @@ module intra_pred_tb;
     end
   endtask
 
+  // Descriptor lead sweep of larger blocks, which the sign-off runs do not hold. The target's
+  // descriptor is presented 10 to 24 cycles before the last beat, which lands on the first or
+  // the second group of up to 16 pixels of the above row or the left column, and every loop is
+  // judged by the descriptor lead as in every run. It is not one of sign-off's runs: 32 x 32
+  // filter-intra and 64 x 64 smooth and Paeth blocks fail it (runs record lead-sweep-1), and
+  // sign-off's gate-level runs and mutants need every run to pass.
+  localparam int SWEEP_KINDS = 8;
+
+  task automatic test_lead_large();
+    int modes [SWEEP_KINDS];
+    int sizes [SWEEP_KINDS];
+    int slowest [SWEEP_KINDS];
+    int judged [SWEEP_KINDS];
+    string text;
+    int over;
+    traffic_quiet();
+    measure_loop = 1'b1;
+    print_loops = 1'b1;
+    wb_full_pct = 100;
+    modes = '{intra_model_pkg::FILTER_INTRA_PRED, intra_model_pkg::FILTER_INTRA_PRED, intra_model_pkg::FILTER_INTRA_PRED,
+              intra_model_pkg::DC_PRED, intra_model_pkg::V_PRED, intra_model_pkg::D67_PRED, intra_model_pkg::SMOOTH_PRED,
+              intra_model_pkg::PAETH_PRED};
+    sizes = '{32, 16, 8, 64, 32, 32, 64, 64};
+    foreach (modes[m]) begin
+      slowest[m] = -1;
+      judged[m] = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int group = 0; group < (sizes[m] + 15) / 16 && group < 2; group++) begin
+          for (int offset = -10; offset >= -24; offset -= 2) begin
+            int beat;
+            int count;
+            string side_name;
+            count = sizes[m] < 16 ? sizes[m] : 16;
+            side_name = side == 0 ? "AboveRow" : "LeftCol";
+            quad(0, sizes[m], sizes[m], sizes[m], modes[m], 0, side == 1);
+            scene_writeback(side == 0 ? quad_w : quad_l, '{segment(side, sizes[m] + 16 * group, count)}, 30);
+            present_offset[quad_t] = offset;
+            wait_forced[quad_t] = 1'b1;
+            scene_run();
+            beat = rec[side == 0 ? quad_w : quad_l].wb_cycle;
+            $display("CASE lead %0dx%0d %s, last beat %s[%0d..%0d], accepted %0d cycles before it: first group %0d cycles after the beat, %0d after the later of the beat and T",
+                     sizes[m], sizes[m], intra_model_pkg::mode_name(modes[m]), side_name,
+                     16 * group, 16 * group + count - 1, beat - rec[quad_t].accept_cycle, rec[quad_t].first_cycle - beat,
+                     lead_of.exists(quad_t) ? lead_of[quad_t] : -1);
+            if (lead_of.exists(quad_t)) begin
+              judged[m]++;
+              if (lead_of[quad_t] > slowest[m]) slowest[m] = lead_of[quad_t];
+            end
+          end
+        end
+      end
+    end
+    text = "";
+    over = 0;
+    foreach (modes[m]) begin
+      text = {text, $sformatf("; %0dx%0d %s %0d (%0d loops judged)", sizes[m], sizes[m],
+                              intra_model_pkg::mode_name(modes[m]), slowest[m], judged[m])};
+      if (judged[m] == 0 || slowest[m] > 16) over++;
+    end
+    $display("CHECK lead_large %s: slowest loop under the descriptor lead%s", over == 0 ? "PASS" : "FAIL", text);
+    if (over != 0) fail($sformatf("lead_large: %0d kinds of block with a loop above 16 cycles or none judged", over));
+  endtask
+
   // Alarms at random phases against clk, half of them at the minimum width, inside streaming blocks
 
   task automatic raise_alarm(input bit measure, input int width_cycles);
@@ -2927,6 +2990,7 @@ module intra_pred_tb;
       "registers": test_registers();
       "wbloop_edges": test_wbloop_edges();
       "wbloop_hold": test_wbloop_hold();
+      "lead_large": test_lead_large();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
