@@ -1774,8 +1774,48 @@ module intra_pred_tb;
     if (loops[0] < 0 || loops[1] < 0 || redo[0] != redo[1]) fail("R3-15: the two cases were not measured at equal n");
     else if (loops[0] != loops[1]) limit_miss("R3-15: the 4-pixel last row segment changes the loop");
 
+    mark_after_redo_case();
     tile_edge_cases();
     edge_count_cases();
+  endtask
+
+  // Redone ranges that end below the steps already written
+  // Four beats land one at a time on a 16x16 D67_PRED edge that is already prepared, each after the
+  // redo of the one before has ended, and the lowest comes last but one (AboveRow[0..7]). The last
+  // beat, AboveRow[28..31], lies past the three steps that the first group reads, so the loop
+  // table of the specification gives 12 cycles. Right-column pixels of W and the row pixels past
+  // the above count land nowhere and space the beats.
+  task automatic mark_after_redo_case();
+    segment_t tail[$];
+    segment_t spacers[$];
+    int gaps [4];
+    int loop;
+    int redo;
+    $display("CASE 16x16 D67_PRED counts 32/32, beats AboveRow[24..27], [16..23], [8..15], [0..7] apart, AboveRow[28..31] last");
+    quad(0, 64, 16, 16, intra_model_pkg::D67_PRED, 0, 1'b0);
+    scene_counts(quad_t, 32, 32);
+    spacers.push_back(segment(0, 96, 16));
+    spacers.push_back(segment(0, 112, 16));
+    for (int row = 0; row < 64; row += 4) spacers.push_back(segment(1, row, 4));
+    gaps = '{4, 5, 5, 4};
+    for (int beat = 0; beat < 4; beat++) begin
+      case (beat)
+        0: tail.push_back(segment(0, 88, 4));
+        1: tail.push_back(segment(0, 80, 8));
+        2: tail.push_back(segment(0, 72, 8));
+        default: tail.push_back(segment(0, 64, 8));
+      endcase
+      repeat (gaps[beat]) tail.push_back(spacers.pop_front());
+    end
+    tail.push_back(segment(0, 92, 4));
+    scene_writeback(quad_w, tail, 40);
+    scene_run();
+    loop = loop_of.exists(quad_t) ? loop_of[quad_t] : -1;
+    redo = redo_of.exists(quad_t) ? redo_of[quad_t] : -1;
+    $display("CHECK mark after redo %s: loop %0d cycles at n %0d, at most 12 expected at n 0",
+             loop >= 0 && loop <= 12 && redo == 0 ? "PASS" : "FAIL", loop, redo);
+    if (redo != 0) fail("mark after redo: the last beat was not measured at n 0");
+    else if (loop < 0 || loop > 12) fail($sformatf("mark after redo: loop %0d cycles where the last beat lands on no step of the first group", loop));
   endtask
 
   // Above counts that end on a 4-pixel boundary inside the block, as at a right frame edge,
