@@ -610,4 +610,7 @@ Still open:
   the bound checks, do not, and 26 may change only when a later group
   leaves, which was not argued in full. Of the control draw (16 of 20
   caught), 90, 103, 104 and 105, four registers of edge preparation, had not
-  been examined by any record at the release run's commit.
+  been examined by any record at the release run's commit. After the
+  release a bench case catches 103, and 90, 104 and 105 survive with
+  readings of the RTL and probes, not proofs; 104 has no cycle of margin
+  (runs record mutants-5).

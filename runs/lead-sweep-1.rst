@@ -10,7 +10,9 @@ filter-intra and 64 x 64 blocks as not swept. Run lead-sweep-1 sweeps them.
 It ran the test ``lead_large`` of the testbench on the RTL of commit 9f27bec,
 the commit of the release run release-2, from a copy of the repository that
 held the test, its make file (tests/lead_sweep) and a two-state model of the
-clock gate cell, which land on main after release 1.1. The bench was built in
+clock gate cell. These landed on main after release 1.1 (commits e423c49 and
+63b369b), and ``make lead-sweep`` on a copy of the same content printed the
+same lines. The bench was built in
 two states as sign-off builds it, and ran once with seed 13 at the
 functional period of 0.74 ns (``make lead-sweep``). For each kind of block
 below, a quad of equal blocks ends in the target, and the target's

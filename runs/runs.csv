@@ -47,3 +47,6 @@ signoff-9,4b60045,whole sign-off (SIGNOFF OPEN; only the loop goal open; rtl che
 func-s12,9059d31,function checks (lock design bench coverage mutants) after the bench and clock gate check edits: 26 of 30 mutants (16 of 20 control); coverage 99.9% and 99.9%,8,,,,,,,,
 lead-sweep-1,9f27bec,descriptor lead sweep of larger blocks outside sign-off (test lead_large): 32x32 filter intra 18 cycles and 64x64 smooth and Paeth 22 under the lead; listed miss,8,,,,,,,,
 release-2,9f27bec,release run (SIGNOFF FAIL under the release bars on the loop goal alone; record equal to signoff-9; rtl check 11177 s),8,117386,15.5,,9.3,,0,19708,70.97
+func-s13,63b369b,function checks (lock design bench coverage mutants) with the lead sweep test in the testbench: same figures as release-2; 26 of 30 mutants (16 of 20 control),8,,,,,,,,
+mutants-5,c4e25f1,function checks with the written-mark case: 26 of 30 mutants (17 of 20 control; 103 caught); coverage 99.9% and 99.9%; bench figures unchanged,8,,,,,,,,
+gates-s13,c4e25f1,lock design bench gatesim with the testbench of c4e25f1 on the netlists of release-2: 24 of 24 gate-level items pass,8,,,,,,,,

@@ -46,6 +46,23 @@ pending row to commit 9f27bec. Release 1.1 is made with the loop open under the 
 allowed: every other check passes, and the loop is shorter than release
 1.0's 29 cycles.
 
+## After release 1.1
+
+Main has moved on from the tag with testbench changes only; the RTL, the
+netlist and the layout are those of release 1.1, and the table below still
+holds for them.
+
+- The test ``lead_large`` and `make lead-sweep` (commit 63b369b) sweep the
+  descriptor lead of larger blocks outside sign-off. The sweep fails on the
+  present design, a listed miss (runs record lead-sweep-1).
+- A case in the ``wbloop_edges`` run (commit c4e25f1) checks the loop after
+  redone ranges that end below the steps already written, and catches
+  control mutant 103. Sign-off's function checks on that content (run
+  mutants-5) caught 26 of 30 mutants and 17 of 20 control with the bench
+  figures unchanged, and its gate-level runs on release-2's netlists (run
+  gates-s13) passed 24 of 24 items. Mutants 90, 104 and 105 survive with
+  readings of the RTL and probes, not proofs (runs record mutants-5).
+
 ## Targets and results
 
 Figures of release 1.1 come from the release run release-2 on commit
@@ -147,3 +164,5 @@ equivalence proof of the routed netlist, and the hand-off views with the
 abstract and timing-model checks. `make signoff` rebuilds the layout and the
 views (`make views`) and runs the whole sign-off command with the own checks,
 the drop check at the sensor and the view checks.
+`make lead-sweep` runs the lead sweep of larger blocks, which is in neither
+and fails on the present design (see After release 1.1).
