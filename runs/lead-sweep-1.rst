@@ -82,6 +82,16 @@ transfer.
   L = 10 (Intra predictor specification, section Descriptor lead) does not
   count.
 
+A first try ran the sweep in the simulator's four-state mode, with every
+register unknown at start. Its loops were the same, but two kinds of error
+that the two-state runs of sign-off never show also failed it: the
+filter-intra engine's assertions fired at 211 ns, early in the run (not
+traced against the reset), and the bound check of the DC total reported several
+hundred times a run that edge preparation took an unknown DC total as
+current while the copy's sum was known (``DC total x taken as current``),
+mid-run, with every pixel still matching the model. Neither was traced. The
+sweep was then built in two states, as sign-off builds the bench.
+
 Release 1.1 is made with these misses listed (README, signoff/pending and the
 integration notes): the loop stays open against 16 cycles, and every figure
 above is below release 1.0's 29. The sweep is not one of sign-off's bench

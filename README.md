@@ -112,7 +112,9 @@ four of them with readings of the RTL, not proofs, and four of control logic
 not yet examined at the run's commit; the SRAM timing is typical-only and
 the sensor views are the project's own, so those paths are estimates; the
 synthesized netlist misses the clock by 167 ps on the corner value of edge
-preparation and closes only in layout. runs/release-2.rst records the
+preparation and closes only in layout; in a four-state simulation the bound
+check of the DC total reports unknown totals taken as current, which no
+two-state run shows and which was not traced (runs record lead-sweep-1). runs/release-2.rst records the
 release run and runs/signoff-9.rst the whole run, with what each found.
 
 ## Release 1.0
