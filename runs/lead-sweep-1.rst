@@ -82,6 +82,16 @@ transfer.
   L = 10 (Intra predictor specification, section Descriptor lead) does not
   count.
 
+Two ways on are open and neither was built. The filter-intra engine could
+start once the steps that its first patch reads are current, as a lane
+group leaves on the written mark, instead of when edge preparation settles;
+a start on current side registers was tried in the fifth design and not
+taken, because it moved the stimulus so that the 32 x 32 figure rose to 193
+cycles (runs record wbloop-5). A 64 x 64 smooth or Paeth group could leave on
+the written mark when the last beat comes before the first pass is ready,
+as it does when the pass was ready first; whether its corner samples allow
+that was not worked out.
+
 A first try ran the sweep in the simulator's four-state mode, with every
 register unknown at start. Its loops were the same, but two kinds of error
 that the two-state runs of sign-off never show also failed it: the
