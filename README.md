@@ -62,6 +62,8 @@ holds for them.
   figures unchanged, and its gate-level runs on release-2's netlists (run
   gates-s13) passed 24 of 24 items. Mutants 90, 104 and 105 survive with
   readings of the RTL and probes, not proofs (runs record mutants-5).
+- `.ci/run` with an empty HOME on a clean checkout of commit e796b57 passed
+  in 70 minutes (run ci-13), with the same mutant figures.
 
 ## Targets and results
 
