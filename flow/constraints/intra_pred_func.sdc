@@ -102,9 +102,13 @@ foreach {launch capture} {clk pclk pclk clk pclk sens_clk sens_clk pclk} {
 }
 
 # Droop alarm
-# Name of the first synchronizer stage of the alarm in the synthesized netlist.
-set alarm_first_stage {u_alarm_sync.first_stage*}
+# The first synchronizer stage of the alarm, as named in the flat netlist. Synthesis
+# keeps the modules, so there the stage lies under the kept instance.
+set alarm_first_stage [get_pins -quiet u_alarm_sync.first_stage*/D]
+if {[llength $alarm_first_stage] == 0} {
+    set alarm_first_stage [get_pins u_alarm_sync/first_stage*/D]
+}
 # The alarm pin has no arc, and the wire to its first stage is kept short so that
 # the stage resolves within the specified issue stall.
-set_max_delay 100 -ignore_clock_latency -from [get_pins u_sensor/alarm] -to [get_pins $alarm_first_stage/D]
+set_max_delay 100 -ignore_clock_latency -from [get_pins u_sensor/alarm] -to $alarm_first_stage
 set_false_path -hold -through [get_pins u_sensor/alarm]
