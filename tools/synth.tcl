@@ -37,6 +37,13 @@ foreach line [split [read $handle] \n] {
 close $handle
 read_rtl -top intra_pred -include rtl {*}$sources
 
+# Unit names
+# Every module is kept while logic is still optimized over the borders, and the
+# netlist is written flat with each cell's name starting with its module's path
+# (u_lane_array.u_tap_crossbar._123_), so that layout can place the cells of a
+# unit by name.
+set_keep_hierarchy -all -across
+
 # Registers kept by name
 # Sign-off pairs the netlist's registers with the RTL, so none are joined or dropped,
 # and no register may hold its complement.
@@ -52,7 +59,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # endpoints alone get a looser aim of 890 ps here, so that the rest is built for 740 ps.
 # Layout, repair and sign-off still time them at one period.
 set tap_late {}
-foreach pattern {*u_tap_crossbar*k0_above_q2* *u_tap_crossbar*k0_left_q2* *u_tap_crossbar*es_raddr*} {
+foreach pattern {*k0_above_q2* *k0_left_q2* *es_raddr*} {
     lappend tap_late {*}[get_cells -hierarchical $pattern]
 }
 set_max_delay 890 -to $tap_late
@@ -60,7 +67,7 @@ set_max_delay 890 -to $tap_late
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 synthesize -stages [file join [file dirname $report_dir] stages]
-write_netlist $netlist
+write_netlist -flat -paths $netlist
 
 # Reports
 file mkdir $report_dir
