@@ -192,21 +192,25 @@ module reset_x_tb;
     apb_access(1'b0, 12'h00C, '0, value);
   endtask
 
-  // Blocks without neighbors, each written back as one bottom row and one right column
+  // Blocks of the top row, each written back as one bottom row and one right column
+  // The last one is a DC block whose only neighbor is the right column of the block before it, so
+  // its DC total adds a tail of the above side, which no block has read since the reset.
   typedef struct {
     int x;
     int y;
     int wlog;
     int hlog;
     int mode;
+    int left;
   } block_t;
 
-  block_t blocks [5] = '{
-    '{0, 0, 2, 2, 0},
-    '{16, 0, 1, 1, 1},
-    '{24, 0, 1, 1, 14},
-    '{32, 0, 0, 0, 12},
-    '{48, 0, 2, 0, 9}
+  block_t blocks [6] = '{
+    '{0, 0, 2, 2, 0, 0},
+    '{16, 0, 1, 1, 1, 0},
+    '{24, 0, 1, 1, 14, 0},
+    '{32, 0, 0, 0, 12, 0},
+    '{48, 0, 2, 0, 9, 0},
+    '{64, 0, 0, 0, 0, 4}
   };
 
   int groups_seen = 0;
@@ -221,6 +225,7 @@ module reset_x_tb;
     value[19] = 1'b1;
     value[30:21] = 10'(b.x / 4);
     value[40:31] = 10'(b.y / 4);
+    value[56:49] = 8'(b.left);
     value[62:57] = 6'(tag);
     return value;
   endfunction
