@@ -97,8 +97,10 @@ module edge_dc
       quad[q + 4] <= 14'(left_parts[4 * q]) + 14'(left_parts[4 * q + 1]) + 14'(left_parts[4 * q + 2]) +
                      14'(left_parts[4 * q + 3]);
     end
-    above_tail <= 17'(above_last) * 17'(above_repeats);
-    left_tail <= 17'(left_last) * 17'(left_repeats);
+    // A zero count gives a zero tail even while the last sample is still unknown, as it is after a
+    // reset until the side is first read, which would otherwise make the total unknown.
+    above_tail <= above_repeats == '0 ? '0 : 17'(above_last) * 17'(above_repeats);
+    left_tail <= left_repeats == '0 ? '0 : 17'(left_last) * 17'(left_repeats);
     quad_half <= half;
     quad_shift <= 8'd1 << shift;
     quad_rounding <= rounding;
