@@ -17,6 +17,8 @@ module edge_prep_checks (
   input logic left_writes,
   input logic [1:0] above_pair,
   input logic [1:0] left_pair,
+  input logic prep_clear,
+  input logic watching,
   input logic restart,
   input logic [4:0] restart_from,
   input logic [5:0] written_count,
@@ -74,8 +76,23 @@ module edge_prep_checks (
 
   // DC total: whenever the tap register may take the DC value as current, the total equals the sum
   // of AboveRow[0..w - 1] and LeftCol[0..h - 1] from the copy, with the entries at or past the
-  // available count taken from the last available sample, plus the rounding term
+  // available count taken from the last available sample, plus the rounding term.
+  // A watched block is judged only once prep_clear has been high for a whole cycle, as the tap
+  // register waits for that. Before then its copy may hold store words that the owed beats have not
+  // yet written, which are unknown in four states and are written again before the value is taken.
   logic [17:0] copy_sum;
+  logic clear_before;
+  logic dc_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_before <= 1'b0;
+    end else begin
+      clear_before <= prep_clear;
+    end
+  end
+
+  assign dc_taken = dc_current && (!watching || (prep_clear && clear_before));
 
   always_comb begin
     copy_sum = 18'(dc_rounding);
@@ -89,7 +106,7 @@ module edge_prep_checks (
     end
   end
 
-  dc_total_from_copy: assert property (@(posedge clk) disable iff (reset) dc_current |-> dc_total == copy_sum)
+  dc_total_from_copy: assert property (@(posedge clk) disable iff (reset) dc_taken |-> dc_total == copy_sum)
     else $error("edge_prep: DC total %0d taken as current, the copy sums to %0d", dc_total, copy_sum);
 
 endmodule
