@@ -2995,6 +2995,15 @@ module intra_pred_tb;
     $finish;
   endtask
 
+  // The design's assertions are judged from the third clock edge on. The core reset reaches them
+  // through its two-flop synchronizer, whose output is still unknown at the first edge in four states.
+  initial begin
+    $assertoff(0, dut);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    $asserton(0, dut);
+  end
+
   initial begin : main
     int length;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
