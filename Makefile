@@ -38,6 +38,9 @@ endef
 # Hand-off views and their checks
 include scripts/views.mk
 
+# Power density map of a routed layout under the workload
+include scripts/hotspot.mk
+
 # The stock flow, one folder a stage
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
