@@ -58,7 +58,7 @@ HOTSPOT_SIM = $(abspath $(HOTSPOT_DIR))/sim
 HOTSPOT_FROM_PS = $(shell awk 'BEGIN { printf "%d", $(HOTSPOT_FROM_NS) * 1000 }')
 HOTSPOT_TO_PS = $(shell awk 'BEGIN { printf "%d", $(HOTSPOT_TO_NS) * 1000 }')
 
-.PHONY: hotspot
+.PHONY: hotspot hotspot-fault
 
 # Netlist bench: the testbench on the routed netlist with the kit's models, the macro and
 # sensor models, and the probe as a second top
@@ -85,6 +85,7 @@ hotspot_power = HOTSPOT_ODB=$(abspath $(HOTSPOT_ODB)) HOTSPOT_SDC=$(abspath $(HO
 
 hotspot: FLOW_THREADS = $(HOTSPOT_THREADS)
 hotspot: SIM_GATE_THREADS = $(HOTSPOT_THREADS)
+hotspot-fault: FLOW_THREADS = $(HOTSPOT_THREADS)
 
 hotspot:
 	@for file in $(HOTSPOT_ODB) $(HOTSPOT_NETLIST) $(HOTSPOT_SPEF) $(HOTSPOT_SDC); do \
@@ -120,3 +121,18 @@ hotspot:
 		--activity-report $(HOTSPOT_DIR)/activity.txt --annotation $(HOTSPOT_DIR)/annotation.txt \
 		--bin-um $(HOTSPOT_BIN_UM) --keepout-um $(HOTSPOT_KEEPOUT_UM) --ring-um $(HOTSPOT_RING_UM) \
 		--macro-mw $(HOTSPOT_MACRO_MW) --run $(HOTSPOT_RUN) --out-dir $(HOTSPOT_DIR)
+
+# The power step must stop on an activity file whose nets are not the layout's: here every
+# net of the workload's file is renamed, and the step must fail on the share of annotated pins.
+hotspot-fault:
+	@test -f $(HOTSPOT_DIR)/activity.tsv || { echo "hotspot-fault: no activity file, make hotspot first"; exit 1; }
+	rm -rf $(HOTSPOT_DIR)/fault
+	mkdir -p $(HOTSPOT_DIR)/fault
+	sed 's/^\([^#]\)/stale_\1/' $(HOTSPOT_DIR)/activity.tsv > $(HOTSPOT_DIR)/fault/activity.tsv
+	@if $(call hotspot_power,$(HOTSPOT_DIR)/fault/activity.tsv,$(HOTSPOT_DIR)/fault) > $(HOTSPOT_DIR)/fault/power.log 2>&1; \
+	then echo "hotspot-fault: the power step took an activity file that names no net of the layout"; exit 1; fi
+	@test ! -f $(HOTSPOT_DIR)/fault/instances.tsv || { echo "hotspot-fault: instance powers written"; exit 1; }
+	@grep '^hotspot_power' $(HOTSPOT_DIR)/fault/power.log
+	@grep -q '^hotspot_power: only .* below $(HOTSPOT_MIN_ANNOTATED_PCT)%' $(HOTSPOT_DIR)/fault/power.log \
+		|| { echo "hotspot-fault: the step failed, but not on the annotated share"; exit 1; }
+	@echo "hotspot-fault: the renamed activity was refused"
