@@ -430,7 +430,7 @@ for index, (title, values, result) in enumerate(panels):
     text(ink, "mW/mm2", core[2] + offset + 3.0, bar_y, size * 0.8)
 
 captions = [f"Run {arguments.run}: power density in bins of {grid.width:.2f} x {grid.height:.2f} um at the typical corner, "
-            f"with the workload's activity",
+            f"with the workload's activity (drawn by scripts/hotspot_map.py)",
             f"Sensor red, keep-out orange, the bins under them and within {arguments.ring_um:g} um grey, "
             f"peak bin magenta, macros white"]
 for number, caption in enumerate(captions):
