@@ -7,7 +7,7 @@ states, where they start unknown, failed on two kinds of error that no
 two-state run shows (runs record lead-sweep-1). In run fourstate-1 we ran the
 12 sign-off runs and ``lead_large`` (seed 13) in four states on commit
 bf1e277, traced both kinds cycle by cycle, fixed them and ran them again on
-commit 9c2daf0. The traces came from a scratch copy of the testbench that
+commit 82c6dbd. The traces came from a scratch copy of the testbench that
 printed signals inside the design and is not in the repository. The unknown
 DC totals needed a design fix and a check fix. The early filter-intra
 failures needed a check fix only.
@@ -30,10 +30,10 @@ pixels as integers, so it saw these as 0::
     block 1 plane 0 (0,32) 16x32 mode 0 delta 0 counts 32/0: pixel (0,0) is 0, expected 534      (wbloop_edges, seed 11)
 
 The reset check now ends its first traffic with a 4 x 4 DC_PRED block whose
-only neighbor is the block to its left (commit 751b5d7). On the old RTL it
+only neighbor is the block to its left (commit 03792ff). On the old RTL it
 failed with ``CHECK reset_x FAIL pix_data 256621ps``.
 
-The fix (commit d6b1b87) gives a zero tail for a zero count, in lines 100 to
+The fix (commit 73d376c) gives a zero tail for a zero count, in lines 100 to
 103 of ``rtl/edge_dc.sv``, two lines of code and a comment. No other RTL
 line changed. In two states the product was already 0, and a Yosys
 equivalence proof of the old and the new ``edge_dc`` passed on all 383
@@ -53,7 +53,7 @@ flag ``dc_current`` rises once both sides are read in and no part has been
 written for two cycles. The tap register still holds every DC group until
 ``prep_clear`` has been high for a whole cycle, and by then the beat has
 written the copy again. The check now judges a watched block's total only
-from that cycle (commit 9fc5afa). An unwatched block is judged as before.
+from that cycle (commit 990f0c5). An unwatched block is judged as before.
 
 The workload's second block shows the sequence. It is the 32 x 32
 D113_PRED block at (32, 0) with counts 0/32 and the wait bit. Cycles are the
@@ -91,12 +91,12 @@ the reset is 1 and disables them. The assertions of the other units are
 implications, which hold on an unknown antecedent. The design carries no
 unknown out of this, and the reset check finds every port known from the end
 of the reset. The testbench now holds the design's assertions off for the
-first two clock edges (commit 9ff3f82).
+first two clock edges (commit d9d0556).
 
 Results
 -------
 
-Each run in four states, before (bf1e277) and after (9c2daf0). DC is the
+Each run in four states, before (bf1e277) and after (82c6dbd). DC is the
 number of messages of the DC total check, FI those of the filter-intra
 assertions and bench the testbench's own error count.
 
@@ -129,7 +129,7 @@ after the reset::
     operand register out of step with the issue register
 
 Sign-off's bench check (``signoff run signoff/intra_pred.toml --only
-lock,design,bench -j 3``) passed on 9c2daf0 with the figures of mutants-5::
+lock,design,bench -j 3``) passed on 82c6dbd with the figures of mutants-5::
 
     PASS  bench        17 of 17 items passed, 124 s
     figures: bench_cycles=47432 bench_lane_rate_pct=100 bench_wb_loop_cycles=15 ... bench_fi32_cycles=98 bench_alarm_stall_cycles=3

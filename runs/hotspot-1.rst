@@ -10,7 +10,7 @@ sensor sits on. It is our own analysis and not a sign-off check.
 How the map was made
 --------------------
 
-We ran ``make hotspot`` at commit 68f2635 on a read-only copy of the final
+We ran ``make hotspot`` at commit eb4a60e on a read-only copy of the final
 folder of release 1.1's layout (the layout of the release run release-2)::
 
     make hotspot HOTSPOT_LAYOUT=<copy of the final folder> HOTSPOT_DIR=build/hotspot-1 HOTSPOT_RUN=hotspot-1

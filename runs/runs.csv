@@ -51,5 +51,5 @@ func-s13,63b369b,function checks (lock design bench coverage mutants) with the l
 mutants-5,c4e25f1,function checks with the written-mark case: 26 of 30 mutants (17 of 20 control; 103 caught); coverage 99.9% and 99.9%; bench figures unchanged,8,,,,,,,,
 gates-s13,c4e25f1,lock design bench gatesim with the testbench of c4e25f1 on the netlists of release-2: 24 of 24 gate-level items pass,8,,,,,,,,
 ci-13,e796b57,.ci/run with an empty HOME on a clean checkout: make ci passed in 70 minutes; mutants 26 of 30 (17 of 20 control) as in mutants-5,8,117386,15.5,,9.3,,,19708,
-fourstate-1,9c2daf0,four-state testbench runs (12 sign-off runs and lead_large): DC total and early filter-intra failures fixed (zero tail for a zero count in edge_dc; DC check from the tap register's release; assertions from the third clock edge); alarm and registers still fail in four states,8,,,,,,,,
-hotspot-1,68f2635,power density map of release 1.1's routed layout (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.06 mW; bins under the sensor 0.86 of the mean and 0.27 of the peak of the cells' map; peak in the output writer,8,138668,,,,,,,
+fourstate-1,82c6dbd,four-state testbench runs (12 sign-off runs and lead_large): DC total and early filter-intra failures fixed (zero tail for a zero count in edge_dc; DC check from the tap register's release; assertions from the third clock edge); alarm and registers still fail in four states,8,,,,,,,,
+hotspot-1,eb4a60e,power density map of release 1.1's routed layout (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.06 mW; bins under the sensor 0.86 of the mean and 0.27 of the peak of the cells' map; peak in the output writer,8,138668,,,,,,,
