@@ -69,6 +69,7 @@ synth: $(BUILD)/synth/intra_pred.v
 
 # Floorplan, macros, taps and power grid
 FLOORPLAN_INPUTS = $(BUILD)/synth/intra_pred.v $(FUNC_SDC) $(CONFIG) flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/regions.tcl flow/region_plan.tcl flow/region_members.tcl flow/units.tcl flow/fences_lift.tcl \
 	flow/pdn.tcl flow/rc.tcl views/volt_temp_sensor.lef views/volt_temp_sensor_ss.lib \
 	views/volt_temp_sensor_ff.lib tools/tools.mk
 
@@ -188,22 +189,27 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram7_128x64 fakeram_32x46 fakeregfile_32x46 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(PROJECT)/views/volt_temp_sensor.lef
 
-# Macros by store, the sensor's keep-out, where each unit's registers sit and the
-# pins by edge, with the power straps faint and no signal wires
+# Macros by store, the sensor's keep-out, every cell coloured by its unit with the
+# plan's regions framed, and the pins by edge, with the power straps faint and no
+# signal wires
 define picture_recipe
 	mkdir -p $(@D)/logs
 	rm -f $@
+	LAYOUT_DB=$(UNIT_DB) UNIT_MAP=$(@D)/unit_map.txt $(call layout_script,scripts/unit_map.tcl) \
+		> $(@D)/logs/unit_map.log 2>&1 || { tail -5 $(@D)/logs/unit_map.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/floorplan_picture.py -rd layout_def=$(abspath $<) \
-		-rd lefs="$(LEFS)" -rd out=$(abspath $@) > $(@D)/logs/picture.log 2>&1 \
+		-rd lefs="$(LEFS)" -rd unit_map=$(abspath $(@D)/unit_map.txt) -rd out=$(abspath $@) > $(@D)/logs/picture.log 2>&1 \
 		|| { grep -v '^Warning' $(@D)/logs/picture.log | tail -5; exit 1; }
 	@test -s $@ || { echo "picture: no image written"; exit 1; }
 endef
 
+$(BUILD)/place/intra_pred.png: UNIT_DB = $(BUILD)/place/3_place.odb
 $(BUILD)/place/intra_pred.png: $(BUILD)/place/intra_pred.def
 	$(picture_recipe)
 
 $(BUILD)/final/6_final.def $(BUILD)/final/6_final.v: $(BUILD)/final/6_final.gds ;
 
+$(BUILD)/final/intra_pred.png: UNIT_DB = $(BUILD)/final/6_final.odb
 $(BUILD)/final/intra_pred.png: $(BUILD)/final/6_final.def
 	$(picture_recipe)
 
@@ -219,7 +225,7 @@ check-floorplan: $(BUILD)/place/intra_pred.def
 	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(BUILD)/place/intra_pred.def CHECK_CONFIG=$(CONFIG) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Register area by unit and a global route of the placed layout
+# Cell area by unit and a global route of the placed layout
 regions: $(BUILD)/place/intra_pred.def
 	REGION_DB=$(BUILD_DIR)/place/3_place.odb REGION_OUT=$(BUILD_DIR)/place/regions.txt \
 		$(call layout_script,scripts/region_report.tcl) > $(BUILD)/place/logs/regions.log 2>&1 \
@@ -258,7 +264,7 @@ check-clock-gating:
 	$(SUB_MAKE) -f tests/clock_gating/clock_gating.mk check-clock-gating check-clock-gating-fault BUILD=$(abspath $(BUILD))/clock_gating
 
 check-final: $(BUILD)/final/6_final.gds
-	$(SUB_MAKE) -k -f scripts/layout_checks.mk check-layout check-layout-fault clock-report \
+	$(SUB_MAKE) -k -f scripts/layout_checks.mk check-layout check-layout-fault clock-report check-regions check-regions-fault \
 		LAYOUT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/final/6_final.spef
 
 own-checks: check-scan check-fi-loop check-reset-x check-clock-gating check-final

@@ -53,6 +53,19 @@ export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Unit regions
+# The macro placement script also sets one fence a unit. Global and detailed
+# placement first have the cells that layout added join a fence, and the fences are
+# lifted once the cells are placed. Timing-driven global placement adds no cells,
+# since they could join none while it runs. Its routability mode stays off: inside
+# fences its routing estimate read 150 times the capacity in the worst 1% and drove
+# the density to 0.99 (runs record regions-1).
+export GPL_KEEP_OVERFLOW = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/region_members.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/region_members.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/fences_lift.tcl
+
 # Placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -191,3 +191,6 @@ for {set index 0} {$index < [llength $track_x]} {incr index 3} {
     incr reserved
 }
 puts "Floorplan: [llength [concat $line_buffer $left_store $edge_store $pred_buffer]] macros and u_sensor placed, $reserved M7 tracks reserved"
+
+# Unit regions
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,4 +1,4 @@
-# Floorplan picture of a placed or routed DEF, run in KLayout (-rd layout_def, lefs, out)
+# Floorplan picture of a placed or routed DEF, run in KLayout (-rd layout_def, lefs, unit_map, out)
 
 import sys
 
@@ -8,8 +8,6 @@ import klayout.lay as lay
 WIDTH_PX = 800
 MARGIN = 14.0
 TEXT = 4.0
-BIN = 5.4
-BIN_MIN_REGISTERS = 3
 
 STORES = [
     ("fakeram7_128x64", "line buffer", "#6baed6", "#08519c"),
@@ -19,14 +17,17 @@ STORES = [
 ]
 
 UNITS = [
-    ("u_sequencer.", "sequencer", "#8dd3c7"),
-    ("u_neighbor_stores.", "writeback port", "#bebada"),
-    ("u_edge_prep.", "edge preparation", "#fdb462"),
-    ("u_lane_array.", "lanes, crossbar", "#fccde5"),
-    ("u_filter_intra.", "filter intra", "#b3de69"),
-    ("u_output_writer.", "output writer", "#d9d9d9"),
-    ("u_apb_regs.", "APB", "#ffed6f"),
-    ("u_sensor_ctrl.", "sensor ctrl", "#ccebc5"),
+    ("sequencer", "sequencer", "#1b9e77"),
+    ("neighbor_stores", "writeback, stores", "#7570b3"),
+    ("edge_prep", "edge preparation", "#e6ab02"),
+    ("lane_array", "lanes, crossbar", "#e7298a"),
+    ("edge_store", "lanes, crossbar", "#e7298a"),
+    ("filter_intra", "filter intra", "#66a61e"),
+    ("output_writer", "output writer", "#a6761d"),
+    ("apb", "APB", "#d95f02"),
+    ("sensor_interface", "sensor interface", "#1f78b4"),
+    ("clock_tree", "clock tree", "#303030"),
+    ("top", "other", "#999999"),
 ]
 
 PIN_GROUPS = [
@@ -44,7 +45,7 @@ def fail(message):
     sys.exit(1)
 
 
-for name in ("layout_def", "lefs", "out"):
+for name in ("layout_def", "lefs", "unit_map", "out"):
     if name not in globals():
         fail("-rd %s=... is missing" % name)
 
@@ -79,30 +80,38 @@ if not outline:
     fail("no die area in %s" % layout_def)
 die = outline[0].dbbox()
 
-# Macros, sensor and registers
+# Macros and sensor
 macros = {master: [] for master, _, _, _ in STORES}
 sensor = None
-registers = {prefix: [] for prefix, _, _ in UNITS}
 for inst in top.each_inst():
     master = inst.cell.name
     if master in macros:
         macros[master].append(inst.dbbox())
     elif master == "volt_temp_sensor":
         sensor = inst.dbbox()
-    elif master.startswith(("SDF", "DFF")):
-        name = inst.property(1) or ""
-        for prefix in registers:
-            if name.startswith(prefix):
-                registers[prefix].append(inst.dcplx_trans.disp)
-                break
 for master, store, _, _ in STORES:
     if not macros[master]:
         fail("no %s macro for the %s" % (master, store))
 if sensor is None:
     fail("no volt_temp_sensor instance")
-for prefix, _, _ in UNITS:
-    if not registers[prefix]:
-        fail("no registers named %s*" % prefix)
+
+# Every cell by unit, and the plan's regions, from the layout tool's unit map
+unit_cells = {unit: [] for unit, _, _ in UNITS}
+plan = {}
+with open(unit_map) as handle:
+    for line in handle:
+        words = line.split()
+        if words[0] == "region":
+            plan.setdefault(words[1], []).append(db.DBox(*map(float, words[2:6])))
+        elif words[0] == "cell" and words[1] in unit_cells:
+            unit_cells[words[1]].append(db.DBox(*map(float, words[2:6])))
+        else:
+            fail("unknown line in %s: %s" % (unit_map, line.strip()))
+for unit in ("sequencer", "edge_prep", "lane_array", "filter_intra", "output_writer", "neighbor_stores"):
+    if not unit_cells[unit]:
+        fail("no cells of %s in %s" % (unit, unit_map))
+if not plan:
+    fail("no regions in %s" % unit_map)
 
 # The sensor's keep-out is the placement blockage around it
 keepout = [shape.dbbox() for shape in layer_shapes("PLACEMENT_BLK")]
@@ -145,48 +154,24 @@ for name in ("M8", "M9"):
 frame = new_layer("#ffffff", "#303030", pattern=1, width=2)
 cell.shapes(frame).insert(to_int(die))
 
-# Unit regions
-# Each bin of the grid goes to the unit with most registers in it, because the
-# units' register boxes overlap too much to draw.
-columns = int(die.width() / BIN) + 1
-rows = int(die.height() / BIN) + 1
-counts = {}
-for prefix, _, _ in UNITS:
-    for point in registers[prefix]:
-        key = (int((point.x - die.left) / BIN), int((point.y - die.bottom) / BIN))
-        counts.setdefault(key, {}).setdefault(prefix, 0)
-        counts[key][prefix] += 1
-regions = {prefix: db.Region() for prefix, _, _ in UNITS}
-for (column, row), by_unit in counts.items():
-    prefix, count = max(by_unit.items(), key=lambda item: item[1])
-    if count < BIN_MIN_REGISTERS:
+# Cells by unit, the plan's regions as frames, a label on each region
+layers = {}
+for unit, label, color in UNITS:
+    if label not in layers:
+        layers[label] = new_layer(color, color)
+    for box in unit_cells[unit]:
+        cell.shapes(layers[label]).insert(to_int(box))
+    if unit_cells[unit]:
+        print("unit %-17s %6d cells" % (unit, len(unit_cells[unit])))
+frames = new_layer("#ffffff", "#202020", pattern=1, width=1)
+labels = {unit: label for unit, label, _ in UNITS}
+for region, boxes in plan.items():
+    for box in boxes:
+        cell.shapes(frames).insert(to_int(box))
+    if sum(box.area() for box in boxes) < 150:
         continue
-    box = db.DBox(die.left + column * BIN, die.bottom + row * BIN,
-                  die.left + (column + 1) * BIN, die.bottom + (row + 1) * BIN) & die
-    regions[prefix].insert(to_int(box))
-for prefix, label, color in UNITS:
-    region = regions[prefix].merged()
-    layer = new_layer(color, color)
-    cell.shapes(layer).insert(region)
-    points = registers[prefix]
-    middle = db.DPoint(sum(p.x for p in points) / len(points), sum(p.y for p in points) / len(points))
-    print("unit %-17s %5d registers, %6.0f um2 of bins, centre (%.1f, %.1f)" %
-          (label, len(points), region.area() * dbu * dbu, middle.x, middle.y))
-    if region.is_empty():
-        add_text(label, middle.x, middle.y)
-        continue
-    # The label goes on the unit's largest piece, at the bin nearest its middle
-    piece = max(region.each(), key=lambda polygon: polygon.area())
-    aim = piece.bbox().center()
-    best = None
-    for column in range(columns):
-        for row in range(rows):
-            centre = db.Point(int(round((die.left + (column + 0.5) * BIN) / dbu)),
-                              int(round((die.bottom + (row + 0.5) * BIN) / dbu)))
-            if piece.inside(centre) and (best is None or centre.distance(aim) < best.distance(aim)):
-                best = centre
-    spot = best.to_dtype(dbu) if best else middle
-    add_text(label, spot.x, spot.y, color="#404040")
+    largest = max(boxes, key=lambda box: box.area())
+    add_text(labels.get(region, region), largest.center().x, largest.center().y, color="#202020")
 
 # Macros by store
 for master, store, fill, edge in STORES:

@@ -99,7 +99,7 @@ regions:
 	@mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/congestion.jpg $(CHECK_DIR)/congestion.png
 	REGION_DEF=$(REGION_DEF) REGION_OUT=$(CHECK_DIR)/region_density.txt REGION_IMAGE=$(CHECK_DIR)/congestion.jpg \
-	FLOW_HOME=$(FLOW_HOME) SPEC=doc/specification.rst QT_QPA_PLATFORM=offscreen \
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/region_density.tcl \
 		> $(CHECK_DIR)/region_density.log 2>&1 || { tail -5 $(CHECK_DIR)/region_density.log; exit 1; }
 	@test -s $(CHECK_DIR)/congestion.jpg || { echo "regions: no congestion image written"; exit 1; }
@@ -120,3 +120,44 @@ ir-sensor-fault:
 	cat $(CHECK_DIR)/ir_fault.log; \
 	grep -q '^CHECK ir_sensor FAIL VDD ' $(CHECK_DIR)/ir_fault.log \
 		|| { echo "ir-sensor did not judge the sensor pins 30 mV out as a failure"; exit 1; }
+
+# Units in their regions, on the placed and on the routed layout
+REGION_PLACED_DB ?= $(BUILD)/place/3_place.odb
+REGION_ROUTED_DB ?= $(LAYOUT_DB)
+REGION_FLOORPLAN_DB ?= $(BUILD)/floorplan/2_floorplan.odb
+
+.PHONY: check-regions check-regions-fault
+
+check-regions check-regions-fault: FLOW_THREADS = $(CHECK_THREADS)
+
+check-regions:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for stage in placed routed; do \
+		db=$$( [ $$stage = placed ] && echo $(REGION_PLACED_DB) || echo $(REGION_ROUTED_DB) ); \
+		test -f $$db || { echo "check-regions: no $$stage layout $$db"; status=1; continue; }; \
+		LAYOUT_DB=$$db REGION_TABLE=$(CHECK_DIR)/regions_$$stage.txt \
+			$(call layout_script,scripts/check_regions.tcl) > $(CHECK_DIR)/regions_$$stage.log 2>&1 || status=1; \
+		grep '^CHECK ' $(CHECK_DIR)/regions_$$stage.log | sed "s/^/$$stage: /"; \
+		grep -q '^check_regions: 0 failed' $(CHECK_DIR)/regions_$$stage.log || status=1; \
+	done; exit $$status
+
+# The same floorplan placed without its fences must fail the check
+check-regions-fault:
+	@test -f $(REGION_FLOORPLAN_DB) || { echo "check-regions-fault: no floorplan $(REGION_FLOORPLAN_DB)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	FAULT_IN=$(REGION_FLOORPLAN_DB) FAULT_OUT=$(CHECK_DIR)/no_regions.odb \
+		$(call layout_script,scripts/region_fault.tcl) > $(CHECK_DIR)/no_regions_place.log 2>&1 \
+		|| { tail -5 $(CHECK_DIR)/no_regions_place.log; exit 1; }
+	@LAYOUT_DB=$(CHECK_DIR)/no_regions.odb $(call layout_script,scripts/check_regions.tcl) \
+		> $(CHECK_DIR)/no_regions.log 2>&1; status=$$?; \
+	grep '^CHECK .* FAIL ' $(CHECK_DIR)/no_regions.log | sed 's/^/fault: /'; \
+	rm -f $(CHECK_DIR)/no_regions.odb; \
+	if [ $$status -eq 0 ]; then echo "check-regions-fault: the layout without fences passed"; exit 1; fi; \
+	grep -q '^check_regions: [1-9][0-9]* failed' $(CHECK_DIR)/no_regions.log \
+		|| { echo "check-regions-fault: the check did not run to its end"; exit 1; }
+	@sed -e '0,/{90.0 46.0 119.0 90.9}/s//{80.0 46.0 119.0 90.9}/' flow/region_plan.tcl > $(CHECK_DIR)/overlapping_plan.tcl
+	@! cmp -s flow/region_plan.tcl $(CHECK_DIR)/overlapping_plan.tcl || { echo "check-regions-fault: no lane box to widen"; exit 1; }
+	@LAYOUT_DB=$(REGION_PLACED_DB) REGION_PLAN=$(CHECK_DIR)/overlapping_plan.tcl $(call layout_script,scripts/check_regions.tcl) \
+		> $(CHECK_DIR)/overlapping_plan.log 2>&1; \
+	grep '^CHECK regions_disjoint FAIL' $(CHECK_DIR)/overlapping_plan.log | sed 's/^/fault: /' \
+		|| { echo "check-regions-fault: a plan with overlapping boxes passed"; exit 1; }

@@ -1,79 +1,16 @@
-# Cell density and routing congestion in each floorplan region of the placed
-# layout, and a picture of the congestion map. Environment: REGION_DEF, SPEC,
-# REGION_OUT, REGION_IMAGE (JPEG), FLOW_HOME.
+# Cell density and routing congestion in each box of the unit regions on the placed
+# layout, and a picture of the congestion map. Environment: REGION_DEF, REGION_OUT,
+# REGION_IMAGE (JPEG), FLOW_HOME.
 
-foreach name {REGION_DEF SPEC REGION_OUT REGION_IMAGE FLOW_HOME} {
+foreach name {REGION_DEF REGION_OUT REGION_IMAGE FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "region_density: $name is not set"
         exit 1
     }
 }
 
-# Regions from the specification's floorplan table
-# Rows give "x A to B" and "y C to D" in the plan's 210.6 x 140.4 um core. The
-# APB registers' row gives only x, and takes the y range of the north band.
-set handle [open $::env(SPEC)]
-set lines [split [read $handle] \n]
-close $handle
-set start [lsearch -exact $lines Floorplan]
-if {$start < 0} {
-    puts "region_density: no Floorplan section in $::env(SPEC)"
-    exit 1
-}
-set borders {}
-for {set index $start} {$index < [llength $lines] && [llength $borders] < 3} {incr index} {
-    if {[regexp {^=+ +=+$} [lindex $lines $index]]} {
-        lappend borders $index
-    }
-}
-if {[llength $borders] < 3} {
-    puts "region_density: no region table in the Floorplan section"
-    exit 1
-}
-regexp {^=+ +} [lindex $lines [lindex $borders 0]] first_column
-set column [string length $first_column]
-set regions {}
-for {set index [expr {[lindex $borders 1] + 1}]} {$index < [lindex $borders 2]} {incr index} {
-    set line [lindex $lines $index]
-    if {[string trim $line] eq ""} continue
-    set name [string trim [string range $line 0 [expr {$column - 1}]]]
-    set place [string trim [string range $line $column end]]
-    if {$place eq "" && [llength $regions]} {
-        # Continuation of the name above
-        set last [lindex $regions end]
-        lset regions end 0 "[lindex $last 0] $name"
-        continue
-    }
-    regexp {x ([0-9.]+) to ([0-9.]+)} $place -> x1 x2
-    regexp {y ([0-9.]+) to ([0-9.]+)} $place -> y1 y2
-    if {![info exists x1]} {
-        puts "region_density: no x range in '$line'"
-        exit 1
-    }
-    if {[info exists y1]} {
-        lappend regions [list $name $x1 $y1 $x2 $y2 $place]
-    } else {
-        lappend regions [list $name $x1 {} $x2 {} $place]
-    }
-    unset -nocomplain x1 x2 y1 y2
-}
-set north {}
-foreach region $regions {
-    if {[string match *north* [lindex $region 5]] && [lindex $region 2] ne ""} {
-        set north [list [lindex $region 2] [lindex $region 4]]
-        break
-    }
-}
-for {set index 0} {$index < [llength $regions]} {incr index} {
-    set region [lindex $regions $index]
-    if {[lindex $region 2] ne ""} continue
-    if {![string match *north* [lindex $region 5]] || $north eq ""} {
-        puts "region_density: no y range for [lindex $region 0]"
-        exit 1
-    }
-    lset regions $index 2 [lindex $north 0]
-    lset regions $index 4 [lindex $north 1]
-}
+# Regions of the plan, in die coordinates
+source [file join [file dirname [file normalize [info script]]] .. flow region_plan.tcl]
 
 # Layout
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -94,16 +31,15 @@ set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 set core_x2 [expr {double([$core xMax]) / $dbu}]
 set core_y2 [expr {double([$core yMax]) / $dbu}]
-set scale_x [expr {($core_x2 - $core_x) / 210.6}]
-set scale_y [expr {($core_y2 - $core_y) / 140.4}]
 
-# Boxes in the layout, scaled as the floorplan scales them and cut at the core
+# Boxes of each region, one line a box
 set boxes {}
-foreach region $regions {
-    lassign $region name x1 y1 x2 y2
-    lappend boxes [list $name \
-        [expr {max($core_x, $core_x + $x1 * $scale_x)}] [expr {max($core_y, $core_y + $y1 * $scale_y)}] \
-        [expr {min($core_x2, $core_x + $x2 * $scale_x)}] [expr {min($core_y2, $core_y + $y2 * $scale_y)}]]
+foreach {name region_boxes} $::region_plan {
+    set index 0
+    foreach box $region_boxes {
+        lassign $box x1 y1 x2 y2
+        lappend boxes [list "$name [incr index]" $x1 $y1 $x2 $y2]
+    }
 }
 
 # The keep-out as placed, beside the plan's box

@@ -1,4 +1,4 @@
-# Register area and spread of each unit on the placed layout, then a global route
+# Cell area and spread of each unit on the placed layout, then a global route
 # for the overflow and the congestion over the line buffer and the sensor
 # Run in the layout tool on the placed database: REGION_DB, REGION_OUT
 
@@ -6,10 +6,12 @@ read_db $::env(REGION_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Units by instance prefix
-# Only registers keep their unit's name in the flat netlist, so the figures are
-# those of each unit's registers, not of its logic.
-set units {u_sequencer u_neighbor_stores u_edge_prep u_lane_array u_filter_intra u_output_writer u_apb_regs u_sensor_ctrl}
+# Units of every cell
+# Synthesis names each cell after its unit, and the cells that layout added take
+# the unit that they serve (flow/units.tcl).
+source [file join [file dirname [file normalize [info script]]] .. flow units.tcl]
+set unit_of [unit_of_cells $block]
+set units [concat $::units clock_tree top]
 foreach unit $units {
     set area($unit) 0.0
     set count($unit) 0
@@ -17,18 +19,14 @@ foreach unit $units {
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     set name [$inst getName]
-    foreach unit $units {
-        if {[string first "$unit." $name] == 0} {
-            set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-            set area($unit) [expr {$area($unit) + $cell_area}]
-            incr count($unit)
-            lassign [$inst getLocation] x y
-            lappend box($unit) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-            break
-        }
-    }
+    if {[$master isBlock] || ![dict exists $unit_of $name]} continue
+    set unit [dict get $unit_of $name]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area($unit) [expr {$area($unit) + $cell_area}]
+    incr count($unit)
+    lassign [$inst getLocation] x y
+    lappend box($unit) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
 set out [open $::env(REGION_OUT) w]
