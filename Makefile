@@ -18,8 +18,8 @@ BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth floorplan place cts grt route eco final picture picture-final early check-floorplan check-floorplan-fault regions bench \
-	check-scan check-fi-loop check-reset-x check-clock-gating check-final own-checks lead-sweep signoff ci ci-function ci-flow ci-layout \
-	ci-own ci-early ci-views signoff-run view-checks sizing clean FORCE
+	check-scan check-fi-loop check-reset-x check-clock-gating check-final own-checks lead-sweep signoff ci ci-function ci-flow ci-rtl-checks ci-layout \
+	ci-own ci-early ci-views ci-equivalence signoff-run view-checks sizing clean FORCE
 all: place
 
 # Content stamps
@@ -279,7 +279,7 @@ lead-sweep:
 signoff: $(BUILD)/final/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory -j1 views || status=1; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target -k STAGES_DONE=1 signoff-run ci-own || status=1; \
+	$(MAKE) --no-print-directory -j3 --output-sync=target -k STAGES_DONE=1 signoff-run ci-own ci-rtl-checks || status=1; \
 	$(SUB_MAKE) -f scripts/layout_checks.mk ir-sensor ir-sensor-fault || status=1; \
 	$(MAKE) --no-print-directory -j1 -k view-checks || status=1; \
 	exit $$status
@@ -292,29 +292,56 @@ view-checks: views
 
 # Continuous integration
 # Independent steps run side by side, each tool at its pinned thread count: the
-# function checks beside the flow, then every check of the final layout at once.
-# Each step keeps its own output folder, and make prints a step's log when it ends.
+# function checks and the simulations of the RTL beside the flow, then every check
+# of the final layout at once. Each step keeps its own output folder, make prints a
+# step's log when it ends, and each step prints its own start and end times.
+step_time = @echo "ci: $@ $(1) at $$(date +%H:%M:%S)"
+
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
-	$(MAKE) --no-print-directory -j6 --output-sync=target -k STAGES_DONE=1 ci-layout ci-own ci-early ci-views equivalence
+	$(call step_time,starts)
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-flow ci-rtl-checks
+	$(MAKE) --no-print-directory -j6 --output-sync=target -k STAGES_DONE=1 ci-layout ci-own ci-early ci-views ci-equivalence
+	$(call step_time,ends)
 
 ci-function:
+	$(call step_time,starts)
 	signoff run signoff/intra_pred.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(call step_time,ends)
 
 ci-flow:
+	$(call step_time,starts)
 	$(MAKE) --no-print-directory -j1 final check-floorplan check-floorplan-fault picture picture-final
+	$(call step_time,ends)
+
+ci-rtl-checks:
+	$(call step_time,starts)
+	$(MAKE) --no-print-directory -j1 -k check-fi-loop check-reset-x check-clock-gating
+	$(call step_time,ends)
 
 ci-layout:
+	$(call step_time,starts)
 	signoff run signoff/intra_pred.toml --only constrained,sdc,macros,grid,routing,slack,electrical,clocks --out $(BUILD)/signoff/ci-layout
+	$(call step_time,ends)
 
 ci-own:
-	$(MAKE) --no-print-directory -j1 -k own-checks
+	$(call step_time,starts)
+	$(MAKE) --no-print-directory -j2 -k check-scan check-final
+	$(call step_time,ends)
 
 ci-views:
+	$(call step_time,starts)
 	$(MAKE) --no-print-directory -j1 view-checks
+	$(call step_time,ends)
 
 ci-early:
+	$(call step_time,starts)
 	signoff run signoff/intra_pred.toml --early $(BUILD)/place/intra_pred.def --out $(BUILD)/signoff/ci-early
+	$(call step_time,ends)
+
+ci-equivalence:
+	$(call step_time,starts)
+	$(MAKE) --no-print-directory -j1 equivalence
+	$(call step_time,ends)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(EQ_DIR)
