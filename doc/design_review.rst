@@ -63,7 +63,21 @@ the last says where that stands, from the bench and the runs record
      - Lane region widened to x 45 to 190, filter intra moved north-west,
        regions sized from trial-placement area.
      - Trial placement: cell area and density per region, congestion map.
-     - passes: on the frozen outline the lane region holds 3,551 um2 of cells in 6,291 um2 free (56.4%), and every logic region lies between 49% and 60%; global routing overflows by one track on 341 gcell edges, mostly in the channels of the prediction buffer and the line buffer, and detailed routing closes with no violation (runs/signoff-2, doc/figures/congestion.png); no region needed to move
+     - closed on main's layout (run regions-6): every unit has its
+       own region, sized from its placed area in release 1.1, and the layout
+       check ``check-regions`` measures, on the placed and the routed layout,
+       the share of each unit's cells (by their names from synthesis) that
+       lie inside its region, and that the keep-out lies inside the lane
+       region with lane cells within 10 um west and east of it. The routed
+       layout holds 97.7% of the lane array's cells in its region (69% dense
+       at global placement, with the edge store's wrappers), at least 98.5%
+       of every other unit's, and 183 lane cells west and 928 east of the
+       keep-out; the same floorplan placed without fences holds 3.4% and
+       fails, and the routed layout of release 1.1 holds 10.4% of the lane
+       array's named cells (its registers) with one lane cell beside the
+       keep-out. The status of release 1.0 and 1.1 read "passes" from the
+       cells inside the lane region's box, most of which were not the lane
+       array's
    * - DR-5
      - A 64x64 block with pix_ready low for a few cycles: the port and the
        lanes then share one single-port bank every cycle, and the block runs at
@@ -649,3 +663,123 @@ at n = 3, and the following faults.
        half.
      - open: test wbloop_hold resets while a group is held and checks the
        next tag, but not in each cycle of the loop
+
+Review of the unit regions
+--------------------------
+
+Main gives every unit a region of its own (specification, section
+Floorplan). The region plan was reviewed from the specification and the
+interface alone, with the unit areas of its table. The review worked the regions' areas and densities,
+the tap crossbar's wires past the keep-out with a third of M7 reserved, the
+sequencer's paths into the crossbar, the lanes' path to the east pins and
+the port registers, and the scan chains. It found no fault in the crossbar's
+wiring (at most 724 wires against 1,237 tracks across the keep-out's
+west-east line, and 2,380 against 4,534 north to south), the east port and
+descriptor budgets, or the scan chains, and the following faults. The plan
+was not reviewed before the first placement with regions, as it should have
+been: the trial runs regions-1 to regions-3, which found how the placer
+treats fences (runs record regions-1), came before the review, and its
+findings went into the plan before regions-4 to regions-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 22 19 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R5-1
+     - The sequencer's issue register to the edge-store read address has
+       630 to 640 ps of logic against the plan's 560 ps a stage, so it
+       fails at SS however close the regions sit.
+     - high
+     - None in the RTL: the budget of 560 ps is the plan's estimate, and
+       the path met in every layout of release 1.1 (+18 to +25 ps,
+       runs record setup-1). The sequencer's region abuts the lane array's
+       under the edge store. An RTL change follows only if a layout with
+       regions cannot close the path.
+     - Setup at SS of group C in the placed and routed layouts with
+       regions.
+     - regions-6: the read address met after the post-placement repair
+       (+12.7 ps worst over the design) and is not among the global
+       route's failing endpoints
+   * - R5-2
+     - The regions are sized for 70% at placement, but the clock tree,
+       hold and repair buffers add about a fifth, so every fence but APB
+       ends at 78 to 88% of its rows, and a tiling of all rows cannot give
+       any fence headroom.
+     - high
+     - The fences hold only global and detailed placement and are lifted
+       once the cells are placed, so that the buffers that come later go
+       where they serve, and the layout check holds each unit's own cells
+       to its region with a stated share.
+     - Layout check ``check-regions`` on the placed and the routed layout;
+       the runs record's table of each region's cell area.
+     - regions-6: at least 97.8% of each unit's cells inside its region
+       after the post-placement repair
+   * - R5-3
+     - The table's sequencer box overlaps the edge preparation belt (x 70
+       to 90, y 70 to 76), and the boxes of the sensor interface and APB
+       are nested in others.
+     - medium
+     - The table now gives every box as the floorplan script sets it. The
+       plan's boxes are disjoint, the lane array's boxes leave the sensor
+       interface out and the north-west box leaves APB out.
+     - Check ``regions_disjoint`` of the layout check, which fails on a plan
+       with one lane box widened into its neighbors.
+     - closed
+   * - R5-4
+     - The lane array's area does not show whether the edge store's
+       wrappers are counted; without them the region is at 78% at
+       placement and 94% at the end.
+     - medium
+     - The table states that the wrappers are in the lane array's fence
+       and in its cell area.
+     - The placer's region report (GPL-0018) in the runs record.
+     - closed: 3,284 um2 in 4,731 um2 with the wrappers (69%)
+   * - R5-5
+     - 183 of the 186 writeback pins face the left store or the line
+       buffer, which reach the core's east edge, so the rule that a port
+       buffer joins the fence at its pin names no fence.
+     - medium
+     - A port buffer joins the fence nearest its pin, which for these pins
+       is the neighbor stores' fence, 20 to 60 um from the pin. The pins
+       stay where release 1.0 put them.
+     - Setup at SS of the writeback inputs in the routed layout.
+     - open until the routed layout of release 1.2 is signed off
+   * - R5-6
+     - Synchronizers, clock gates and the top's registers have no fence,
+       and the alarm's first stage may land 43 um from the sensor's pin.
+     - low
+     - Each small module joins the unit that it serves, the alarm's
+       synchronizer the sensor interface at the sensor's pins, and the
+       top's 3,789 gates and 34 registers the unit that drives them.
+     - The layout check's table, and sign-off's timing of the alarm's
+       0.1 ns bound.
+     - closed in the plan; the alarm bound open until sign-off
+   * - R5-7
+     - The rule for added cells has no answer for a buffer over a macro or
+       in channel rows that no region owns.
+     - low
+     - Such a cell joins the nearest fence; after placement the fences are
+       lifted (R5-2).
+     - The layout check's count of added cells inside each region.
+     - closed
+   * - R5-8
+     - The wire table understates the descriptor wire (160 um), the
+       patches and the output writer's path to its east box (at least 80
+       and 135 um) and the writeback pins.
+     - low
+     - Table corrected.
+     - Setup at SS of these paths in the routed layout.
+     - closed in the specification
+   * - R5-9
+     - The interface gives no port input or output delays.
+     - low
+     - The budgets stand in the integration notes (section Port budgets),
+       which the interface now names.
+     - Sign-off's port budget check against the SDC.
+     - closed

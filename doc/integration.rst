@@ -386,6 +386,41 @@ hold                              FF        +9.3 ps       +8.7 ps
 The worst hold path of signoff-9 is a scan path inside the lane array's tap
 crossbar (``left_last[0]`` to the scan input of ``tap_far[53]``).
 
+Descriptor lead
+---------------
+
+The writeback loop's 16 cycles hold only for a block whose descriptor came
+early enough (Interface of the intra predictor, section Descriptor lead). The
+lead counts 10 quiet writeback cycles after the later of two cycles that the
+block itself decides: the cycle in which the west port takes the descriptor
+and the cycle in which the previous block's first group is transferred at
+``pix_*``. The parser sees only the first, and reconstruction only the
+second and the quiet cycles, so neither port can tell on its own whether a
+block meets the rule, and the parser cannot guarantee it.
+
+What each side can do is as follows.
+
+* The parser presents every descriptor as soon as it is decoded and holds
+  ``desc_valid`` until ``desc_ready``. It never holds back a descriptor with
+  the wait bit until its neighbors' writeback has arrived. The sequencer's
+  queue has two entries, so a descriptor is taken while the block ahead of
+  it is still being prepared or predicted, and acceptance is then not the
+  later of the two cycles.
+* Reconstruction, which sees the first group of each block at ``pix_*``,
+  keeps 10 quiet writeback cycles between that transfer and the last
+  writeback beat that the next dependent block reads. For most blocks this
+  holds by itself, because the last beat of a block comes after all of its
+  groups and the residual, but for a 4 x 4 or 4 x 8 block the first group is
+  the whole block.
+* Where neither can be arranged, the bound that holds without any lead is 26
+  cycles from the descriptor's acceptance to its first group, with a quiet
+  writeback port (the interface's example).
+
+Even under the rule, release 1.1 misses 16 cycles for 32 x 32 filter-intra
+blocks (17 to 18 cycles) and for 64 x 64 smooth and Paeth blocks whose last
+beat lands on their first pass (up to 22), as listed under Estimates and open
+items.
+
 Scan
 ----
 

@@ -55,6 +55,10 @@ scan_in        in    20     scan chain inputs
 scan_out       out   20     scan chain outputs
 ============== ===== ====== ==============================================
 
+The input and output delays that the block is timed with at each synchronous
+port are listed in the integration notes (Integration of the intra predictor,
+section Port budgets).
+
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation. In scan
 shift every clock port carries the 100 MHz shift clock. Chains 0 to 17 hold
 the ``clk`` domain, chain 18 the ``pclk`` domain and chain 19 the

@@ -818,42 +818,240 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, long side east to west, fixed at RTL freeze
-from 62% utilization. The data flow is a U: writeback enters in the east
-and is written into the stores beside it, edge preparation sits under the
-line buffer, the edge store and the lanes sit in the middle around the
-sensor, and the prediction leaves in the east again through the prediction
-buffer.
+(section RTL freeze). The data flow is a U. Writeback enters in the east and
+is written into the line buffer and the left store beside it, edge
+preparation works between those stores and the edge store, the tap crossbar
+and the lanes sit under the edge store around the sensor, and the prediction
+leaves in the east again through the output writer and the prediction buffer.
+Macros, sensor and pins are placed by script, and every unit of the netlist
+has a fence of its own that keeps its cells in its region.
 
-=================================== ==========================================
-Region                              Place (um, first estimate)
-=================================== ==========================================
-line buffer, 2 rows of 3 MY/R0      north-east, x 94 to 212, y 96 to 141
-pairs
-left store, 2 stacked pairs         east edge, x 194 to 209, y 70 to 94
-edge preparation and corner store   x 122 to 190, y 74 to 96
-edge store, one row of 4 pairs      x 55 to 120, y 78 to 95
-filter intra                        north-west, x 40 to 94, y 96 to 141
-APB registers                       north-west corner, x 0 to 40
-sensor keep-out (18 x 15)           x 108 to 126, y 56 to 71
-lanes, crossbar, side registers     x 45 to 190, y 44 to 76
-descriptor sequencer                west, x 0 to 45, y 0 to 96
-output writer                       south, x 45 to 104, y 0 to 44
-prediction buffer, 5 MY/R0 pairs    south-east, x 106 to 210, y 0 to 42
-=================================== ==========================================
+Macros and pins
+~~~~~~~~~~~~~~~
 
-The positions above are for the plan's 210.6 x 140.4 um core, and the
-floorplan script scales them to the core in use. Pins are on the west
-(descriptors), the east (writeback in the upper half, pixels below it from
-2 um above the prediction buffer, so that the output registers can sit beside
-them), the north (APB, over the west corner) and the south (clocks, resets,
-scan). Macros are placed by script in R0 or MY, and every macro's pin edge
-faces a channel. Neighbouring pairs stand 10 sites (0.54 um) apart and
-stacked rows at least 0.5 um, because the macros' obstructions reach their
-edges and abutted macros break the M1 to M4 spacing. Signals use M1 to M7. Every third M7
-track is left to the chip's buses: the block's router sees a blockage there,
-and the abstract keeps those tracks clear, with obstructions only for the
-block's own shapes. M8 and M9 carry power only, and the block is fed over
-its M9 pins.
+The table gives the macros' places on the frozen outline, in die coordinates.
+
+=================================== ================================ ===============================
+Store                               Place (um)                       Arrangement
+=================================== ================================ ===============================
+line buffer                         x 113 to 251, y 121 to 166       2 rows of 3 MY/R0 pairs
+left store                          x 236 to 251, y 95 to 119        2 stacked pairs
+edge store                          x 67 to 144, y 93 to 110         one row of 4 pairs
+prediction buffer                   x 128 to 251, y 2 to 44          one row of 5 pairs
+sensor                              x 133 to 145, y 71 to 80         keep-out x 130 to 148, y 68 to 83
+=================================== ================================ ===============================
+
+The floorplan script derives these from the plan's positions on its
+210.6 x 140.4 um core, scaled to the core in use. Pins are on the west
+(descriptors, spread over the whole edge), the east (writeback from y 92 to
+159, pixels from y 46 to 63, so that the output registers can sit above the
+prediction buffer), the north (APB, x 1 to 40) and the south (clocks, resets,
+scan). Macros are placed in R0 or MY, and every macro's pin edge faces a
+channel. Neighbouring pairs stand 10 sites (0.54 um) apart and stacked rows
+at least 0.5 um, because the macros' obstructions reach their edges and
+abutted macros break the M1 to M4 spacing. Rows closer than 3 um to a macro
+in x or 2 um in y are cut, so the channels between macro pairs are left to
+the router, and the core holds about 27,000 um2 of rows outside the macros
+and the keep-out.
+
+Signals use M1 to M7. Every third M7 track is left to the chip's buses: the
+block's router sees a blockage there, and the abstract keeps those tracks
+clear, with obstructions only for the block's own shapes. M8 and M9 carry
+power only, and the block is fed over its M9 pins.
+
+Unit regions
+~~~~~~~~~~~~
+
+Synthesis names every cell after its module, so the first level of its name
+gives its unit. Every unit has a fence, a region that holds all of its cells
+and no other cell during global and detailed placement. The small modules go
+with the unit that they serve: the alarm's synchronizer and the sensor's
+crossings with the sensor interface, the core reset synchronizer with the
+sequencer, the APB crossings and reset synchronizer with the APB registers,
+each clock gate with the unit that it gates, and the edge store's wrappers
+with the lane array, whose tap crossbar reads them. Of the netlist of release
+1.2, 3,789 gates and 34 registers sit at the top between units, and each
+joins the fence of the unit that drives it.
+
+A cell that layout adds joins a fence before each placement step: a port
+buffer the fence nearest its pin, any other cell the fence that it stands in
+or the nearest one. The writeback pins face the left store and the line
+buffer, so their buffers join the neighbor stores' fence 20 to 60 um from the
+pin. Once the cells are placed, the fences are lifted: timing repair takes
+back every buffer that it tries inside a fence, and the tree builder keeps
+its buffers out of every fence (runs record regions-1). Legalization then
+moves a unit's cells by a few um at most, and the layout check holds each
+unit to its region on the placed and on the routed layout.
+
+The regions tile the rows of the core. Each is sized for about 70% of its
+free rows at global placement from the cells that its unit had in the placed
+layout of release 1.1 (run regions-0, the same netlist with unit names and no
+regions), because the whole core is at that density there. The table gives
+the boxes in die coordinates and the placer's own figures of run regions-6
+at global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 10 10 10
+
+   * - Region
+     - Boxes (x1 y1 x2 y2, um)
+     - Cells um2
+     - Free um2
+     - Density
+   * - lane array
+     - 90 46 119 90.9; 119 46 129.79 70; 119 81 129.79 90.9; 129.79 46 205 90.9 (with the edge store's wrappers)
+     - 3,284
+     - 4,731
+     - 69%
+   * - sensor interface
+     - 119 70 129.79 81, at the sensor's pins
+     - 70
+     - 117
+     - 60%
+   * - sequencer
+     - 70 46 90 76
+     - 418
+     - 598
+     - 70%
+   * - output writer
+     - 50 2.16 125 46; 205 46 250.56 70
+     - 2,971
+     - 4,356
+     - 68%
+   * - filter intra
+     - 2.16 2.16 50 46; 2.16 46 70 70
+     - 2,561
+     - 3,713
+     - 69%
+   * - edge preparation
+     - 2.16 70 70 90.9; 70 76 90 90.9; 2.16 90.9 64 111.7; 2.16 111.7 110.08 152; 22 152 110.08 166.32; 110.08 111.7 146.7 118.96; 146.7 90.9 205 118.96
+     - 7,366
+     - 10,451
+     - 70%
+   * - neighbor stores
+     - 205 70 232.6 118.96; 232.6 70 250.56 93.04; and the line buffer's channels 129.8 118.96 141.8 166.32, 175.8 118.96 187.8 166.32, 221.8 118.96 233.8 166.32
+     - 1,733
+     - 2,562
+     - 68%
+   * - APB
+     - 2.16 152 22 166.32
+     - 100
+     - 283
+     - 35%
+
+The free area counts the rows inside the boxes outside macros, blockages and
+taps. The figures are at global placement, before the clock tree, hold and
+repair buffers, which add about a fifth to the cell area by the end, so every
+region but APB ends near 85% of its rows. Tiling all rows leaves no fence any
+headroom at that point, which is one reason the fences are lifted once the
+cells are placed.
+
+Wires between regions
+~~~~~~~~~~~~~~~~~~~~~
+
+The regions follow the data flow. The distances are the largest Manhattan
+distance between the nearest edges of the two regions that a register pair
+on the bus can be given, and the delays are estimates for buffered M4 and M5
+wire at SS (about 0.6 ps/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Bus
+     - Bits
+     - From, to
+     - Distance
+     - Wire delay
+   * - writeback pins to beat register
+     - 184
+     - east pins, neighbor stores
+     - 20 to 60
+     - under 40
+   * - line buffer read register
+     - 160
+     - neighbor stores, edge preparation
+     - 0 (abut)
+     - under 20
+   * - left store read register
+     - 160
+     - neighbor stores, edge preparation
+     - 0 to 140
+     - under 90
+   * - edge-store writes
+     - 8 x 46
+     - edge preparation, edge store
+     - 0 to 25
+     - under 20
+   * - edge-store reads to crossbar
+     - 8 x 46
+     - edge store, lane array
+     - 0 (abut)
+     - under 20
+   * - edge-store read address
+     - 40
+     - lane array, edge store
+     - 0 (abut)
+     - under 20
+   * - descriptor fields to crossbar
+     - 64
+     - sequencer, lane array
+     - 0 (abut)
+     - under 20
+   * - side registers to lanes
+     - 1,920
+     - edge preparation, lane array
+     - 0 to 115
+     - under 70
+   * - substituted edge to filter intra
+     - 800
+     - edge preparation, filter intra
+     - 0 (abut)
+     - under 20
+   * - lane results to output writer
+     - 96
+     - lane array, output writer
+     - 0 (abut)
+     - under 20
+   * - filter-intra patches to writer
+     - 160
+     - filter intra, output writer
+     - 0 to 155
+     - under 95
+   * - output writer to pixel registers
+     - 176
+     - output writer, its east box
+     - 80 to 125
+     - under 75
+   * - descriptor pins to sequencer
+     - 66
+     - west pins, sequencer
+     - up to 160
+     - about 96
+   * - alarm to first stage
+     - 1
+     - sensor pin, sensor interface
+     - under 15
+     - under 10
+
+The edge preparation region wraps the edge store, so its own paths between
+the west and the east belt cross at the edge store's east end, between the
+sensor's keep-out and the line buffer, where the global router finds the
+most crowded gcells (runs record regions-1). Two paths need the regions to
+abut. The sequencer's issue register drives the tap crossbar's edge-store
+read address through 23 to 26 cells and 630 to 640 ps of logic (runs record
+setup-1, group C), so the sequencer sits beside the lane array and under the
+edge store. The lanes' results reach the east pixel registers within one
+cycle of wire along the south of the lane array. The descriptor pins are
+spread over the whole west edge and their port buffers sit at the pins, so
+the 330 ps input budget leaves about 350 ps for the wire to the descriptor
+registers.
+
+Scan chains are stitched by location after the first global placement, one
+set of chains for each clock, so a chain crosses region borders wherever
+its registers do. Shift runs at 100 MHz and the chains' hold is repaired with
+the rest.
 
 Sizing
 ------

@@ -53,3 +53,10 @@ gates-s13,c4e25f1,lock design bench gatesim with the testbench of c4e25f1 on the
 ci-13,e796b57,.ci/run with an empty HOME on a clean checkout: make ci passed in 70 minutes; mutants 26 of 30 (17 of 20 control) as in mutants-5,8,117386,15.5,,9.3,,,19708,
 fourstate-1,82c6dbd,four-state testbench runs (12 sign-off runs and lead_large): DC total and early filter-intra failures fixed (zero tail for a zero count in edge_dc; DC check from the tap register's release; assertions from the third clock edge); alarm and registers still fail in four states,8,,,,,,,,
 hotspot-1,eb4a60e,power density map of release 1.1's routed layout (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.06 mW; bins under the sensor 0.86 of the mean and 0.27 of the peak of the cells' map; peak in the output writer,8,138668,,,,,,,
+regions-0,07ec5af,placement without fences (netlist with unit names; unit areas for the plan),8,117421,12.9,,,,,,
+regions-1,73d376c,global placement with fences and the placer's routability mode (stopped: density driven to 0.99),8,118645,-1336,,,,,,
+regions-2,73d376c,clock tree inside fences (stopped: tree skew 354 ps; slack after placement repair),8,118645,-46.3,-673,,,,,
+regions-3,73d376c,global route with fences lifted for the tree only,8,118645,-146.6,-71373,,4503,,,
+regions-4,73d376c,global route of plan B (failed: GRT-0116; slack after placement repair),8,118645,-119.6,-24228,,63955,,,
+regions-5,73d376c,global route with fences lifted after the tree,8,118645,-50.4,-8622,6.4,,,,
+regions-6,419a562,final with fences lifted after detailed placement (flow's extraction after the routed repair),8,118645,4.8,0,5.4,4514,0,19709,70.98
