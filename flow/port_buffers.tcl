@@ -5,6 +5,10 @@
 # the port's net. Each signal port therefore gets exactly one buffer here, a new
 # one where it has none or shares its net, and the buffers and the ports' nets are
 # kept as they are from now on. The clock ports are left to the tree builder.
+# Every port buffer is moved onto its pin, because inside the fences global
+# placement drew some of them far towards their loads: a writeback buffer stood
+# 115 um from its pin, and the port's wire broke the slew limit (runs record
+# regions-1). Legalization then puts it on the nearest row of its fence.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
 set ports {}
@@ -31,6 +35,7 @@ foreach bterm [$block getBTerms] {
     # A port whose net holds one buffer and nothing else keeps it
     set inst [[lindex $iterms 0] getInst]
     if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setLocation {*}[port_location $bterm]
         $inst setDoNotTouch 1
         $net setDoNotTouch 1
         incr kept
