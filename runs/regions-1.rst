@@ -225,3 +225,71 @@ placement had drawn it inside the neighbor stores' fence towards its load.
 The port buffer script now moves every port buffer onto its pin after global
 placement, so that legalization puts it on the nearest row of its fence (run
 regions-7).
+
+Run regions-7 is regions-6 with the port buffers moved onto their pins
+(commit c192f39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - regions-6
+     - regions-7
+   * - Setup after placement repair (flow)
+     - +12.7 ps
+     - +13.1 ps
+   * - Clock tree skew as built, setup after its repair (flow)
+     - 12.0 ps, +21.3 ps
+     - 11.1 ps, +22.3 ps
+   * - Setup and TNS at global route (flow)
+     - -44.3 ps, -2.42 ns
+     - -33.8 ps, -2.85 ns
+   * - Worst gcell at global route
+     - 134% at (142.5, 126.5), 10.3% of the die over 100%
+     - 133% at (142.5, 127.7), 9.6%
+   * - Setup and hold after the routed repair (flow's extraction)
+     - +4.8 ps, +5.4 ps
+     - +1.3 ps, +5.3 ps
+   * - Sign-off setup at SS (func)
+     - passes
+     - -1.1 ps on four writeback inputs
+   * - Sign-off slew
+     - fails: 3 pins, 0.36 ns at a writeback port buffer
+     - passes
+   * - Clock spread of clk at SS (clock report)
+     - 63.3 ps
+     - 75.2 ps
+   * - Placed cells, buffers, inverters; utilization; SLVT
+     - 136,902, 11,044, 29,437; 70.98%; 12.4%
+     - 138,043, 11,597, 29,420; 71.34%; 14.1%
+   * - Lane array's cells in its region (routed), lane cells west and
+       east of the keep-out
+     - 97.7%, 183 and 928
+     - 97.9%, 163 and 903
+
+Sign-off's layout checks on regions-7::
+
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 146 s
+    PASS  macros       23 of 23 items passed, 212 s
+    PASS  electrical   13 of 13 items passed, 1170 s
+    FAIL  slack        35 of 36 items passed, 1174 s
+            fail setup/func/SS: -0.001054 ns (at least 0), wb_data[58] to u_neighbor_stores.beat_data[58]$_DFFE_PP_/D; 4 of 45968 endpoints miss, by 0.001856 ns in all
+
+The failing path runs from ``wb_data[58]`` through its port buffer, four hold
+buffers, an AO32 and two more hold buffers to the beat register, about 220
+ps of hold padding, and the beat register's clock arrives 37 ps before the
+mean arrival from which the port's 370 ps input budget counts. Release 1.1's
+runs record setup-1 found the same padding on these inputs larger than the
+fast corner needs (group B). Run regions-8 gave the routed repair a setup
+target of 20 ps in place of 10: it ended at -0.2 ps by its own extraction,
+worse than regions-7, so the target stays at 10 ps and the miss stands in
+signoff/pending. The next step is to trim the hold buffers of the writeback
+inputs against the hold that the fast corner needs, as part of the routed
+repair stage.
+
+The layout keeps the footprint of release 1.0: the abstract rebuilt from
+regions-7 equals the committed one and all 559 signal pins stand at their
+release 1.0 shape (``make view-checks``, with each check failing on its bad
+copy), and the boundary models agree with flat timing within 2 ps or 2%.

@@ -60,3 +60,5 @@ regions-3,73d376c,global route with fences lifted for the tree only,8,118645,-14
 regions-4,73d376c,global route of plan B (failed: GRT-0116; slack after placement repair),8,118645,-119.6,-24228,,63955,,,
 regions-5,73d376c,global route with fences lifted after the tree,8,118645,-50.4,-8622,6.4,,,,
 regions-6,419a562,final with fences lifted after detailed placement (flow's extraction after the routed repair),8,118645,4.8,0,5.4,4514,0,19709,70.98
+regions-7,c192f39,final with the port buffers on their pins; sign-off layout checks: setup -1.1 ps (func SS) on four writeback inputs, electrical passes,8,118645,-1.1,-1.9,5.3,3334,0,19857,71.34
+regions-8,c192f39,routed repair with a 20 ps setup target (flow's extraction after the repair; not kept),8,118645,-0.2,-0.4,5.2,,,,
