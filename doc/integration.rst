@@ -49,6 +49,22 @@ abstracts, so they stand as empty cells in the block's GDS. The chip's GDS
 merge must bring in their layouts, and sign-off's LVS of the block treated
 them as black boxes.
 
+Unit regions
+------------
+
+On main each unit of the block stands in a region of its own (specification,
+section Floorplan): the lane array and its crossbar around the sensor's
+keep-out in the middle, edge preparation in the north-west and around the
+edge store, the neighbor stores beside the left store and in the line
+buffer's channels, the output writer in the south and at the pixel pins,
+filter intra in the south-west, the sequencer between filter intra and the
+lane array. Release 1.1 had the lane array along the west edge and edge
+preparation around the sensor. The outline, the pins, the macros, the
+sensor, its keep-out, the power grid and the reserved M7 tracks are those of
+release 1.0, and the abstract is unchanged, so nothing moves for the chip.
+Inside the block, the layout's wires and its clock arrivals moved, so the
+boundary timing model was rebuilt.
+
 Pins
 ----
 
@@ -497,6 +513,51 @@ draws on the block's own VDD and VSS.
 The sensor runs on ``sens_clk``, which comes from the chip's always-on clock
 domain. While enabled, the sensor reports a code every 8 sensor clocks.
 Software reads it in SENSOR_CODE and sets the enable and trim in SENSOR_CTRL.
+
+What the sensor sees
+~~~~~~~~~~~~~~~~~~~~
+
+The lane array, its tap crossbar and the sensor interface surround the
+sensor's keep-out, with lane cells on its west and east sides (specification,
+section Floorplan). The power density of the routed layout under the
+bench's sustained workload (cycles 2,001 to 46,000, TT, bins of about 10 um,
+``make hotspot``) gives the sensor the figures below. They are the project's
+own analysis, not a sign-off check, and count the cells' internal, switching
+and leakage power, with the SRAMs at the specification's figures for the
+drop analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power density (mW/mm2)
+     - Release 1.1 (run hotspot-1)
+     - Main (run hotspot-2, layout regions-7)
+   * - Cells, mean over the core
+     - 1,252
+     - 1,252
+   * - Cells, bins under the sensor and keep-out
+     - 1,072 (0.86 of the mean, 0.27 of the peak)
+     - 1,358 (1.08 of the mean, 0.37 of the peak)
+   * - Cells, ring of bins within 10 um of the keep-out
+     - 1,537 (1.23, 0.38)
+     - 2,240 (1.79, 0.61)
+   * - Cells, peak bin
+     - 4,003 at (106.5, 17.6), output writer
+     - 3,692 at (245.6, 58.6), output writer at the pixel pins
+   * - Cells and SRAMs at their drop figures, under the sensor
+     - 1,399 (0.68 of the mean, 0.28 of the peak)
+     - 1,684 (0.82, 0.34)
+
+With the lane array around it, the sensor now sits on about the block's mean
+cell density, and the ring around its keep-out draws 1.8 times the mean, where
+release 1.1 put it over edge preparation at 0.86 of the mean. The hottest
+bins still lie in the output writer's registers at the pixel pins on the east
+edge, about 100 um east of the sensor, and the second in the lane array
+35 um east of it. The map is of power, not temperature: no thermal analysis
+was run, and the SRAMs draw most of the block's power by their Liberty
+(157 mW against 51 mW in the cells), so the die's temperature follows the
+line buffer and the edge store more than the logic.
 
 The droop alarm is an asynchronous level. Its first synchronizer stage sits at
 the sensor's alarm pin, within 100 ps of wire, and the second stage stops lane

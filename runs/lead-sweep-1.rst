@@ -99,7 +99,7 @@ filter-intra engine's assertions fired at 211 ns, early in the run (not
 traced against the reset), and the bound check of the DC total reported several
 hundred times a run that edge preparation took an unknown DC total as
 current while the copy's sum was known (``DC total x taken as current``),
-mid-run, with every pixel still matching the model. Neither was traced. The
+mid-run, with every pixel still matching the model. Neither was traced here (runs record fourstate-1 traces both later). The
 sweep was then built in two states, as sign-off builds the bench.
 
 Release 1.1 is made with these misses listed (README, signoff/pending and the

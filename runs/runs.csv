@@ -62,3 +62,4 @@ regions-5,73d376c,global route with fences lifted after the tree,8,118645,-50.4,
 regions-6,419a562,final with fences lifted after detailed placement (flow's extraction after the routed repair),8,118645,4.8,0,5.4,4514,0,19709,70.98
 regions-7,c192f39,final with the port buffers on their pins; sign-off layout checks: setup -1.1 ps (func SS) on four writeback inputs, electrical passes,8,118645,-1.1,-1.9,5.3,3334,0,19857,71.34
 regions-8,c192f39,routed repair with a 20 ps setup target (flow's extraction after the repair; not kept),8,118645,-0.2,-0.4,5.2,,,,
+hotspot-2,c192f39,power density map of the layout of run regions-7 (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.04 mW; bins under the sensor 1.08 of the mean and 0.37 of the peak of the cells' map; peak in the output writer at the pixel pins,8,138043,,,,,,,

@@ -8,7 +8,7 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside.
 
-![Floorplan of the routed layout of run regions-6: every cell coloured by its unit, the unit regions framed, the macros by store, the sensor and its keep-out, and the pins by edge. Drawn by make picture-final at commit 419a562](doc/figures/routed.png)
+![Floorplan of the routed layout of run regions-7: every cell coloured by its unit, the unit regions framed, the macros by store, the sensor and its keep-out, and the pins by edge. Drawn by make picture-final at commit c192f39, run regions-7](doc/figures/routed.png)
 
 ## State of main
 
@@ -27,17 +27,18 @@ The layout of main has not had a whole sign-off run. The table gives the
 figures that exist for it, from the flow and the checks named in each row,
 beside release 1.1's from its release run release-2 (commit 9f27bec).
 
-| Target | Limit | Main, run regions-6 (commit 419a562) | Release 1.1 |
+| Target | Limit | Main, run regions-7 (commit c192f39) | Release 1.1 |
 |---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | not run | SIGNOFF FAIL on the writeback loop alone, 29 checks pass |
 | Writeback loop | at most 16 cycles | not run on main's RTL; the change does not touch the loop | 21 from the last beat; 17 to 22 for two kinds of block in the lead sweep |
-| Setup slack at 0.740 ns, SS | at least 0 | +4.8 ps by the flow's own extraction after the routed repair | +15.5 ps |
-| Hold slack, FF | at least 0 | +5.4 ps by the flow's own extraction | +9.3 ps |
+| Setup slack at 0.740 ns, SS | at least 0 | -1.1 ps (func) on four writeback inputs by sign-off's slack check alone, pending; +1.3 ps by the flow's own extraction | +15.5 ps |
+| Hold slack, FF | at least 0 | passes in sign-off's slack check alone; +5.3 ps by the flow's own extraction | +9.3 ps |
 | Router violations | none | 0 | 0 |
-| Units in their regions | own check, at least 95% of each unit's cells | 97.7% (lane array) to 100% on the routed layout; keep-out inside the lane region with 183 lane cells within 10 um west of it and 928 east | not held: 10.4% of the lane array's named cells (its registers) in that region, 1 lane cell beside the keep-out |
-| SLVT share | at most 25% of cells | 12.4% | 10.6% |
-| Utilization of the frozen core | reported | 70.98% (136,902 placed cells) | 70.97% (138,668) |
-| Outline, pins, macros, keep-out, grid | those of release 1.0 | unchanged scripts and boxes | equal to 1.0 |
+| Units in their regions | own check, at least 95% of each unit's cells | 97.9% (lane array) to 100% on the routed layout; keep-out inside the lane region with 163 lane cells within 10 um west of it and 903 east | not held: 10.4% of the lane array's named cells (its registers) in that region, 1 lane cell beside the keep-out |
+| Slew, capacitance, macros, grid, placement | sign-off's checks | pass (sign-off's layout checks alone) | pass |
+| SLVT share | at most 25% of cells | 14.1% | 10.6% |
+| Utilization of the frozen core | reported | 71.34% (138,043 placed cells) | 70.97% (138,668) |
+| Outline, pins, abstract | those of release 1.0 | abstract equal, 559 of 559 pins at their 1.0 shape | equal to 1.0 |
 | Testbench, coverage, mutants | every run; 90%; 85% and 70% | not run on main's RTL | 12 of 12; 99.9%; 26 of 30 and 16 of 20 |
 | Alarm to stall | at most 4 cycles | not run on main's RTL | 3 |
 | 32x32 filter intra | at most 160 cycles | not run on main's RTL | 98 |
@@ -50,17 +51,21 @@ What is open:
   filter-intra blocks and 64 x 64 smooth and Paeth blocks in the lead sweep
   (runs record lead-sweep-1). The integration notes say what the parser and
   reconstruction can do about the lead (section Descriptor lead).
-- The layout with regions has had no whole sign-off run, so its setup, hold,
-  drop, DRC and LVS figures at sign-off are open. The committed hand-off
-  views are still those of release 1.1.
+- Setup at SS misses by 1.1 ps on four writeback inputs, whose paths carry
+  about 220 ps of hold buffers (signoff/pending; runs record regions-1).
+- The layout with regions has had no whole sign-off run, so its drop, DRC,
+  LVS, crossings and the rest are open; only sign-off's placement, grid,
+  macro, electrical and slack checks ran on it. The committed boundary
+  models are those of run regions-7.
 - The rtl check of release 1.1 rested 34 of 68,986 compare points on random
   runs. In four states the alarm and registers bench runs still fail on
   their own register checks, not traced (runs record fourstate-1). Eight
   mutants of release 1.1 survive, four of them with readings of the RTL, not
   proofs.
-- The sensor sits on 0.86 of the block's mean cell power density in
-  release 1.1 and the peak is in the output writer (runs record hotspot-1);
-  the map of main's layout is not made yet.
+- The sensor sees about the block's mean cell power density on main (1.08
+  of the mean, 0.86 in release 1.1), and the ring around its keep-out 1.79;
+  the peak lies in the output writer at the pixel pins, about 100 um east
+  (runs records hotspot-1 and hotspot-2). No thermal analysis was run.
 
 ## Build and test
 
