@@ -1147,6 +1147,36 @@ in the flow's final report (run flow-s10), and 70.97% of the core with
 138,668 placed cells in the layout check of the whole run signoff-9 (commit
 4b60045), against 61.2% for the frozen RTL.
 
+Since release 1.1, synthesis keeps every module's name in the cells that it
+builds while it still optimizes across the modules' borders, and writes the
+netlist flat. On the RTL of release 1.1 that gave the same 117,421 cells
+(117,386 standard cells and 35 macros) of the same types as before, proved
+equal to the RTL. With the zero tail of the DC value (runs record
+fourstate-1, commit 73d376c) synthesis gives 118,645 cells, 118,610 of them
+standard cells, by the table below (``make sizing``), in which the gates now
+count by their names and only the top's own 3,789 gates by the rule above.
+
+================= ==================== ======= ========= ========
+Unit              Module                 Cells Registers Area um2
+================= ==================== ======= ========= ========
+u_edge_prep       edge_prep             47,668     7,958  6,650.8
+u_lane_array      lane_array            19,676     3,157  2,829.0
+u_output_writer   output_writer         18,991     4,193  2,655.2
+u_filter_intra    filter_intra          15,418     3,194  2,329.4
+u_neighbor_stores neighbor_stores       10,438     2,387  1,544.9
+u_sequencer       descriptor_sequencer   2,509       598    349.5
+gen_edge_store    regfile_32x46          2,629       328    349.2
+u_*_crossing      held_data_crossing       625       186     92.4
+u_apb_regs        apb_regs                 202        45     27.1
+u_sensor_ctrl     sensor_ctrl              114        39     17.3
+u_*_sync          sync_2ff                  13         8      2.6
+u_*_clock_gate    clock_gate                12         0      1.7
+top               intra_pred               205        34     24.4
+between units     (none)                   110         0     13.4
+macros            (five kinds)              35         0  8,582.2
+Total                                  118,645    22,127 25,469.1
+================= ==================== ======= ========= ========
+
 With 8 lanes an east group holds two lane groups. The output writer sends it
 once its second lane group is done, so the second lane group of a group
 issued in cycle t leaves in cycle t + 9 and the first in t + 10.

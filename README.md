@@ -20,8 +20,8 @@ section Floorplan; runs record regions-1), on the footprint of release 1.0.
 The RTL is that of release 1.1 but for one change: a zero repeat count gives
 a zero tail product in the DC value, so that four-state simulation no longer
 takes an unknown last sample into the DC pixels (runs record fourstate-1).
-Synthesis keeps each cell's unit in its name, with 118,645 cells against
-release 1.1's 117,421.
+Synthesis keeps each cell's unit in its name, with 118,610 standard cells
+against release 1.1's 117,386.
 
 The layout of main has not had a whole sign-off run. The table gives the
 figures that exist for it, from the flow and the checks named in each row,
