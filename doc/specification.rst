@@ -875,9 +875,10 @@ joins the fence of the unit that drives it.
 
 A cell that layout adds joins a fence before each placement step: a port
 buffer the fence nearest its pin, any other cell the fence that it stands in
-or the nearest one. The writeback pins face the left store and the line
-buffer, so their buffers join the neighbor stores' fence 20 to 60 um from the
-pin. Once the cells are placed, the fences are lifted: timing repair takes
+or the nearest one. After global placement every port buffer is moved onto
+its pin, and legalization puts it on the nearest row of its fence. The
+writeback pins face the left store and the line buffer, so their buffers
+stand in the neighbor stores' fence 20 to 60 um from the pin. Once the cells are placed, the fences are lifted: timing repair takes
 back every buffer that it tries inside a fence, and the tree builder keeps
 its buffers out of every fence (runs record regions-1). Legalization then
 moves a unit's cells by a few um at most, and the layout check holds each

@@ -30,7 +30,7 @@ beside release 1.1's from its release run release-2 (commit 9f27bec).
 | Target | Limit | Main, run regions-7 (commit c192f39) | Release 1.1 |
 |---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | not run | SIGNOFF FAIL on the writeback loop alone, 29 checks pass |
-| Writeback loop | at most 16 cycles | not run on main's RTL; the change does not touch the loop | 21 from the last beat; 17 to 22 for two kinds of block in the lead sweep |
+| Writeback loop | at most 16 cycles | 15 in the bench runs of run ci-14 (the goal's 21 from the last beat is read only in the whole run, not run on main) | 21 from the last beat; 17 to 22 for two kinds of block in the lead sweep |
 | Setup slack at 0.740 ns, SS | at least 0 | -1.1 ps (func) on four writeback inputs by sign-off's slack check alone, pending; +1.3 ps by the flow's own extraction | +15.5 ps |
 | Hold slack, FF | at least 0 | passes in sign-off's slack check alone; +5.3 ps by the flow's own extraction | +9.3 ps |
 | Router violations | none | 0 | 0 |
@@ -39,9 +39,9 @@ beside release 1.1's from its release run release-2 (commit 9f27bec).
 | SLVT share | at most 25% of cells | 14.1% | 10.6% |
 | Utilization of the frozen core | reported | 71.34% (138,043 placed cells) | 70.97% (138,668) |
 | Outline, pins, abstract | those of release 1.0 | abstract equal, 559 of 559 pins at their 1.0 shape | equal to 1.0 |
-| Testbench, coverage, mutants | every run; 90%; 85% and 70% | not run on main's RTL | 12 of 12; 99.9%; 26 of 30 and 16 of 20 |
-| Alarm to stall | at most 4 cycles | not run on main's RTL | 3 |
-| 32x32 filter intra | at most 160 cycles | not run on main's RTL | 98 |
+| Testbench, coverage, mutants | every run; 90%; 85% and 70% | on the RTL in run ci-14: 17 of 17 bench items; 99.9% lines and branches; 26 of 30 and 17 of 20 control, the same survivors as mutants-5; netlists not run | 12 of 12; 99.9%; 26 of 30 and 16 of 20 |
+| Alarm to stall | at most 4 cycles | 3 (run ci-14, RTL) | 3 |
+| 32x32 filter intra | at most 160 cycles | 98 (run ci-14, RTL) | 98 |
 
 What is open:
 
