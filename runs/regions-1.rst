@@ -276,6 +276,19 @@ Sign-off's layout checks on regions-7::
     PASS  electrical   13 of 13 items passed, 1170 s
     FAIL  slack        35 of 36 items passed, 1174 s
             fail setup/func/SS: -0.001054 ns (at least 0), wb_data[58] to u_neighbor_stores.beat_data[58]$_DFFE_PP_/D; 4 of 45968 endpoints miss, by 0.001856 ns in all
+    PASS  routing      6 of 6 items passed, 1976 s
+    PASS  constrained  19 of 19 items passed, 3233 s
+    FAIL  clocks       20 of 22 items passed, 3234 s
+            fail slew/func/TT: 60.886 ps (at most 60), u_edge_prep.above_dc_mask[0]$_DFFE_PP_/CLK; 3 of 22127 pins over
+            fail slew/shift/TT: 60.886 ps (at most 60), u_edge_prep.above_dc_mask[0]$_DFFE_PP_/CLK; 3 of 22127 pins over
+    PASS  sdc          24 of 24 items passed, 3234 s
+    figures: ... setup_slack_ns=-0.001054 hold_slack_ns=0.002721 ...
+
+The port registers of clk lie at most 32.6 ps from their mean arrival at SS
+(limit 37 ps; 27.9 ps in release 1.1), and the worst hold slack is +2.7 ps
+(+9.3 ps in release 1.1). Three clock pins are 0.9 ps over the clock slew
+limit at TT, in both modes; the cause was not traced, and the miss stands in
+signoff/pending beside the setup miss.
 
 The failing path runs from ``wb_data[58]`` through its port buffer, four hold
 buffers, an AO32 and two more hold buffers to the beat register, about 220

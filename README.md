@@ -32,10 +32,11 @@ beside release 1.1's from its release run release-2 (commit 9f27bec).
 | Whole sign-off | SIGNOFF PASS | not run | SIGNOFF FAIL on the writeback loop alone, 29 checks pass |
 | Writeback loop | at most 16 cycles | 15 in the bench runs of run ci-14 (the goal's 21 from the last beat is read only in the whole run, not run on main) | 21 from the last beat; 17 to 22 for two kinds of block in the lead sweep |
 | Setup slack at 0.740 ns, SS | at least 0 | -1.1 ps (func) on four writeback inputs by sign-off's slack check alone, pending; +1.3 ps by the flow's own extraction | +15.5 ps |
-| Hold slack, FF | at least 0 | passes in sign-off's slack check alone; +5.3 ps by the flow's own extraction | +9.3 ps |
+| Hold slack, FF | at least 0 | +2.7 ps (sign-off's slack check alone) | +9.3 ps |
 | Router violations | none | 0 | 0 |
 | Units in their regions | own check, at least 95% of each unit's cells | 97.9% (lane array) to 100% on the routed layout; keep-out inside the lane region with 163 lane cells within 10 um west of it and 903 east | not held: 10.4% of the lane array's named cells (its registers) in that region, 1 lane cell beside the keep-out |
-| Slew, capacitance, macros, grid, placement | sign-off's checks | pass (sign-off's layout checks alone) | pass |
+| Slew, capacitance, macros, grid, placement, routing, constraints | sign-off's checks | pass (sign-off's layout checks alone) | pass |
+| Clock slew; port registers from the mean arrival | at most 60 ps; at most 37 ps | 60.9 ps at three pins at TT, pending; 32.6 ps | pass; 27.9 ps |
 | SLVT share | at most 25% of cells | 14.1% | 10.6% |
 | Utilization of the frozen core | reported | 71.34% (138,043 placed cells) | 70.97% (138,668) |
 | Outline, pins, abstract | those of release 1.0 | abstract equal, 559 of 559 pins at their 1.0 shape | equal to 1.0 |
@@ -52,7 +53,9 @@ What is open:
   (runs record lead-sweep-1). The integration notes say what the parser and
   reconstruction can do about the lead (section Descriptor lead).
 - Setup at SS misses by 1.1 ps on four writeback inputs, whose paths carry
-  about 220 ps of hold buffers (signoff/pending; runs record regions-1).
+  about 220 ps of hold buffers, and three clock pins are 0.9 ps over the
+  clock slew limit at TT (signoff/pending; runs record regions-1). Hold at FF
+  passes with 2.7 ps, against 9.3 ps in release 1.1.
 - The layout with regions has had no whole sign-off run, so its drop, DRC,
   LVS, crossings and the rest are open; only sign-off's placement, grid,
   macro, electrical and slack checks ran on it. The committed boundary
