@@ -63,3 +63,4 @@ regions-6,419a562,final with fences lifted after detailed placement (flow's extr
 regions-7,c192f39,final with the port buffers on their pins; sign-off layout checks: setup -1.1 ps (func SS) on four writeback inputs, electrical passes,8,118645,-1.1,-1.9,5.3,3334,0,19857,71.34
 regions-8,c192f39,routed repair with a 20 ps setup target (flow's extraction after the repair; not kept),8,118645,-0.2,-0.4,5.2,,,,
 hotspot-2,c192f39,power density map of the layout of run regions-7 (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.04 mW; bins under the sensor 1.08 of the mean and 0.37 of the peak of the cells' map; peak in the output writer at the pixel pins,8,138043,,,,,,,
+ci-14,c192f39,.ci/run with an empty HOME on a clean checkout: failed on ci-layout (setup -1.1 ps and clock slew 60.9 ps at TT of run regions-7; not yet in signoff/pending at that commit); every other step passed; 90.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
