@@ -81,7 +81,10 @@ simulations of the project's own checks, the flow to GDS with the floorplan
 check, sign-off's layout checks on the routed layout, the project's layout
 checks (scan shift, layout, unit regions and clock report, each with its
 fault case), the early checks on the placed layout, the equivalence proof of
-the routed netlist and the hand-off views with their checks. `make signoff`
+the routed netlist and the hand-off views with their checks. It took 90.5
+minutes on a shared machine (runs record ci-14), most of it in the flow and
+then in sign-off's constraint, SDC and clock checks of the routed layout,
+against an aim of 30. `make signoff`
 rebuilds everything from a clean checkout and runs the whole sign-off command
 with the project's own checks. `make hotspot` draws the power density map of
 a routed layout under the workload, and `make lead-sweep` runs the lead sweep
