@@ -57,14 +57,15 @@ What is open:
   clock slew limit at TT (signoff/pending; runs record regions-1). Hold at FF
   passes with 2.7 ps, against 9.3 ps in release 1.1.
 - The layout with regions has had no whole sign-off run, so its drop, DRC,
-  LVS, crossings and the rest are open; only sign-off's placement, grid,
-  macro, electrical and slack checks ran on it. The committed boundary
+  LVS, crossings, power and the rest are open; sign-off's placement, grid,
+  macro, electrical, routing, constraint, SDC, clock and slack checks ran on
+  it. The committed boundary
   models are those of run regions-7.
 - The rtl check of release 1.1 rested 34 of 68,986 compare points on random
   runs. In four states the alarm and registers bench runs still fail on
-  their own register checks, not traced (runs record fourstate-1). Eight
-  mutants of release 1.1 survive, four of them with readings of the RTL, not
-  proofs.
+  their own register checks, not traced (runs record fourstate-1). Seven
+  mutants survive on main, those of runs record mutants-5, three of control
+  logic with readings of the RTL and probes, not proofs.
 - The sensor sees about the block's mean cell power density on main (1.08
   of the mean, 0.86 in release 1.1), and the ring around its keep-out 1.79;
   the peak lies in the output writer at the pixel pins, about 100 um east
