@@ -36,3 +36,13 @@ checks now take minutes. What was cut: the RTL simulations moved beside the
 flow, and the layout checks run two at a time. The two long steps are not
 repeated work, and neither can be dropped from CI, so CI stays near 80
 minutes on an unloaded machine; that estimate was not measured.
+
+Run ci-15 ran the same on a clean checkout of commit c031f74, which lists the
+setup miss in signoff/pending but not yet the clock-slew miss, beside a
+sign-off slack and clock check on the same layout. It took 78.5 minutes:
+the flow ended after 35 minutes, the layout checks but sign-off's after 44
+minutes at most, and ci-layout failed on the clock slew alone, with the
+setup miss open. Every other step passed (bench 17 of 17 items, coverage 3 of
+3, mutants 2 of 2, the equivalence proof). With the clock-slew row that main
+now has, ``signoff run --only slack,clocks`` on the same layout ended in
+SIGNOFF PARTIAL with both open, exit 0 (run pendtest).
