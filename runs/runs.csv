@@ -65,4 +65,4 @@ regions-8,c192f39,routed repair with a 20 ps setup target (flow's extraction aft
 hotspot-2,c192f39,power density map of the layout of run regions-7 (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.04 mW; bins under the sensor 1.08 of the mean and 0.37 of the peak of the cells' map; peak in the output writer at the pixel pins,8,138043,,,,,,,
 ci-14,c192f39,.ci/run with an empty HOME on a clean checkout: failed on ci-layout (setup -1.1 ps and clock slew 60.9 ps at TT of run regions-7; not yet in signoff/pending at that commit); every other step passed; 90.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
 ci-15,c031f74,.ci/run with an empty HOME on a clean checkout: failed on ci-layout on the clock slew at TT alone (setup open in signoff/pending); every other step passed; 78.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
-pendtest,09e2bed,signoff run --only slack,clocks on the layout of regions-7 with both misses in signoff/pending: SIGNOFF PARTIAL; open: slack and clocks; exit 0,8,118645,-1.1,-1.9,2.7,,,,
+pendtest,5ad9d77,signoff run --only slack,clocks on the layout of regions-7 with both misses in signoff/pending: SIGNOFF PARTIAL; open: slack and clocks; exit 0,8,118645,-1.1,-1.9,2.7,,,,
