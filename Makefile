@@ -233,7 +233,8 @@ regions: $(BUILD)/place/intra_pred.def
 	cat $(BUILD)/place/regions.txt
 	grep GRT-9010 $(BUILD)/place/logs/regions.log || true
 
-# The floorplan check must fail on a placed layout with a line-buffer macro turned
+# The floorplan check must fail on a placed layout with a line-buffer macro turned,
+# and on one whose M4 keep-out stops 0.2 um south of the sensor
 check-floorplan-fault: $(BUILD)/place/intra_pred.def
 	sed '0,/\(fakeram7_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) F\?N ;/s//\1 W ;/' $< > $(BUILD)/place/turned_macro.def
 	! cmp -s $< $(BUILD)/place/turned_macro.def
@@ -241,6 +242,13 @@ check-floorplan-fault: $(BUILD)/place/intra_pred.def
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/place/turned_macro.log 2>&1; \
 	then echo "check-floorplan passed a turned macro"; exit 1; \
 	else grep -i fail $(BUILD)/place/turned_macro.log | head -3; fi
+	awk '/- u_sensor volt_temp_sensor/ { edge = $$(NF - 3) } \
+		!moved && /LAYER M4 RECT/ && $$11 == edge { $$11 = edge - 200; moved = 1 } { print }' $< > $(BUILD)/place/open_ring.def
+	! cmp -s $< $(BUILD)/place/open_ring.def
+	if FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(BUILD)/place/open_ring.def CHECK_CONFIG=$(CONFIG) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/place/open_ring.log 2>&1; \
+	then echo "check-floorplan passed a keep-out open on M4"; exit 1; \
+	else grep -i fail $(BUILD)/place/open_ring.log | head -3; fi
 
 # Testbench and mutants through sign-off
 bench:

@@ -506,9 +506,10 @@ Sensor
 The sensor ``volt_temp_sensor`` (instance ``u_sensor``) is a 12 x 9 um black
 box at (132.786, 71.280), near 55% of the core width and 45% of its height.
 A 3 um ring around it (x 129.786 to 147.786, y 68.280 to 83.280) is closed to
-cells and to M1 to M4 routing. Its signal pins are on M4 on its west side and
-its supply pins are M4 stripes, joined to the grid above by via stacks, so it
-draws on the block's own VDD and VSS.
+cells and to M1 to M4 routing on every side, up to the sensor's edges. Its
+signal pins are on M4 on its west side, and the wires come down onto them from
+M5 and M6 over the ring. Its supply pins are M4 stripes, joined to the grid
+above by via stacks, so it draws on the block's own VDD and VSS.
 
 The sensor runs on ``sens_clk``, which comes from the chip's always-on clock
 domain. While enabled, the sensor reports a code every 8 sensor clocks.

@@ -434,8 +434,9 @@ valid at every corner, and no arc on the alarm. Its behavioral model reports
 a code every 8 sensor clocks while enabled, and its alarm and measured value
 come from a package of the testbench. Its center is at 55% of the core width
 and 45% of its height, a 3 um ring around it is closed to cells and to M1 to
-M4 routing, and no cell rail enters the ring. Its supply pins join the M8
-and M9 straps by via stacks.
+M4 routing up to the sensor's edges, and no cell rail enters the ring. The
+router reaches the signal pins from M5, over the ring, by a via onto each
+pin. Its supply pins join the M8 and M9 straps by via stacks.
 
 Timing budget
 -------------

@@ -133,11 +133,10 @@ set sensor_y [expr {0.45 * $core_height - $sensor_height / 2}]
 place_at $sensor $sensor_x $sensor_y R0
 
 # Sensor keep-out
-# A 3 um ring closed to cells and to M1-M4 routing. The routing ring starts 0.2 um
-# off the sensor so that vias can still land on its edge pins.
+# A 3 um ring closed to cells and to M1-M4 routing, up to the sensor's edges. The
+# sensor's pins lie on M4 at its west edge, and the router reaches them from M5.
 set box [$sensor getBBox]
 set ring [expr {round(3.0 * $dbu)}]
-set gap [expr {round(0.2 * $dbu)}]
 set keep_x1 [expr {[$box xMin] - $ring}]
 set keep_y1 [expr {[$box yMin] - $ring}]
 set keep_x2 [expr {[$box xMax] + $ring}]
@@ -145,10 +144,10 @@ set keep_y2 [expr {[$box yMax] + $ring}]
 set blockage [odb::dbBlockage_create $block $keep_x1 $keep_y1 $keep_x2 $keep_y2]
 foreach layer_name {M1 M2 M3 M4} {
     set layer [$tech findLayer $layer_name]
-    odb::dbObstruction_create $block $layer $keep_x1 $keep_y1 [expr {[$box xMin] - $gap}] $keep_y2
-    odb::dbObstruction_create $block $layer [expr {[$box xMax] + $gap}] $keep_y1 $keep_x2 $keep_y2
-    odb::dbObstruction_create $block $layer [$box xMin] $keep_y1 [$box xMax] [expr {[$box yMin] - $gap}]
-    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMax] + $gap}] [$box xMax] $keep_y2
+    odb::dbObstruction_create $block $layer $keep_x1 $keep_y1 [$box xMin] $keep_y2
+    odb::dbObstruction_create $block $layer [$box xMax] $keep_y1 $keep_x2 $keep_y2
+    odb::dbObstruction_create $block $layer [$box xMin] $keep_y1 [$box xMax] [$box yMin]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] $keep_y2
 }
 
 # No rows in the keep-out

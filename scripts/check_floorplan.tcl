@@ -181,18 +181,43 @@ if {$sensor eq "NULL"} {
     }
     report keep-out-placement $covered "a placement blockage covers the ring"
 
-    set ring_area [expr {[area $keep] - [area $box]}]
+    # Open area of the ring on each layer, from the union of its obstructions
+    set ring_area [expr {([area $keep] - [area $box]) / $dbu / $dbu}]
     foreach layer_name {M1 M2 M3 M4} {
-        set blocked 0.0
+        set shapes {}
+        set xs [list [$keep xMin] [$keep xMax] [$box xMin] [$box xMax]]
+        set ys [list [$keep yMin] [$keep yMax] [$box yMin] [$box yMax]]
         foreach obstruction [$block getObstructions] {
             set shape [$obstruction getBBox]
             if {[[$shape getTechLayer] getName] ne $layer_name} continue
-            if {![overlaps $shape $keep] || [overlaps $shape $box]} continue
-            set blocked [expr {$blocked + [area $shape]}]
+            if {![overlaps $shape $keep]} continue
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend xs [$shape xMin] [$shape xMax]
+            lappend ys [$shape yMin] [$shape yMax]
         }
-        set share [expr {$blocked / $ring_area}]
-        report keep-out-$layer_name [expr {$share >= 0.85 && $share <= 1.0001}] \
-            [format "routing blockages cover %.0f%% of the ring" [expr {100 * $share}]]
+        set xs [lsort -integer -unique $xs]
+        set ys [lsort -integer -unique $ys]
+        set open 0.0
+        foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+            if {$x1 < [$keep xMin] || $x2 > [$keep xMax]} continue
+            foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+                if {$y1 < [$keep yMin] || $y2 > [$keep yMax]} continue
+                if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} continue
+                set closed 0
+                foreach shape $shapes {
+                    lassign $shape sx1 sy1 sx2 sy2
+                    if {$sx1 <= $x1 && $sx2 >= $x2 && $sy1 <= $y1 && $sy2 >= $y2} {
+                        set closed 1
+                        break
+                    }
+                }
+                if {!$closed} {
+                    set open [expr {$open + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
+                }
+            }
+        }
+        report keep-out-$layer_name [expr {$open == 0.0}] \
+            [format "%.3f um2 of the %.1f um2 ring open to routing" $open $ring_area]
     }
 }
 
