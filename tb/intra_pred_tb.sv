@@ -1777,6 +1777,7 @@ module intra_pred_tb;
     mark_after_redo_case();
     tile_edge_cases();
     edge_count_cases();
+    corner_race_cases(1'b0);
   endtask
 
   // Redone ranges that end below the steps already written
@@ -2219,6 +2220,158 @@ module intra_pred_tb;
     end
     $display("CHECK lead_large %s: slowest loop under the descriptor lead%s", over == 0 ? "PASS" : "FAIL", text);
     if (over != 0) fail($sformatf("lead_large: %0d kinds of block with a loop above 16 cycles or none judged", over));
+  endtask
+
+  // Corner race: block C takes its corner from the last beat of block A, a neighbor that is longer
+  // than C and so also holds the corner. B and C are the two s x s transform blocks of one coding
+  // block. Down the column, A is s x 2s at (x, y), B at (x + s, y) has left count 0 and C is at
+  // (x + s, y + s). Across the row, A is 2s x s at (x, y), B at (x, y + s) has above count 0 and C
+  // is at (x + s, y + s). B needs no writeback, so its groups leave while A's last beat is held
+  // back. That beat is the segment of A's right column or bottom row that holds C's corner, and it
+  // is sent 0 to 15 cycles after the cycle in which B's last group left, with B's row or column
+  // first right behind it. Triples fill a band of each superblock in turn, and every pixel of C is
+  // checked.
+  localparam int RACE_OFFSETS = 16;
+
+  int race_seen [2][2][2][RACE_OFFSETS];
+  int race_blocks = 0;
+  int race_wrong = 0;
+
+  // Blocks of the largest transform sizes over rows y0 to y1 - 1 and columns x0 to x1 - 1
+  function automatic void race_fill(input int x0, input int x1, input int y0, input int y1);
+    int y;
+    y = y0;
+    while (y < y1) begin
+      int h;
+      h = 64;
+      while (h > 8 && (y % (h < 16 ? h : 16) != 0 || y + h > y1)) h /= 2;
+      for (int x = x0; x < x1;) begin
+        int w;
+        w = h * 4 < 64 ? h * 4 : 64;
+        while (w > x1 - x) w /= 2;
+        void'(scene_emit(0, x, y, w, h, intra_model_pkg::DC_PRED));
+        x += w;
+      end
+      y += h;
+    end
+  endfunction
+
+  task automatic race_tile(input int size, input bit across, input int y, input int width, input int modes [$]);
+    int a [$];
+    int b [$];
+    int c [$];
+    scene_begin(width, 128);
+    for (int left = 0; left < width; left += 128) begin
+      race_fill(left, left + 128, 0, y);
+      if (left == 0) race_fill(0, 32, y, y + 2 * size);
+      for (int x = left == 0 ? 32 : left; x < left + 128; x += 2 * size) begin
+        int t;
+        int dep;
+        int i;
+        t = a.size();
+        dep = -1;
+        if (!across) begin
+          a.push_back(scene_emit(0, x, y, size, 2 * size, intra_model_pkg::DC_PRED));
+          for (int column = x + size; column < x + 3 * size; column++) begin
+            if (parser.lb_owner[0][column] > dep) dep = parser.lb_owner[0][column];
+          end
+          b.push_back(scene_emit(0, x + size, y, size, size, intra_model_pkg::DC_PRED));
+        end else begin
+          a.push_back(scene_emit(0, x, y, 2 * size, size, intra_model_pkg::DC_PRED));
+          for (int row = y + size; row < y + 3 * size; row++) begin
+            if (parser.ls_owner[0][row] > dep) dep = parser.ls_owner[0][row];
+          end
+          b.push_back(scene_emit(0, x, y + size, size, size, intra_model_pkg::DC_PRED));
+        end
+        i = parser.position(b[t]);
+        scene_counts(b[t], across ? 0 : parser.blocks[i].above, across ? parser.blocks[i].left : 0);
+        parser.blocks[i].dep = dep;
+        parser.blocks[i].policy = PRESENT_AFTER_DEPS;
+        c.push_back(scene_emit(0, x + size, y + size, size, size, modes[t / 2 % modes.size()], 0, t % 5));
+        scene_writeback(a[t], '{across ? segment(0, x, size) : segment(1, y + size - 4, 4)});
+        if (!across) scene_writeback(b[t], '{(t % 2 == 0) ? segment(1, y, size) : segment(0, x + size, size)});
+        else scene_writeback(b[t], '{(t % 2 == 0) ? segment(1, y + size, size) : segment(0, x, size)});
+      end
+    end
+    scene_run(1'b0);
+
+    // A's last beat waits at the head of the writeback queue, and B's beats behind it
+    foreach (a[t]) begin
+      wait (rec[a[t]].done);
+      foreach (beats[i]) if (beats[i].block == a[t] && beats[i].addr[23]) beats[i].ready_cycle = 1 << 30;
+      wait (rec[b[t]].done);
+      foreach (beats[i]) begin
+        if (beats[i].block == a[t] && beats[i].addr[23]) beats[i].ready_cycle = rec[b[t]].last_cycle + 1 + t / 2 % RACE_OFFSETS;
+      end
+    end
+    wait_idle();
+
+    foreach (a[t]) begin
+      int offset;
+      string order;
+      string side;
+      string result;
+      offset = rec[a[t]].wb_cycle - rec[b[t]].last_cycle - 1;
+      order = t % 2 == 0 ? "row" : "column";
+      side = across ? "above" : "on the left";
+      result = rec[c[t]].failed ? ", wrong" : "";
+      $display("CASE corner race %0dx%0d %s at (%0d,%0d), A %s, B's %s first, A's last beat %0d cycles after B's groups left%s",
+               size, size, intra_model_pkg::mode_name(rec[c[t]].mode), rec[c[t]].x, rec[c[t]].y, side, order, offset, result);
+      if (offset >= 0 && offset < RACE_OFFSETS) race_seen[across][size == 4 ? 0 : 1][t % 2][offset]++;
+      race_blocks++;
+      if (rec[c[t]].failed) race_wrong++;
+    end
+  endtask
+
+  // The wbloop_edges run takes these cases, as sign-off's bench has no room for a thirteenth run.
+  // Run alone as corner_race, the test also takes 16 x 16 PAETH_PRED blocks C, whose loop is 17
+  // cycles, because a moved corner holds smooth and Paeth groups until prep_done. That run is a
+  // listed miss and not one of sign-off's runs.
+  task automatic corner_race_cases(input bit wide_paeth);
+    int missing;
+    string text;
+    int wide_modes [$];
+    wb_full_pct = 100;
+    residual_amplitude = 1023;
+    race_blocks = 0;
+    race_wrong = 0;
+    foreach (race_seen[across, s, order, offset]) race_seen[across][s][order][offset] = 0;
+    wide_modes = '{intra_model_pkg::D135_PRED, intra_model_pkg::D113_PRED, intra_model_pkg::D157_PRED,
+                   intra_model_pkg::FILTER_INTRA_PRED, intra_model_pkg::D67_PRED};
+    if (wide_paeth) wide_modes.push_back(intra_model_pkg::PAETH_PRED);
+    for (int across = 0; across < 2; across++) begin
+      race_tile(4, across, 16, 384, '{intra_model_pkg::PAETH_PRED, intra_model_pkg::D135_PRED,
+                                      intra_model_pkg::FILTER_INTRA_PRED});
+      race_tile(16, across, 16, 1280, wide_modes);
+    end
+    race_tile(4, 1'b0, 104, 384, '{intra_model_pkg::PAETH_PRED, intra_model_pkg::D157_PRED,
+                                   intra_model_pkg::D113_PRED});
+    residual_amplitude = -1;
+    missing = 0;
+    text = "";
+    for (int across = 0; across < 2; across++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int order = 0; order < 2; order++) begin
+          string side;
+          string first;
+          side = across ? "above" : "left";
+          first = order == 0 ? "row" : "column";
+          text = {text, $sformatf(" | %0dx%0d, A %s, B's %s first", s == 0 ? 4 : 16, s == 0 ? 4 : 16, side, first)};
+          for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+            text = {text, $sformatf(" %0d", race_seen[across][s][order][offset])};
+            if (race_seen[across][s][order][offset] == 0) missing++;
+          end
+        end
+      end
+    end
+    $display("CHECK corner race %s: %0d of %0d blocks C wrong, A's last beat 0 to 15 cycles after B's groups left, cases at offsets 0..15%s; %0d offsets not reached",
+             missing == 0 && race_wrong == 0 ? "PASS" : "FAIL", race_wrong, race_blocks, text, missing);
+    if (missing != 0) fail("corner race: offsets of A's last beat not reached");
+  endtask
+
+  task automatic test_corner_race();
+    traffic_quiet();
+    corner_race_cases(1'b1);
   endtask
 
   // Alarms at random phases against clk, half of them at the minimum width, inside streaming blocks
@@ -3040,6 +3193,7 @@ module intra_pred_tb;
       "wbloop_edges": test_wbloop_edges();
       "wbloop_hold": test_wbloop_hold();
       "lead_large": test_lead_large();
+      "corner_race": test_corner_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
