@@ -578,9 +578,16 @@ module edge_prep
   pixel_t corner_unfiltered;
   pixel_t corner_value;
 
+  // Both corner registers take the store's read port in the same cycle. The port shows a beat's
+  // pixel in the cycle of corner_hit, so the step that the restart issues a cycle later takes the
+  // new pixel and its multiple of six.
+  pixel_t corner_read;
+
+  assign corner_read = origin ? corner_saved : corner_rd_data;
+
   always_ff @(posedge clk) begin
-    corner_sample <= origin ? corner_saved : corner_rd_data;
-    corner_times_six <= {1'b0, corner_sample, 2'b00} + {2'b00, corner_sample, 1'b0};
+    corner_sample <= corner_read;
+    corner_times_six <= {1'b0, corner_read, 2'b00} + {2'b00, corner_read, 1'b0};
     if (issue_step == 5'd0) begin
       corner_unfiltered <= corner_unfiltered_next;
       corner_value <= corner_value_next;
@@ -1132,8 +1139,8 @@ module edge_prep
   end
 
   // A block taken while the load runs reads its corner only once the load is through. The flops
-  // hold the loaded diagonals from the done pulse on and the corner sample a cycle later, which is
-  // the first step's edge at the earliest.
+  // hold the loaded diagonals from the done pulse on, and the corner sample and its multiple of six
+  // a cycle later, which is the first step's edge at the earliest.
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -27,6 +27,13 @@ module edge_prep_checks (
   input logic [8:0] dc_rounding,
   input logic have_above,
   input logic have_left,
+  input logic origin,
+  input logic step_go,
+  input logic [4:0] issue_step,
+  input logic corner_hit,
+  input intra_pred_pkg::pixel_t corner_rd_data,
+  input intra_pred_pkg::pixel_t corner_sample,
+  input logic [12:0] corner_times_six,
   input logic [7:0] above_valid,
   input logic [7:0] left_valid,
   input logic [6:0] width,
@@ -108,5 +115,14 @@ module edge_prep_checks (
 
   dc_total_from_copy: assert property (@(posedge clk) disable iff (reset) dc_taken |-> dc_total == copy_sum)
     else $error("edge_prep: DC total %0d taken as current, the copy sums to %0d", dc_total, copy_sum);
+
+  // Corner of the first step: a step 0 that issues takes the pixel that the corner store shows,
+  // and its multiple of six. A write on the block's diagonal in the issue cycle is left out, as it
+  // restarts the steps in the next cycle.
+  corner_current: assert property (@(posedge clk) disable iff (reset)
+                                   step_go && issue_step == 5'd0 && have_above && have_left && !origin && !corner_hit |->
+                                   corner_sample == corner_rd_data && corner_times_six == 13'(corner_sample) * 13'd6)
+    else $error("edge_prep: step 0 takes corner %0d (times six %0d), the corner store shows %0d",
+                corner_sample, corner_times_six, corner_rd_data);
 
 endmodule

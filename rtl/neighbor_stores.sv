@@ -124,8 +124,8 @@ module neighbor_stores
   wire left_busy = beat_valid && beat_column;
 
   // The pulse comes while the last write is at the macro pins. A read accepted from this cycle on
-  // reaches the macro after the write, and the corner flops take the beat at the same edge, so
-  // corner_rd shows it from the next cycle.
+  // reaches the macro after the write. The corner flops take the beat at the same edge, and
+  // corner_rd forwards it in this cycle already.
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_block_done <= 1'b0;
@@ -610,14 +610,17 @@ module neighbor_stores
 
   // Corner write on the diagonal being read
   logic [5:0] corner_rd_index;
+  pixel_t corner_hit_pixel;
 
   always_comb begin
     corner_rd_index = 6'(corner_rd_diag) + (corner_rd_plane == 2'd0 ? 6'd31 : 6'd15);
     corner_hit = 1'b0;
+    corner_hit_pixel = corner_wb_pixels[0];
     for (int m = 0; m < 4; m++) begin
       if (corner_wb_valid && corner_wb_plane == corner_rd_plane && corner_wb_mask[m] &&
           corner_wb_lowest + 6'(m) == corner_rd_index) begin
         corner_hit = 1'b1;
+        corner_hit_pixel = corner_wb_pixels[m];
       end
     end
   end
@@ -626,6 +629,9 @@ module neighbor_stores
   assign corner_saved = saved_corner[corner_rd_plane];
 
   // Corner read
+  // A beat's pixel is forwarded in the cycle of corner_hit, before the flops take it, because edge
+  // preparation restarts on corner_hit in the next cycle and issues its first step from registers
+  // loaded from this port.
   always_comb begin
     corner_rd_data = '0;
     if (corner_rd_plane == 2'd0) begin
@@ -640,6 +646,9 @@ module neighbor_stores
           corner_rd_data = chroma_diag[corner_rd_plane == 2'd2][i];
         end
       end
+    end
+    if (corner_hit) begin
+      corner_rd_data = corner_hit_pixel;
     end
   end
 
