@@ -133,7 +133,11 @@ both other stores when it is needed (the bottom-right quadrant of a
 four-way split takes the first quadrant's last pixel, after the second and
 third quadrants have written their edges). Every writeback beat of the
 current superblock updates the diagonals that pass through its pixels at
-column and row 3 mod 4. Beats of another superblock are ignored.
+column and row 3 mod 4. Beats of another superblock are ignored. The flops
+take a beat's pixels at the end of the second cycle after its transfer, the
+cycle after the snoop register. The read port already shows the new pixel in
+that cycle, and the store flags the write to edge preparation when it falls on
+the diagonal being read.
 
 At a superblock origin the store is loaded once the origin block is
 prepared: diagonal d > 0 from line-buffer column X + 4d - 1, which still holds
@@ -326,7 +330,13 @@ the start and keeps the larger end. Steps in flight inside the range are
 dropped and issued again. A beat whose steps are all still to come only
 extends the pass. The DC value does not depend on the steps (see Writeback
 loop). A beat that changes the corner in the corner store, an upsampled
-side and a first pixel that fills a missing side redo the whole edge.
+side and a first pixel that fills a missing side redo the whole edge. A
+changed corner is flagged a cycle after the snoop register, so its restart
+comes a cycle later than that of the beat's landing on a side. Edge
+preparation registers the corner and its multiple of six for the corner filter
+from the store's read port in the same cycle, so the step 0 that the restart
+issues takes the new pixel for the filtered and the unfiltered corner, and the
+side registers take it from that step.
 
 Edge preparation shows a written mark, the number of steps from step 0 whose
 results are at the edge-store pins. A restart sets it back to the first
@@ -604,7 +614,9 @@ values. A group releases at the earliest in the cycle after the snoop register
 and reads the side registers two cycles after its release, so a smooth or Paeth
 block takes 13 + n cycles like a directional one. A corner that moves in the
 corner store reaches the side registers only through the redone steps, so
-smooth and Paeth groups of that block wait for ``prep_done``.
+smooth and Paeth groups of that block wait for ``prep_done``. A 16 x 16
+PAETH_PRED block whose corner moves in a beat two cycles before a last beat
+that lands on its edge therefore takes 17 cycles (runs record corner-race-1).
 
 Bench run bench2 on the commit that holds these two changes measures every
 smooth and Paeth loop at 16 cycles or fewer, and the slowest directional loops
