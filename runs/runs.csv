@@ -60,10 +60,10 @@ regions-3,73d376c,global route with fences lifted for the tree only,8,118645,-14
 regions-4,73d376c,global route of plan B (failed: GRT-0116; slack after placement repair),8,118645,-119.6,-24228,,63955,,,
 regions-5,73d376c,global route with fences lifted after the tree,8,118645,-50.4,-8622,6.4,,,,
 regions-6,419a562,final with fences lifted after detailed placement (flow's extraction after the routed repair),8,118645,4.8,0,5.4,4514,0,19709,70.98
-regions-7,c192f39,final with the port buffers on their pins; sign-off layout checks: setup -1.1 ps (func SS) on four writeback inputs, electrical passes,8,118645,-1.1,-1.9,5.3,3334,0,19857,71.34
+regions-7,c192f39,final with the port buffers on their pins; sign-off layout checks: setup -1.1 ps (func SS) on four writeback inputs; electrical passes,8,118645,-1.1,-1.9,5.3,3334,0,19857,71.34
 regions-8,c192f39,routed repair with a 20 ps setup target (flow's extraction after the repair; not kept),8,118645,-0.2,-0.4,5.2,,,,
 hotspot-2,c192f39,power density map of the layout of run regions-7 (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.04 mW; bins under the sensor 1.08 of the mean and 0.37 of the peak of the cells' map; peak in the output writer at the pixel pins,8,138043,,,,,,,
 ci-14,c192f39,.ci/run with an empty HOME on a clean checkout: failed on ci-layout (setup -1.1 ps and clock slew 60.9 ps at TT of run regions-7; not yet in signoff/pending at that commit); every other step passed; 90.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
 ci-15,c031f74,.ci/run with an empty HOME on a clean checkout: failed on ci-layout on the clock slew at TT alone (setup open in signoff/pending); every other step passed; 78.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
-pendtest,5ad9d77,signoff run --only slack,clocks on the layout of regions-7 with both misses in signoff/pending: SIGNOFF PARTIAL; open: slack and clocks; exit 0,8,118645,-1.1,-1.9,2.7,,,,
+pendtest,5ad9d77,signoff run --only slack and clocks on the layout of regions-7 with both misses in signoff/pending: SIGNOFF PARTIAL; open: slack and clocks; exit 0,8,118645,-1.1,-1.9,2.7,,,,
 corner-race-1,d8f5d0a,bench (lock design bench) with the corner race cases in wbloop_edges: 88 of 210 blocks C wrong on the RTL of 29783d0 and none after the corner store forward; 12 of 12 runs pass; corner_race alone a listed miss (16x16 PAETH_PRED loops of 17 cycles),8,,,,,,,,
