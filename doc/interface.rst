@@ -149,6 +149,15 @@ pixels of a row or of a column. The beat with the last flag ends the block.
 A block's beats may come in any order, as long as the last one carries the
 flag. Every block that was predicted is written back exactly once.
 
+The design sets no limit on the number of blocks that have left before their
+writeback. Only a block that waits (the wait bit, or a superblock origin)
+holds edge preparation until every earlier block's last beat has arrived.
+The west port then takes the three descriptors behind it, in its port
+register and its two-entry queue, and keeps ``desc_ready`` low until those
+beats arrive. Because every superblock origin waits, at most the blocks of
+one superblock can be out without their writeback, which is 1,536 blocks of
+4 x 4 in the three planes.
+
 ======= ============= =====================================================
 Bits    Field         Meaning
 ======= ============= =====================================================
@@ -213,11 +222,20 @@ the following one with ``wb_ready`` low. Reconstruction that writes back in a
 dense stream should therefore send the next descriptor before the stream, or
 leave 10 quiet cycles between the descriptor and the last beat.
 
-Release 1.1 does not keep the 16-cycle bound for every block. A 32 x 32
-filter-intra block takes 17 to 18 cycles at every lead, and a 64 x 64 smooth
-or Paeth block whose last beat lands inside the first pass of its edge
-preparation takes up to 22 (runs record lead-sweep-1). The integration notes
-list both (Integration of the intra predictor, section Estimates and open
+The 16-cycle bound is not kept by every block, and no bound under the lead
+is proved. A 32 x 32 filter-intra block takes 17 to 18 cycles at every lead,
+and a 64 x 64 smooth or Paeth block whose last beat lands inside the first
+pass of its edge preparation takes up to 22 with 8 lanes and up to 21 with
+16 (runs record lead-sweep-1, and the same test on commit 29783d0 with
+LANES = 16). The rule also rests on edge preparation taking the block by the
+cycle after the previous block's first group, which is not proved
+(Intra predictor specification, section Descriptor lead), so a block of
+another kind may miss the 16 cycles as well. None did in the bench runs of
+commit 29783d0, 194 with 8 lanes and 447 with 16 (ten of the bench's tests
+with seeds up to 213, from a copy of the testbench that sets LANES and is not
+in the repository). They judged 231,826 and 516,764 blocks by the rule, and
+the slowest took 16 cycles. The integration notes list the
+misses (Integration of the intra predictor, section Estimates and open
 items).
 
 Predicted pixels
@@ -259,9 +277,11 @@ APB registers
 The register file is an APB slave on ``pclk`` with no wait states once it
 is out of reset. ``apb_pready`` is low while the APB domain is in reset,
 which lasts until the third rising edge of ``pclk`` after ``presetn`` rises,
-so an access that starts in that window waits and then completes normally. An access to an
+so an access completes at the fourth rising edge at the earliest. An access
+that starts before then waits and then completes normally. An access to an
 address that the table does not list completes with ``apb_pslverr`` high and
-read data 0. Writes to read-only fields are ignored without an error.
+read data 0. Writes to read-only fields are ignored without an error. Bits
+that the table does not name read 0, and writes to them are ignored.
 
 ======= ============ ====== ========== ================================================
 Offset  Name         Access Reset      Fields
@@ -312,6 +332,15 @@ flops and then acts synchronously, and it must stay low for at least 4
 cycles of its own clock. The resets may be asserted in any order and at any
 time, alone or together.
 
+``pclk`` may stop between APB accesses once the last write has had the time
+given under APB registers to reach the core or the sensor. It must run when
+a reset of the core or of the sensor interface ends, until that domain has
+taken CTRL or SENSOR_CTRL again. While ``pclk`` is stopped, the core and the
+sensor keep the values that they have taken, and STATUS, BLOCKS and
+SENSOR_CODE are not updated. They are current again at most 8 ``pclk``
+cycles (STATUS and BLOCKS) or 4 ``sens_clk`` plus 8 ``pclk`` cycles
+(SENSOR_CODE) after it restarts.
+
 ========== ======== ==========================================================
 Reset      Minimum  Effect
 ========== ======== ==========================================================
@@ -337,6 +366,16 @@ the receiving side always ends with the sender's current value, whatever the
 number of earlier writes and whichever side was reset. A port never accepts
 a transfer while the logic behind it is in reset, and an access in the first
 cycle after a reset ends is served normally.
+
+Until a crossing has sent its data again, the register that it feeds may
+show its reset value or the value from before the reset. STATUS.BUSY and
+BLOCKS are current again at most 8 ``pclk`` cycles after ``rst_n`` or
+``presetn`` rises. SENSOR_CODE is current again at most 4 ``sens_clk`` plus
+4 ``pclk`` cycles after ``sens_rst_n`` rises, and 8 ``sens_clk`` plus 8
+``pclk`` cycles after ``presetn`` rises. After power-up SENSOR_CODE may read
+any value, VALID 0 with a non-zero COUNT for example, until both ``presetn``
+and ``sens_rst_n`` have risen and these times have passed. From then on the
+rules under APB registers hold.
 
 Droop alarm
 -----------
@@ -366,6 +405,15 @@ lane_rate_pct       For each directional, smooth, Paeth and DC block, 100 x
                     pixels / (LANES x cycles), where the cycles run from the
                     block's first group transfer to its last, less those with
                     ``pix_ready`` low. The minimum over the blocks of the run.
+                    The figure does not leave out the cycles in which a group
+                    of a block with the wait bit or at a superblock origin
+                    waits in the tap register for steps that edge preparation
+                    is still writing, after a landing writeback beat or in the
+                    first pass, nor an idle cycle of the east port after a
+                    stall. Neither shows with 8 lanes. With 16 lanes a block
+                    can lose up to 4 cycles to the first (specification,
+                    section Lane pipeline) and a cycle after a stall to the
+                    second (specification, section Output writer).
 fi32_cycles         For each 32 x 32 filter-intra block with both neighbors
                     present and ``pix_ready`` high, the cycles from the
                     descriptor's transfer to the block's last group transfer.
@@ -375,8 +423,9 @@ wb_loop_cycles      For each block with the wait bit set whose descriptor was
                     with ``pix_ready`` high, the cycles from that beat's
                     transfer to the block's first group transfer, not counting
                     the beat's own cycle. The maximum over every mode. The
-                    limit of 16 cycles holds under the descriptor lead
-                    (section Descriptor lead).
+                    limit of 16 cycles applies under the descriptor lead,
+                    and section Descriptor lead lists the blocks that miss
+                    it.
 alarm_stall_cycles  For each alarm, the first ``clk`` edge after its rise is
                     cycle 1, and the figure is the cycle in which the first
                     beat is missing at ``pix_*`` less the 9 cycles of the issue
