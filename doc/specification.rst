@@ -278,6 +278,23 @@ so that V_PRED, H_PRED and lanes past maxBaseX cannot hold a group for ever. A g
 the edge that releases it takes the new words through the edge-store
 forward. The issue register holds the next group behind it.
 
+With 16 lanes this hold also costs cycles after a block's first group, which
+the lane rate counts. Edge preparation writes the steps of a first pass or a
+redo one a cycle, but a 16-lane group reads 16 new samples of its row, two
+steps, so each later group of the first row (the first column in column
+order) waits a cycle more than the one before it. A restart just above the
+first group's steps adds a cycle, because the mark stands still while the
+first redone step goes through the window and the filter. A block therefore
+loses up to 4 cycles when its rows in issue order are 64 pixels long, 2 when
+they are 32 and 1 when they are shorter. With 8 lanes a group reads one
+step, so the groups keep pace with the mark. Bench runs of commit 29783d0 with
+LANES = 16 (tests workload, modes, partition, filter, ``wbloop_edges`` and
+``wbloop_hold``, seeds 1 to 14 and 200 to 213, 168 runs, from a copy of the
+testbench that counts the lost cycles and is not in the repository) found
+11,355 blocks that lost cycles this way: 9,977 lost 1, 969 lost 2, 352 lost
+3 and 57 lost 4, the last all 64 x 64 SMOOTH_PRED and PAETH_PRED blocks. The
+same tests with 8 lanes (seeds 1 to 14, 84 runs) lost none.
+
 Edge preparation
 ----------------
 
@@ -366,10 +383,23 @@ The prediction buffer is one 320-bit memory of 256 words, run as a FIFO of
 two groups a word. It is written and read in alternate cycles, so the lanes
 and the east port both run at one group a cycle whatever the back-pressure.
 A two-group register on each side and a bypass when the buffer is empty keep
-its latency out of the writeback loop. The patch index of filter-intra
-groups is kept in a small FIFO beside the buffer. The output writer tells the
-sequencer and the filter-intra engine when fewer than 24 group slots are
-free, and they then stop issuing.
+its latency out of the writeback loop. With 16 lanes, whose lanes fill an
+east group in every cycle, the east port can still stay idle for one cycle
+after a stall that sends the groups through the buffer (32 of 10,444 blocks
+in stress runs of commit 29783d0 with LANES = 16, seeds 3, 100 to 102 and
+115 to 118).
+
+The tags of buffered groups are rebuilt from a FIFO of 64 blocks and, for
+filter-intra groups, a FIFO of 128 patch indices beside the buffer. The
+output writer tells the sequencer and the filter-intra engine to stop issuing
+when 24 or fewer of the 512 group slots are free, counting the groups on
+their way in, when the block FIFO holds more than 36 blocks, or when the
+patch FIFO holds more than 100 patches. The margins of 24 groups, 28 blocks
+and 28 patches take what is already on its way when issue stops. While
+``pix_ready`` is low, issue therefore goes on until the buffer holds 488
+groups, 37 blocks or 101 patches, whichever comes first. A stream of 4 x 4
+blocks stops with 37 blocks in the buffer, and one of 32 x 32 filter-intra
+blocks during the second block, with 101 patches in it.
 
 Sequencer and the droop alarm
 -----------------------------
