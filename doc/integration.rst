@@ -432,10 +432,11 @@ What each side can do is as follows.
   cycles from the descriptor's acceptance to its first group, with a quiet
   writeback port (the interface's example).
 
-Even under the rule, release 1.1 misses 16 cycles for 32 x 32 filter-intra
+Even under the rule, the design misses 16 cycles for 32 x 32 filter-intra
 blocks (17 to 18 cycles) and for 64 x 64 smooth and Paeth blocks whose last
-beat lands on their first pass (up to 22), as listed under Estimates and open
-items.
+beat lands on their first pass (up to 22 with 8 lanes, 21 with 16), and no
+bound under the rule is proved for the other blocks, as listed under
+Estimates and open items.
 
 Scan
 ----
@@ -685,7 +686,14 @@ Still open:
   10 to 14 cycles after it. With the descriptor 20 or more cycles before the
   last beat, the sweep's 64 x 64 blocks took 13 to 15 cycles, but it held one
   pattern of neighbor beats, so that is no bound; the filter-intra figure
-  held at every lead that it tried (10 to 24 cycles).
+  held at every lead that it tried (10 to 24 cycles). The same test on
+  commit 29783d0 with LANES = 16 gives 18 and 21 cycles.
+* No bound under the lead is proved for any other block. The rule assumes
+  that edge preparation takes a block by the cycle after the previous
+  block's first group, which is not proved either (specification, section
+  Descriptor lead). The bench runs of commit 29783d0, 194 with 8 lanes and
+  447 with 16 (Interface of the intra predictor, section Descriptor lead),
+  found no other block above 16 cycles.
 * The rtl check passed in signoff-9 (13,698 s), but 34 of its 68,986 compare
   points rest on 64 random runs of 20,000 cycles rather than a proof
   (registers of the DC sum in edge preparation, such as
