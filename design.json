@@ -28,6 +28,7 @@
   "rtl/edge_prep_checks.sv",
   "rtl/regfile_checks.sv",
   "rtl/clock_gate_checks.sv",
+  "rtl/held_data_crossing_checks.sv",
   "rtl/checks_bind.sv"
  ],
  "inc": [

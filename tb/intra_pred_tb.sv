@@ -2313,6 +2313,60 @@ module intra_pred_tb;
     end
     wait_idle();
     count_held = 1'b0;
+    alarm_clear_sweep();
+  endtask
+
+  // STATUS.ALARM after two to four clears close together, while small blocks leave so that the
+  // status crossing stays busy. The alarm is seen by the core, and the clears come 0 to 12 pclk
+  // cycles after it falls, 1 to 3 pclk cycles apart. No alarm follows them, so every read of
+  // STATUS after the last clear must show ALARM 0.
+  int clear_cases = 0;
+  int clear_misses = 0;
+
+  task automatic alarm_clear_sweep();
+    logic [31:0] status;
+    int errors_before;
+    bit pass;
+    errors_before = errors;
+    wait_idle();
+    parser.part_profile = PART_SMALL;
+    parser.mode_profile = MODES_RANDOM;
+    for (int clears = 2; clears <= 4; clears++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int after = 0; after <= 12; after++) begin
+          bit seen_one;
+          if (rec.size() - next_out < 64) add_tile(64, 64);
+          raise_alarm(1'b0, 21);
+          wait_pclk(after);
+          for (int k = 0; k < clears; k++) begin
+            if (k > 0) wait_pclk(gap - 1);
+            apb_write(REG_STATUS, 32'h1);
+          end
+          seen_one = 1'b0;
+          for (int k = 0; k < 4; k++) begin
+            apb_read(REG_STATUS, status);
+            if (status[0]) seen_one = 1'b1;
+          end
+          wait_pclk(12);
+          apb_read(REG_STATUS, status);
+          if (status[0]) seen_one = 1'b1;
+          clear_cases++;
+          if (seen_one) begin
+            clear_misses++;
+            fail($sformatf("STATUS.ALARM reads 1 after %0d clears %0d pclk apart, the first %0d pclk after the alarm fell",
+                           clears, gap, after));
+          end
+        end
+      end
+    end
+    wait_idle();
+    raise_alarm(1'b0, 2);
+    wait_pclk(10);
+    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.ALARM after an alarm that follows the clears");
+    apb_write(REG_STATUS, 32'h1);
+    pass = errors == errors_before && clear_cases == 117;
+    $display("CHECK alarm_clears %s: %0d cases of 2 to 4 clears close together, ALARM read 1 after the clears in %0d",
+             pass ? "PASS" : "FAIL", clear_cases, clear_misses);
   endtask
 
   // Resets: alone in mid-traffic, at the minimum length, during the crossings, after odd and even writes
@@ -2553,6 +2607,8 @@ module intra_pred_tb;
     $display("CHECK sensor_reset_pins %s: %0d sens_clk edges checked from the third edge of each sensor reset, enable or trim high in %0d",
              pass ? "PASS" : "FAIL", sensor_pin_checks, sensor_pin_misses);
     if (sensor_pin_checks == 0) fail("no sensor reset was checked at the sensor pins");
+    run_after_core_reset();
+    source_reset_sweep();
   endtask
 
   task automatic scan_mode_apb_reset();
@@ -2576,6 +2632,120 @@ module intra_pred_tb;
     @(negedge pclk);
     scan_mode = 1'b0;
     $display("CHECK scan_apb_reset %s: presetn in scan mode, apb_pready and the registers", errors == errors_before ? "PASS" : "FAIL");
+  endtask
+
+  // CTRL.RUN across a core reset alone. CTRL is written at least 100 clk cycles before rst_n falls,
+  // and a tile waits at the west port from the cycle in which rst_n rises. With RUN 0, desc_ready
+  // stays low and no descriptor is taken; with RUN 1, desc_ready rises within the bound of the
+  // interface's reset table.
+  localparam int RUN_AFTER_CORE_RESET = 88;
+  int run_reset_cases = 0;
+  int run_reset_taken = 0;
+  int run_reset_slowest = -1;
+
+  task automatic run_after_core_reset();
+    logic [31:0] value;
+    int prior;
+    int waited;
+    int errors_before;
+    bit pass;
+    errors_before = errors;
+    wait_idle();
+    parser.part_profile = PART_SMALL;
+    for (int i = 0; i < 16; i++) begin
+      bit run;
+      run = i % 2 == 1;
+      ctrl_write(run);
+      wait_core_cycles(rng.range(100, 300));
+      prior = accepted;
+      core_reset(i < 8 ? 4 : rng.range(4, 30), 16, 16);
+      waited = 0;
+      while (waited < 400 && !(desc_ready === 1'b1)) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!run) begin
+        run_reset_cases++;
+        apb_read(REG_CTRL, value);
+        if (value[0]) fail("CTRL reads 1 after a core reset with RUN 0");
+        if (waited < 400 || accepted != prior) begin
+          run_reset_taken += accepted - prior;
+          fail($sformatf("core reset with CTRL.RUN 0: desc_ready high %0d cycles after rst_n rose, %0d descriptors taken",
+                         waited, accepted - prior));
+        end
+        ctrl_write(1'b1);
+      end else begin
+        if (waited > run_reset_slowest) run_reset_slowest = waited;
+        if (waited > RUN_AFTER_CORE_RESET) begin
+          fail($sformatf("core reset with CTRL.RUN 1: desc_ready first high %0d cycles after rst_n rose, above %0d",
+                         waited, RUN_AFTER_CORE_RESET));
+        end
+      end
+      wait_idle();
+    end
+    pass = errors == errors_before;
+    $display("CHECK run_after_core_reset %s: %0d core resets with RUN 0 took %0d descriptors; with RUN 1 desc_ready rose at most %0d cycles after rst_n (bound %0d)",
+             pass ? "PASS" : "FAIL", run_reset_cases, run_reset_taken, run_reset_slowest, RUN_AFTER_CORE_RESET);
+  endtask
+
+  // A source reset in the middle of a transfer of each crossing. The crossing checks bound into the
+  // design judge the held data, and the registers must read whole values of one side afterwards.
+  // CTRL and SENSOR_CTRL open a transfer at the first pclk edge after the write. presetn falls at
+  // once or one pclk cycle after the write, and the synchronized APB reset then arrives while the
+  // CTRL transfer is still open in the first case and the SENSOR_CTRL transfer in both. A block that
+  // leaves opens a STATUS and BLOCKS transfer, which stays open for about 3 pclk cycles, and a sensor
+  // report opens a SENSOR_CODE transfer every 8 sens_clk cycles.
+  int source_reset_cases = 0;
+
+  task automatic source_reset_sweep();
+    int errors_before;
+    bit pass;
+    errors_before = errors;
+    wait_idle();
+    parser.part_profile = PART_SMALL;
+
+    // CTRL and SENSOR_CTRL, presetn
+    for (int k = 0; k < 8; k++) begin
+      wait_pclk(rng.range(2, 6));
+      if (k % 2 == 0) ctrl_write(1'b0);
+      else sensor_write(rng.range(1, 255), 1'b1);
+      wait_pclk(k / 4);
+      presetn = 1'b0;
+      sensor_epoch++;
+      repeat (4) @(negedge pclk);
+      presetn = 1'b1;
+      trim_set(0, 0);
+      sensor_reset_scycle = scycle;
+      ref_valid = 1'b0;
+      source_reset_cases++;
+      wait_pclk(4);
+      check_reset_values($sformatf("presetn %0d pclk cycles after a write", k / 4), 1'b0);
+      expect_run(1'b1, $sformatf("presetn %0d pclk cycles after a write", k / 4));
+    end
+
+    // STATUS and BLOCKS, rst_n
+    for (int k = 0; k < 48; k += 4) begin
+      add_tile(16, 16);
+      wait (next_out == rec.size());
+      wait_core_cycles(k);
+      core_reset(4);
+      source_reset_cases++;
+      check_blocks_idle($sformatf("rst_n %0d cycles after a block left", k));
+    end
+
+    // SENSOR_CODE, sens_rst_n
+    sensor_write(33, 1'b1);
+    for (int k = 0; k < 16; k++) begin
+      wait_sens(40 + k);
+      sensor_reset(4);
+      source_reset_cases++;
+      wait_sens(30);
+      sensor_read_check();
+    end
+    wait_idle();
+    pass = errors == errors_before;
+    $display("CHECK source_reset_sweep %s: %0d source resets placed over open transfers of the four crossings, registers read whole values (the crossing checks stop the run on held data that changes in an open transfer)",
+             pass ? "PASS" : "FAIL", source_reset_cases);
   endtask
 
   // Registers and the sensor path
