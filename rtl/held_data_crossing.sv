@@ -1,10 +1,11 @@
 // Held data qualified by a toggle, from a source clock to a destination clock.
-// The source loads its held register and flips the request toggle only when the
-// destination has acknowledged the previous toggle, so the held bits are stable
-// whenever the destination samples them. After its own reset the destination
-// holds its alive level low until the source has seen it low, however short the
-// reset was against the source clock, and the source then sends its current value
-// again; a source reset sends the reset value and then the current value.
+// The source loads its held register and flips the request toggle only while no transfer is
+// open, that is once the destination has acknowledged the previous toggle, so the held bits are
+// stable whenever the destination samples them. A source reset waits for an open transfer in the
+// same way before it loads the reset value, and the current value follows once the reset ends.
+// After its own reset the destination holds its alive level low until the source has seen it low,
+// however short the reset was against the source clock, and it loads nothing until then; the
+// source then sends its current value again.
 module held_data_crossing #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -28,7 +29,8 @@ module held_data_crossing #(
   logic alive_seen_low;
   logic alive_seen_low_synced;
   logic request_synced;
-  logic source_idle;
+  logic transfer_open;
+  logic send;
 
   // Source side
   sync_2ff u_acknowledge_sync (
@@ -43,26 +45,36 @@ module held_data_crossing #(
     .q(alive_synced)
   );
 
-  assign source_idle = acknowledge_synced == request;
+  assign transfer_open = acknowledge_synced != request;
+  assign send = !transfer_open && !source_reset && alive_synced && (resend || source_data != held);
 
   always_ff @(posedge source_clk) begin
     if (source_reset) begin
-      held <= RESET_VALUE;
-      request <= 1'b0;
       resend <= 1'b1;
       alive_previous <= 1'b0;
       alive_seen_low <= 1'b0;
     end else begin
       alive_previous <= alive_synced;
       alive_seen_low <= !alive_synced;
-      if (alive_synced && !alive_previous) begin
+      if (send) begin
+        resend <= 1'b0;
+      end else if (alive_synced && !alive_previous) begin
         resend <= 1'b1;
       end
-      if (source_idle && alive_synced && (resend || source_data != held)) begin
-        held <= source_data;
-        request <= !request;
-        resend <= 1'b0;
-      end
+    end
+  end
+
+  // An open transfer keeps the held data and the request, through a source reset as well. It is
+  // tested first so that in four-state simulation the unknown toggles of power-up fall through to
+  // the reset branch, which makes them known.
+  always_ff @(posedge source_clk) begin
+    if (transfer_open) begin
+    end else if (source_reset) begin
+      held <= RESET_VALUE;
+      request <= 1'b0;
+    end else if (send) begin
+      held <= source_data;
+      request <= !request;
     end
   end
 
@@ -79,6 +91,9 @@ module held_data_crossing #(
     .q(alive_seen_low_synced)
   );
 
+  // Until it is alive, the destination acknowledges each toggle without loading, and the source
+  // sends again once it sees alive high. Following the request here also makes the acknowledge
+  // known in four-state simulation when the destination's reset ends before the source's.
   always_ff @(posedge destination_clk) begin
     if (destination_reset) begin
       destination_data <= RESET_VALUE;
@@ -88,7 +103,9 @@ module held_data_crossing #(
       if (alive_seen_low_synced) begin
         alive <= 1'b1;
       end
-      if (request_synced != acknowledge) begin
+      if (!alive) begin
+        acknowledge <= request_synced;
+      end else if (request_synced != acknowledge) begin
         destination_data <= held;
         acknowledge <= request_synced;
       end
