@@ -5,7 +5,8 @@
 // same way before it loads the reset value, and the current value follows once the reset ends.
 // After its own reset the destination holds its alive level low until the source has seen it low,
 // however short the reset was against the source clock, and it loads nothing until then; the
-// source then sends its current value again.
+// source sends its current value again as soon as it sees alive high. destination_valid is low
+// from the destination's reset until that value has been loaded.
 module held_data_crossing #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -15,7 +16,8 @@ module held_data_crossing #(
   input  logic [WIDTH-1:0] source_data,
   input  logic destination_clk,
   input  logic destination_reset,
-  output logic [WIDTH-1:0] destination_data
+  output logic [WIDTH-1:0] destination_data,
+  output logic destination_valid
 );
 
   logic [WIDTH-1:0] held;
@@ -30,6 +32,7 @@ module held_data_crossing #(
   logic alive_seen_low_synced;
   logic request_synced;
   logic transfer_open;
+  logic alive_rise;
   logic send;
 
   // Source side
@@ -46,7 +49,8 @@ module held_data_crossing #(
   );
 
   assign transfer_open = acknowledge_synced != request;
-  assign send = !transfer_open && !source_reset && alive_synced && (resend || source_data != held);
+  assign alive_rise = alive_synced && !alive_previous;
+  assign send = !transfer_open && !source_reset && alive_synced && (resend || alive_rise || source_data != held);
 
   always_ff @(posedge source_clk) begin
     if (source_reset) begin
@@ -58,7 +62,7 @@ module held_data_crossing #(
       alive_seen_low <= !alive_synced;
       if (send) begin
         resend <= 1'b0;
-      end else if (alive_synced && !alive_previous) begin
+      end else if (alive_rise) begin
         resend <= 1'b1;
       end
     end
@@ -97,6 +101,7 @@ module held_data_crossing #(
   always_ff @(posedge destination_clk) begin
     if (destination_reset) begin
       destination_data <= RESET_VALUE;
+      destination_valid <= 1'b0;
       acknowledge <= request_synced;
       alive <= 1'b0;
     end else begin
@@ -107,6 +112,7 @@ module held_data_crossing #(
         acknowledge <= request_synced;
       end else if (request_synced != acknowledge) begin
         destination_data <= held;
+        destination_valid <= 1'b1;
         acknowledge <= request_synced;
       end
     end

@@ -414,12 +414,15 @@ module intra_pred #(
   );
 
   // Core status: block count and the alarm flag
+  // The core runs only on a RUN value that has crossed since its own reset, so that a core reset
+  // alone never acts on the crossing's reset value.
   logic [1:0] core_control;
+  logic control_valid;
   logic clear_echo;
   logic alarm_seen;
   logic [31:0] blocks_sent;
 
-  assign run = core_control[0];
+  assign run = control_valid && core_control[0];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -456,7 +459,8 @@ module intra_pred #(
     .source_data(apb_control),
     .destination_clk(clk),
     .destination_reset(core_reset),
-    .destination_data(core_control)
+    .destination_data(core_control),
+    .destination_valid(control_valid)
   );
 
   held_data_crossing #(
@@ -468,7 +472,8 @@ module intra_pred #(
     .source_data({clear_echo, alarm_seen, sequencer_busy, blocks_sent}),
     .destination_clk(pclk),
     .destination_reset(apb_reset),
-    .destination_data(apb_status)
+    .destination_data(apb_status),
+    .destination_valid()
   );
 
   held_data_crossing #(
@@ -480,7 +485,8 @@ module intra_pred #(
     .source_data(apb_sensor_control),
     .destination_clk(sens_clk),
     .destination_reset(sensor_reset),
-    .destination_data(sensor_control)
+    .destination_data(sensor_control),
+    .destination_valid()
   );
 
   held_data_crossing #(
@@ -492,7 +498,8 @@ module intra_pred #(
     .source_data(sensor_code_word),
     .destination_clk(pclk),
     .destination_reset(apb_reset),
-    .destination_data(apb_sensor_code)
+    .destination_data(apb_sensor_code),
+    .destination_valid()
   );
 
   // APB registers
