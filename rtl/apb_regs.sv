@@ -1,9 +1,11 @@
 // APB register file on pclk. Read data is registered while the slave is selected
 // and served with no wait state; writes take effect at the end of the access phase. The
-// alarm flag is cleared through the control word, and it reads 0 until the core
-// has echoed the new clear count, so a clear can never be undone by stale status.
+// alarm flag is cleared through a count of clears in the control word, and it reads 0 until
+// the core has echoed the latest count, so a clear can never be undone by stale status. The
+// count is wide enough that it cannot come round to an echo older than the status in flight.
 module apb_regs #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int CLEAR_BITS = 4
 ) (
   input  logic pclk,
   input  logic reset,
@@ -15,8 +17,8 @@ module apb_regs #(
   output logic [31:0] apb_prdata,
   output logic apb_pready,
   output logic apb_pslverr,
-  output logic [1:0] control_word,
-  input  logic [34:0] status_word,
+  output logic [CLEAR_BITS:0] control_word,
+  input  logic [CLEAR_BITS+33:0] status_word,
   output logic [8:0] sensor_control_word,
   input  logic [18:0] sensor_code_word
 );
@@ -31,19 +33,19 @@ module apb_regs #(
   localparam logic [11:0] ADDRESS_SENSOR_CODE = 12'h014;
 
   logic run;
-  logic clear_count;
+  logic [CLEAR_BITS-1:0] clear_count;
   logic sensor_enable;
   logic [7:0] sensor_trim;
   logic write_access;
   logic [31:0] read_value;
   logic address_valid;
-  logic core_clear_echo;
+  logic [CLEAR_BITS-1:0] core_clear_echo;
   logic core_alarm;
   logic core_busy;
   logic [31:0] core_blocks;
   logic alarm_flag;
 
-  assign core_clear_echo = status_word[34];
+  assign core_clear_echo = status_word[CLEAR_BITS+33:34];
   assign core_alarm = status_word[33];
   assign core_busy = status_word[32];
   assign core_blocks = status_word[31:0];
@@ -88,7 +90,7 @@ module apb_regs #(
   always_ff @(posedge pclk) begin
     if (reset) begin
       run <= 1'b1;
-      clear_count <= 1'b0;
+      clear_count <= '0;
       sensor_enable <= 1'b0;
       sensor_trim <= '0;
     end else if (write_access) begin
@@ -96,7 +98,7 @@ module apb_regs #(
         ADDRESS_CTRL: run <= apb_pwdata[0];
         ADDRESS_STATUS: begin
           if (apb_pwdata[0]) begin
-            clear_count <= !clear_count;
+            clear_count <= clear_count + 1'b1;
           end
         end
         ADDRESS_SENSOR_CTRL: begin

@@ -415,23 +415,31 @@ module intra_pred #(
 
   // Core status: block count and the alarm flag
   // The core runs only on a RUN value that has crossed since its own reset, so that a core reset
-  // alone never acts on the crossing's reset value.
-  logic [1:0] core_control;
+  // alone never acts on the crossing's reset value. The first clear count after the reset only
+  // sets the echo, since software wrote no clear then.
+  localparam int CLEAR_BITS = 4;
+
+  logic [CLEAR_BITS:0] core_control;
   logic control_valid;
-  logic clear_echo;
+  logic control_seen;
+  logic [CLEAR_BITS-1:0] clear_echo;
+  logic clear_arrived;
   logic alarm_seen;
   logic [31:0] blocks_sent;
 
   assign run = control_valid && core_control[0];
+  assign clear_arrived = control_seen && core_control[CLEAR_BITS:1] != clear_echo;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      clear_echo <= 1'b0;
+      control_seen <= 1'b0;
+      clear_echo <= '0;
       alarm_seen <= 1'b0;
       blocks_sent <= '0;
     end else begin
-      clear_echo <= core_control[1];
-      if (core_control[1] != clear_echo) begin
+      control_seen <= control_valid;
+      clear_echo <= core_control[CLEAR_BITS:1];
+      if (clear_arrived) begin
         alarm_seen <= alarm;
       end else if (alarm) begin
         alarm_seen <= 1'b1;
@@ -443,16 +451,16 @@ module intra_pred #(
   end
 
   // Crossings between the clocks
-  logic [1:0] apb_control;
-  logic [34:0] apb_status;
+  logic [CLEAR_BITS:0] apb_control;
+  logic [CLEAR_BITS+33:0] apb_status;
   logic [8:0] apb_sensor_control;
   logic [18:0] apb_sensor_code;
   logic [8:0] sensor_control;
   logic [18:0] sensor_code_word;
 
   held_data_crossing #(
-    .WIDTH(2),
-    .RESET_VALUE(2'b01)
+    .WIDTH(CLEAR_BITS + 1),
+    .RESET_VALUE((CLEAR_BITS + 1)'(1))
   ) u_control_crossing (
     .source_clk(pclk),
     .source_reset(apb_reset),
@@ -464,7 +472,7 @@ module intra_pred #(
   );
 
   held_data_crossing #(
-    .WIDTH(35),
+    .WIDTH(CLEAR_BITS + 34),
     .RESET_VALUE('0)
   ) u_status_crossing (
     .source_clk(clk),
@@ -504,7 +512,8 @@ module intra_pred #(
 
   // APB registers
   apb_regs #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .CLEAR_BITS(CLEAR_BITS)
   ) u_apb_regs (
     .pclk(pclk),
     .reset(apb_reset),
