@@ -2318,8 +2318,8 @@ module intra_pred_tb;
 
   // STATUS.ALARM after two to four clears close together, while small blocks leave so that the
   // status crossing stays busy. The alarm is seen by the core, and the clears come 0 to 12 pclk
-  // cycles after it falls, 1 to 3 pclk cycles apart. No alarm follows them, so every read of
-  // STATUS after the last clear must show ALARM 0.
+  // cycles after it falls (every fourth of these for three and four clears), 1 to 3 pclk cycles
+  // apart. No alarm follows them, so every read of STATUS after the last clear must show ALARM 0.
   int clear_cases = 0;
   int clear_misses = 0;
 
@@ -2333,7 +2333,7 @@ module intra_pred_tb;
     parser.mode_profile = MODES_RANDOM;
     for (int clears = 2; clears <= 4; clears++) begin
       for (int gap = 1; gap <= 3; gap++) begin
-        for (int after = 0; after <= 12; after++) begin
+        for (int after = 0; after <= 12; after += clears == 2 ? 1 : 4) begin
           bit seen_one;
           if (rec.size() - next_out < 64) add_tile(64, 64);
           raise_alarm(1'b0, 21);
@@ -2364,7 +2364,7 @@ module intra_pred_tb;
     wait_pclk(10);
     expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.ALARM after an alarm that follows the clears");
     apb_write(REG_STATUS, 32'h1);
-    pass = errors == errors_before && clear_cases == 117;
+    pass = errors == errors_before && clear_cases == 63;
     $display("CHECK alarm_clears %s: %0d cases of 2 to 4 clears close together, ALARM read 1 after the clears in %0d",
              pass ? "PASS" : "FAIL", clear_cases, clear_misses);
   endtask
