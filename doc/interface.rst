@@ -299,7 +299,8 @@ When two requests meet on one register, the outcome is as follows. A clear
 that reaches the core in a cycle in which the synchronized alarm is high
 leaves ALARM set. An alarm that the core saw before the clear reached it is
 cleared with it, so software that must not miss an alarm clears ALARM and
-then reads STATUS again after 8 ``pclk`` cycles.
+then reads STATUS again after 8 ``pclk`` cycles. Clears may follow each
+other at any spacing, and each of them reads as described above.
 A read of SENSOR_CODE in the cycle that a new code arrives returns either
 the old or the new report, whole.
 
@@ -321,10 +322,17 @@ rst_n      4 clk    The core returns to idle. Descriptors, groups and
                     contents are no longer valid, so the next descriptor must
                     start a tile (no neighbor written back before the reset).
                     BLOCKS and STATUS.ALARM return to 0. The core takes CTRL
-                    from the APB domain again once its reset ends.
+                    from the APB domain again once its reset ends, and
+                    ``desc_ready`` stays low until CTRL has arrived. With RUN
+                    1 it may first rise 8 ``pclk`` plus 9 ``clk`` cycles
+                    after ``rst_n`` rises (118 ``clk`` cycles at the nominal
+                    clocks), or 6 ``pclk`` plus 6 ``clk`` cycles (88) when
+                    every synchronizer takes a new value at its first edge,
+                    as in simulation.
 presetn    4 pclk   Every register returns to its reset value, and
                     ``apb_pready`` is low. The reset values of CTRL and
-                    SENSOR_CTRL are sent to the core and the sensor, and
+                    SENSOR_CTRL are sent to the core and the sensor once a
+                    transfer in flight has been acknowledged, and
                     STATUS, BLOCKS and SENSOR_CODE are taken again from the
                     core and the sensor interface once the reset ends.
 sens_rst_n 4 sens   The sensor's enable and trim are low during the reset.
@@ -334,9 +342,13 @@ sens_rst_n 4 sens   The sensor's enable and trim are low during the reset.
 
 After any reset, each crossing between domains sends its held data again, so
 the receiving side always ends with the sender's current value, whatever the
-number of earlier writes and whichever side was reset. A port never accepts
-a transfer while the logic behind it is in reset, and an access in the first
-cycle after a reset ends is served normally.
+number of earlier writes and whichever side was reset. A reset of the sending
+side waits until a transfer in flight has been acknowledged, so the receiving
+side never takes bits of two values. After power-up the core runs once CTRL
+has crossed, at most 8 ``pclk`` plus 9 ``clk`` cycles after the later of
+``rst_n`` and ``presetn`` rises. A port never accepts a transfer while the
+logic behind it is in reset, and an access in the first cycle after a reset
+ends is served normally.
 
 Droop alarm
 -----------

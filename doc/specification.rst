@@ -409,11 +409,34 @@ sens_clk    sens_clk  20 ns            always-on domain
 Each multi-bit crossing is held data qualified by a synchronized toggle, and
 the receiver acknowledges with a toggle of its own before the sender loads
 the next value: CTRL from pclk to clk, STATUS and BLOCKS from clk to pclk,
-SENSOR_CTRL from pclk to sens_clk, and SENSOR_CODE from sens_clk to pclk. A
-sender starts a new transfer after its own reset and when its receiver's
-acknowledge toggle shows a reset on the other side. The alarm is a single
-asynchronous bit into clk. Each crossing has a maximum delay of 0.74 ns, and
-the alarm wire 0.1 ns.
+SENSOR_CTRL from pclk to sens_clk, and SENSOR_CODE from sens_clk to pclk.
+While a transfer is open, from the request toggle until its acknowledge is
+back, the sender changes neither the held bits nor the request, and this
+holds through its own reset, which loads the reset value only after that.
+So the held bits are stable at every receiver edge that may load them, which
+the 0.74 ns bound below relies on, and a bound check in every crossing
+asserts it in simulation. After its own reset a receiver keeps an alive level
+low until the sender has seen it low, and loads nothing until then. The
+sender sends its current value after its own reset and as soon as it sees
+alive high again. The receiver also gives a valid flag, low from its reset
+until a value has arrived, and the core's RUN is CTRL.RUN and that flag, so a
+core reset alone never runs on the crossing's reset value. How long the core
+then waits for CTRL is given in the Interface of the intra predictor, section
+Clocks and resets. The alarm is a single asynchronous bit into clk. Each
+crossing has a maximum delay of 0.74 ns, and the alarm wire 0.1 ns.
+
+A clear of STATUS.ALARM travels as a 4-bit count of clears in the CTRL
+transfer, and the core echoes the last count it received in the STATUS
+transfer. The core clears its alarm flag whenever the count it receives
+changes, so the crossing may skip counts. The first count after a core reset
+only sets the echo. The register file shows ALARM only while the echo equals
+its own count. A status word sent before a clear reached the core is
+replaced within 10 clk plus 9 pclk cycles of the write (13 clk plus 12 pclk
+with late synchronizers, about 13 pclk cycles): the CTRL transfer in flight
+closes and the new count crosses, and then the STATUS transfer in flight
+closes and the new echo crosses. An APB write takes at least 2 pclk cycles,
+so the count is at most 7 ahead of any echo still shown, and it cannot come
+round to a stale echo in 16 values.
 
 No ASAP7 scan flop has an asynchronous reset, so each reset is synchronized
 into its clock by two flops and used synchronously. In scan mode the

@@ -3,10 +3,11 @@
 // open, that is once the destination has acknowledged the previous toggle, so the held bits are
 // stable whenever the destination samples them. A source reset waits for an open transfer in the
 // same way before it loads the reset value, and the current value follows once the reset ends.
-// After its own reset the destination holds its alive level low until the source has seen it low,
-// however short the reset was against the source clock, and it loads nothing until then; the
-// source sends its current value again as soon as it sees alive high. destination_valid is low
-// from the destination's reset until that value has been loaded.
+// After its own reset the destination holds its alive level low, and loads nothing, until it sees
+// alive_seen_low high, which the source raises when it sees alive low. The source sends its
+// current value again as soon as it sees alive high, so even a reset shorter than a source cycle
+// gets a resend. A reset that comes before the source has seen alive high after the previous one
+// may lose it. destination_valid is low from the destination's reset until a value has arrived.
 module held_data_crossing #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0

@@ -66,3 +66,4 @@ hotspot-2,c192f39,power density map of the layout of run regions-7 (make hotspot
 ci-14,c192f39,.ci/run with an empty HOME on a clean checkout: failed on ci-layout (setup -1.1 ps and clock slew 60.9 ps at TT of run regions-7; not yet in signoff/pending at that commit); every other step passed; 90.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
 ci-15,c031f74,.ci/run with an empty HOME on a clean checkout: failed on ci-layout on the clock slew at TT alone (setup open in signoff/pending); every other step passed; 78.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
 pendtest,5ad9d77,signoff run --only slack,clocks on the layout of regions-7 with both misses in signoff/pending: SIGNOFF PARTIAL; open: slack and clocks; exit 0,8,118645,-1.1,-1.9,2.7,,,,
+crossings-1,581dcb3,testbench runs of the crossings at reset and of ALARM clears (three faults fixed: source reset waits for the open transfer; core runs only on CTRL that crossed; 4-bit clear count); 12 bench runs pass in two and four states; synthesis estimate misses the clock by 69 ps,8,116847,-242.6,-68003,,,,,

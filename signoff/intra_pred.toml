@@ -89,7 +89,7 @@ reason = "the droop alarm is an asynchronous level from the sensor, synchronized
 scheme = "qualified"
 from = ["u_*_crossing.held"]
 to = ["u_*_crossing.destination_data"]
-reason = "CTRL, STATUS and BLOCKS, SENSOR_CTRL and SENSOR_CODE are held stable from the source's toggle until the destination's synchronized toggle loads them"
+reason = "CTRL, STATUS and BLOCKS, SENSOR_CTRL and SENSOR_CODE are held stable from the source's toggle until its acknowledge is back, also through a source reset, so the destination's synchronized toggle loads them stable"
 
 # Scan ports and chains are added after placement
 [[inserted]]
