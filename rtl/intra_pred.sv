@@ -414,21 +414,32 @@ module intra_pred #(
   );
 
   // Core status: block count and the alarm flag
-  logic [1:0] core_control;
-  logic clear_echo;
+  // The core runs only on a RUN value that has crossed since its own reset, so that a core reset
+  // alone never acts on the crossing's reset value. The first clear count after the reset only
+  // sets the echo, since software wrote no clear then.
+  localparam int CLEAR_BITS = 4;
+
+  logic [CLEAR_BITS:0] core_control;
+  logic control_valid;
+  logic control_seen;
+  logic [CLEAR_BITS-1:0] clear_echo;
+  logic clear_arrived;
   logic alarm_seen;
   logic [31:0] blocks_sent;
 
-  assign run = core_control[0];
+  assign run = control_valid && core_control[0];
+  assign clear_arrived = control_seen && core_control[CLEAR_BITS:1] != clear_echo;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      clear_echo <= 1'b0;
+      control_seen <= 1'b0;
+      clear_echo <= '0;
       alarm_seen <= 1'b0;
       blocks_sent <= '0;
     end else begin
-      clear_echo <= core_control[1];
-      if (core_control[1] != clear_echo) begin
+      control_seen <= control_valid;
+      clear_echo <= core_control[CLEAR_BITS:1];
+      if (clear_arrived) begin
         alarm_seen <= alarm;
       end else if (alarm) begin
         alarm_seen <= 1'b1;
@@ -440,27 +451,28 @@ module intra_pred #(
   end
 
   // Crossings between the clocks
-  logic [1:0] apb_control;
-  logic [34:0] apb_status;
+  logic [CLEAR_BITS:0] apb_control;
+  logic [CLEAR_BITS+33:0] apb_status;
   logic [8:0] apb_sensor_control;
   logic [18:0] apb_sensor_code;
   logic [8:0] sensor_control;
   logic [18:0] sensor_code_word;
 
   held_data_crossing #(
-    .WIDTH(2),
-    .RESET_VALUE(2'b01)
+    .WIDTH(CLEAR_BITS + 1),
+    .RESET_VALUE((CLEAR_BITS + 1)'(1))
   ) u_control_crossing (
     .source_clk(pclk),
     .source_reset(apb_reset),
     .source_data(apb_control),
     .destination_clk(clk),
     .destination_reset(core_reset),
-    .destination_data(core_control)
+    .destination_data(core_control),
+    .destination_valid(control_valid)
   );
 
   held_data_crossing #(
-    .WIDTH(35),
+    .WIDTH(CLEAR_BITS + 34),
     .RESET_VALUE('0)
   ) u_status_crossing (
     .source_clk(clk),
@@ -468,7 +480,8 @@ module intra_pred #(
     .source_data({clear_echo, alarm_seen, sequencer_busy, blocks_sent}),
     .destination_clk(pclk),
     .destination_reset(apb_reset),
-    .destination_data(apb_status)
+    .destination_data(apb_status),
+    .destination_valid()
   );
 
   held_data_crossing #(
@@ -480,7 +493,8 @@ module intra_pred #(
     .source_data(apb_sensor_control),
     .destination_clk(sens_clk),
     .destination_reset(sensor_reset),
-    .destination_data(sensor_control)
+    .destination_data(sensor_control),
+    .destination_valid()
   );
 
   held_data_crossing #(
@@ -492,12 +506,14 @@ module intra_pred #(
     .source_data(sensor_code_word),
     .destination_clk(pclk),
     .destination_reset(apb_reset),
-    .destination_data(apb_sensor_code)
+    .destination_data(apb_sensor_code),
+    .destination_valid()
   );
 
   // APB registers
   apb_regs #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .CLEAR_BITS(CLEAR_BITS)
   ) u_apb_regs (
     .pclk(pclk),
     .reset(apb_reset),

@@ -67,3 +67,4 @@ ci-14,c192f39,.ci/run with an empty HOME on a clean checkout: failed on ci-layou
 ci-15,c031f74,.ci/run with an empty HOME on a clean checkout: failed on ci-layout on the clock slew at TT alone (setup open in signoff/pending); every other step passed; 78.5 minutes on a shared machine,8,118645,-1.1,-1.9,2.7,,0,19857,71.34
 pendtest,5ad9d77,signoff run --only slack and clocks on the layout of regions-7 with both misses in signoff/pending: SIGNOFF PARTIAL; open: slack and clocks; exit 0,8,118645,-1.1,-1.9,2.7,,,,
 corner-race-1,d8f5d0a,bench (lock design bench) with the corner race cases in wbloop_edges: 88 of 210 blocks C wrong on the RTL of 29783d0 and none after the corner store forward; 12 of 12 runs pass; corner_race alone a listed miss (16x16 PAETH_PRED loops of 17 cycles),8,,,,,,,,
+crossings-1,581dcb3,testbench runs of the crossings at reset and of ALARM clears (three faults fixed: source reset waits for the open transfer; core runs only on CTRL that crossed; 4-bit clear count); 12 bench runs pass in two and four states; synthesis estimate misses the clock by 69 ps,8,116847,-242.6,-68003,,,,,
