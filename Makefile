@@ -119,7 +119,7 @@ $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/4_cts.odb
 
 # Global route, with repair on its parasitics
-GRT_INPUTS = $(BUILD)/cts/inputs.sha $(CONFIG) tools/tools.mk
+GRT_INPUTS = $(BUILD)/cts/inputs.sha $(CONFIG) flow/grt_layers.tcl tools/tools.mk
 
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/4_cts.odb $(RESTAMP)
 	$(call stamp,$(LAYOUT_VERSION),$(GRT_INPUTS))

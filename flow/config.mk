@@ -90,3 +90,8 @@ export INTRA_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
+# Global route
+# Its capacity by layer is set in a hook of its own, so that only this stage and
+# the later ones read it.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+
