@@ -392,8 +392,9 @@ Output writer
 The prediction buffer is one 320-bit memory of 256 words, run as a FIFO of
 two groups a word. It is written and read in alternate cycles, so the lanes
 and the east port both run at one group a cycle whatever the back-pressure.
-A two-group register on each side and a bypass when the buffer is empty keep
-its latency out of the writeback loop. With 16 lanes, whose lanes fill an
+A two-group write register in front of the memory, a queue of four groups
+behind it and a bypass when the buffer is empty keep its latency out of the
+writeback loop. With 16 lanes, whose lanes fill an
 east group in every cycle, the east port can still stay idle for one cycle
 after a stall that sends the groups through the buffer (32 of 10,444 blocks
 in stress runs of commit 29783d0 with LANES = 16, seeds 3, 100 to 102 and
