@@ -295,21 +295,24 @@ Offset  Name         Access Reset      Fields
 0x014   SENSOR_CODE  RO     0x00000000 bits 9:0 CODE, bit 16 VALID, bits 31:24 COUNT
 ======= ============ ====== ========== ================================================
 
-CTRL.RUN reaches the core within 16 ``clk`` cycles plus 4 ``pclk`` cycles of
-the write. While RUN is 0, ``desc_ready`` is low, and blocks already
-accepted complete.
+The crossing times below hold at the nominal clock frequencies, with any
+synchronizer allowed to resolve one cycle late. CTRL.RUN reaches the core
+within 4 ``pclk`` cycles plus 4 ``clk`` cycles of the write, and
+``desc_ready`` follows it one ``clk`` cycle later. While RUN is 0,
+``desc_ready`` is low, and blocks already accepted complete.
 
 STATUS.ALARM is set when the core domain has seen the synchronized droop
 alarm high, at most 8 ``pclk`` cycles after it was seen, and stays set until
 software writes 1 to bit 0. It reads 0 from the access after that write, and
 is set again only by an alarm that the core sees after the clear has reached
-it, at most 4 ``pclk`` plus 4 ``clk`` cycles after the write. STATUS.BUSY is
+it, which takes as long as a write of CTRL.RUN. STATUS.BUSY is
 1 while the core holds an accepted block that has not left or whose
 writeback has not arrived. BUSY and BLOCKS show a value that is at most 8
 ``pclk`` cycles old. LANES reads the number of pixel lanes.
 
 SENSOR_CTRL drives the sensor's enable and trim. A new value reaches the
-sensor within 4 ``sens_clk`` cycles plus 4 ``pclk`` cycles. SENSOR_CODE shows
+sensor within 8 ``sens_clk`` cycles plus 4 ``pclk`` cycles, because it may
+first wait for the transfer of an earlier write. SENSOR_CODE shows
 the last code that the sensor reported and the number of codes reported
 since ``sens_rst_n``, modulo 256. VALID is 1 once a code has arrived after
 the sensor interface's reset. A read never returns a code that the sensor
@@ -319,8 +322,9 @@ When two requests meet on one register, the outcome is as follows. A clear
 that reaches the core in a cycle in which the synchronized alarm is high
 leaves ALARM set. An alarm that the core saw before the clear reached it is
 cleared with it, so software that must not miss an alarm clears ALARM and
-then reads STATUS again after 8 ``pclk`` cycles. Clears may follow each
-other at any spacing, and each of them reads as described above.
+then reads STATUS again, starting the read at least 12 ``pclk`` cycles after
+the write. Clears may follow each other at any spacing, and each of them
+reads as described above.
 A read of SENSOR_CODE in the cycle that a new code arrives returns either
 the old or the new report, whole.
 
