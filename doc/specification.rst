@@ -1220,29 +1220,35 @@ builds while it still optimizes across the modules' borders, and writes the
 netlist flat. On the RTL of release 1.1 that gave the same 117,421 cells
 (117,386 standard cells and 35 macros) of the same types as before, proved
 equal to the RTL. With the zero tail of the DC value (runs record
-fourstate-1, commit 73d376c) synthesis gives 118,645 cells, 118,610 of them
-standard cells, by the table below (``make sizing``), in which the gates now
-count by their names and only the top's own 3,789 gates by the rule above.
+fourstate-1, commit 73d376c) it gave 118,645 cells. With the corner-store
+forwarding and the crossing and ALARM clear mends (runs records corner-race-1
+and crossings-1) synthesis gives 117,454 cells, 117,419 of them standard
+cells, by the table below (``make sizing``, commit 4d40685), in which the
+gates count by their names.
 
 ================= ==================== ======= ========= ========
 Unit              Module                 Cells Registers Area um2
 ================= ==================== ======= ========= ========
-u_edge_prep       edge_prep             47,668     7,958  6,650.8
-u_lane_array      lane_array            19,676     3,157  2,829.0
-u_output_writer   output_writer         18,991     4,193  2,655.2
-u_filter_intra    filter_intra          15,418     3,194  2,329.4
-u_neighbor_stores neighbor_stores       10,438     2,387  1,544.9
-u_sequencer       descriptor_sequencer   2,509       598    349.5
-gen_edge_store    regfile_32x46          2,629       328    349.2
-u_*_crossing      held_data_crossing       625       186     92.4
-u_apb_regs        apb_regs                 202        45     27.1
-u_sensor_ctrl     sensor_ctrl              114        39     17.3
+u_edge_prep       edge_prep             47,350     7,958  6,669.8
+u_lane_array      lane_array            19,652     3,157  2,817.9
+u_output_writer   output_writer         18,064     4,193  2,574.8
+u_filter_intra    filter_intra          15,447     3,194  2,338.4
+u_neighbor_stores neighbor_stores       10,471     2,387  1,544.3
+u_sequencer       descriptor_sequencer   2,503       598    348.9
+gen_edge_store    regfile_32x46          2,553       328    345.3
+u_s*_crossing     held_data_crossing       601       174     87.6
+u_apb_regs        apb_regs                 216        48     29.4
+u_sensor_ctrl     sensor_ctrl              115        39     17.3
 u_*_sync          sync_2ff                  13         8      2.6
-u_*_clock_gate    clock_gate                12         0      1.7
-top               intra_pred               205        34     24.4
-between units     (none)                   110         0     13.4
-macros            (five kinds)              35         0  8,582.2
-Total                                  118,645    22,127 25,469.1
+u_*_clock_gate    clock_gate                11         0      1.6
+top               intra_pred               306        63     38.5
+between units     (none)                   117         0     13.9
+macros            fakeram7_128x64           12         0  4,127.8
+macros            fakeram7_256x32           10         0  3,439.9
+macros            fakeram_32x46              4         0    247.2
+macros            fakeregfile_32x46          8         0    659.3
+macros            volt_temp_sensor           1         0    108.0
+Total                                  117,454    22,147 25,412.4
 ================= ==================== ======= ========= ========
 
 With 8 lanes an east group holds two lane groups. The output writer sends it
