@@ -22,7 +22,10 @@ sign-off run signoff-9 (``make signoff`` on a clean checkout of commit
 4b60045), unless a sentence or table names release 1.0 and its release run
 release-1 (commit 05ae2d6). The release run of 1.1, release-2 on a clean
 checkout of commit 9f27bec, rebuilt the same layout, and its record check
-found the figures that signoff-9 recorded. The runs record describes both runs. From release
+found the figures that signoff-9 recorded. The runs record describes both runs. The
+section Clocks and the committed boundary timing views come from main's
+layout of run mend-1 (commit 4d40685), which has had sign-off's layout checks
+but no whole sign-off run. From release
 1.1 on, every signal pin stays where the abstract of release 1.0 puts it, so
 the chip can keep the block's placement and its routes to the pins: the
 outline, the pins, the macros, the sensor, its keep-out, the power grid and
@@ -246,70 +249,58 @@ sens_clk    sens_clk   20 ns               10 ns        always-on domain
 The tree builder bounds skew to 25 ps, and the SRAMs' and the sensor's clock
 pins are sinks of the register trees like the flops. The port budgets below
 count from the mean clock arrival at the block's registers, midway between
-early and late, and the clocks check of signoff-9 gives that arrival at each
-corner with the constraints' driving cell on the clock port.
+early and late, and sign-off's clocks check of run mend-1 (commit 4d40685)
+gives that arrival at each corner with the constraints' driving cell on the
+clock port.
 
 ========= =========== =========== ===========
 Clock     SS (ps)     TT (ps)     FF (ps)
 ========= =========== =========== ===========
-clk       321.3       234.4       184.3
-pclk      173.8       131.0       105.4
-sens_clk  188.8       138.0       108.8
+clk       381.2       273.9       213.2
+pclk      227.2       165.1       128.9
+sens_clk  164.5       121.6       96.4
 ========= =========== =========== ===========
 
 A chip register that talks to the block on clk sees the budgets as given only
 when its own clock arrives about as late as this mean, and any difference
-comes out of the budget or adds to it. Sign-off found the 462 registers on
-port paths of clk at most 27.9 ps (SS), 26.4 ps (TT) and 25.0 ps (FF) away
-from the mean in signoff-9, against its limit of 37 ps, where release-1 had
-6.6, 6.9 and 9.0 ps. The farthest is a descriptor register of the sequencer
-(``u_sequencer.west_block[20]``, 349.2 ps at SS against the mean of 321.3 ps),
-which is clocked late. The
-boundary Liberty views carry each clock's latency at their corner for the
-chip's tree.
+comes out of the budget or adds to it. Sign-off found the 459 registers on
+port paths of clk at most 16.4 ps (SS), 10.3 ps (TT) and 11.0 ps (FF) away
+from the mean in run mend-1, against its limit of 37 ps. The farthest is a
+writeback address register of the neighbor stores
+(``u_neighbor_stores.beat_addr[23]``, 397.6 ps at SS against the mean of
+381.2 ps), which is clocked late. The boundary Liberty views carry each
+clock's latency at their corner for the chip's tree.
 
-The clock report of the routed layout (``make check-final``, run in the whole
-sign-off of signoff-9) gives the spread over all register clock pins. It
-takes the late rising arrival from the clock port with the constraints'
-derates, at the flow's two corners, so its figures lie above sign-off's
-mean.
+The clock report of the routed layout (``make check-final`` on run mend-1)
+gives the spread over all register clock pins. It takes the late rising
+arrival from the clock port with the constraints' derates, at the flow's two
+corners, so its figures lie above sign-off's mean.
 
 ====== ========= ====== ======== ======== ========= =========
 Corner Clock     Sinks  Min (ps) Max (ps) Mean (ps) Skew (ps)
 ====== ========= ====== ======== ======== ========= =========
-SS     clk       21,938 337.4    372.7    347.1     35.3
-SS     pclk      140    185.0    188.2    187.2     3.2
-SS     sens_clk  84     200.8    203.7    203.3     2.9
-FF     clk       21,938 184.8    222.3    197.5     37.4
-FF     pclk      140    110.8    113.5    112.6     2.7
-FF     sens_clk  84     112.7    117.2    116.1     4.6
+SS     clk       21,949 399.2    437.7    415.3     38.5
+SS     pclk      149    241.9    244.5    243.2     2.6
+SS     sens_clk  84     176.6    178.5    177.2     2.0
+FF     clk       21,949 216.1    251.8    230.3     35.7
+FF     pclk      149    134.8    138.0    136.2     3.2
+FF     sens_clk  84     102.5    103.6    103.2     1.1
 ====== ========= ====== ======== ======== ========= =========
 
-The sinks of clk are 21,904 flops and the 34 SRAMs, whose clock pins lie
-between 1.9 ps before and 25.6 ps after the flops' mean at SS, and between 0.8
-ps before and 24.8 ps after it at FF. The sinks of sens_clk are 83 flops and
-the sensor's clock pin. The spread of clk (35.3 ps at SS) lies above the tree
-builder's 25 ps. A query of the same database at SS (a scratch script, not
-committed) lists every clk sink by arrival: the earliest are pipeline
-registers of pixel lane 3 at 337.4 ps, the latest flops are registers of the
-neighbor stores and descriptor registers of the sequencer at 368.6 ps (the
-latter are port registers of ``desc_data``), and two line-buffer SRAMs
-(``line_bank[0].slice[2]`` at 372.7 ps and ``line_bank[1].slice[0]`` at 371.9
-ps) come after every flop. The flops alone therefore spread over 31.2 ps, and
-those two SRAM clock pins add 4.1 ps. Release 1.0's layout spread over 38.4
-ps, of which about 25 ps was skew that the setup repair at global routing
-spent on purpose (runs record, clock-spread-1); the cause of 1.1's spread was
-not traced stage by stage. Sign-off counts skew over every pair of registers,
-clock-gate enables included, read 37.8 ps in signoff-9, and sets no limit on
-that figure. The worst clock slew at a register is 27.3 ps at TT, against
-sign-off's limit of 60 ps.
+The sinks of clk are 21,915 flops and the 34 SRAMs, whose clock pins lie
+between 5.9 ps before and 15.3 ps after the flops' mean at SS, and between
+12.1 ps before and 9.1 ps after it at FF. The sinks of sens_clk are 83 flops
+and the sensor's clock pin. The spread of clk (38.5 ps at SS) lies above the
+tree builder's 25 ps, and its cause was not traced sink by sink. Sign-off
+counts skew over every pair of registers, clock-gate enables included, reads
+37.3 ps in run mend-1, and sets no limit on that figure. The worst clock slew
+at a register is 36.4 ps at TT, against sign-off's limit of 60 ps.
 
 The views' own clock reports (build/views/reports) count from the block's
-clock pins without the driving cell, at all three corners. In signoff-9 they
-put the mean arrival of clk at 319.1 ps (SS), 235.4 ps (TT) and 187.2 ps
-(FF), of pclk at 160.8, 124.8 and 102.9 ps, and of sens_clk at 176.6, 131.8
-and 106.1 ps. The latest clk sink is a line-buffer SRAM at every corner,
-25.6 ps (SS), 25.4 ps (TT) and 24.8 ps (FF) after the flops' mean.
+clock pins without the driving cell, at all three corners. In run mend-1
+they put the mean arrival of clk at 383.2 ps (SS), 279.0 ps (TT) and
+219.1 ps (FF), of pclk at 215.1, 158.7 and 125.9 ps, and of sens_clk at
+151.7, 115.0 and 93.4 ps.
 
 Resets
 ------

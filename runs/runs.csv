@@ -69,3 +69,4 @@ pendtest,5ad9d77,signoff run --only slack and clocks on the layout of regions-7 
 corner-race-1,d8f5d0a,bench (lock design bench) with the corner race cases in wbloop_edges: 88 of 210 blocks C wrong on the RTL of 29783d0 and none after the corner store forward; 12 of 12 runs pass; corner_race alone a listed miss (16x16 PAETH_PRED loops of 17 cycles),8,,,,,,,,
 crossings-1,581dcb3,testbench runs of the crossings at reset and of ALARM clears (three faults fixed: source reset waits for the open transfer; core runs only on CTRL that crossed; 4-bit clear count); 12 bench runs pass in two and four states; synthesis estimate misses the clock by 69 ps,8,116847,-242.6,-68003,,,,,
 keepout-1,42d2f7e,final with the keep-out closed up to the sensor; sign-off slack and clocks: setup +16.4 ps (func SS); hold +7.9 ps (FF); clock slew 46.9 ps at TT; port skew 14.5 ps; both pending rows had nothing under them,8,118645,16.4,0.0,7.9,,0,19735,70.57
+mend-1,4d40685,final with the four RTL mends and the closed keep-out; sign-off layout checks (nine) all pass: setup +8.5 ps (func SS); hold +6.2 ps (FF); clock slew 36.4 ps at TT; port skew 16.4 ps,8,117454,8.5,0.0,6.2,,0,19690,70.93
