@@ -678,14 +678,13 @@ Still open:
   10 to 14 cycles after it. With the descriptor 20 or more cycles before the
   last beat, the sweep's 64 x 64 blocks took 13 to 15 cycles, but it held one
   pattern of neighbor beats, so that is no bound; the filter-intra figure
-  held at every lead that it tried (10 to 24 cycles). The same test on
-  commit 29783d0 with LANES = 16 gives 18 and 21 cycles.
+  held at every lead that it tried (10 to 24 cycles). The same test with
+  LANES = 16 gives 18 and 21 cycles (runs record ports-1).
 * No bound under the lead is proved for any other block. The rule assumes
   that edge preparation takes a block by the cycle after the previous
   block's first group, which is not proved either (specification, section
-  Descriptor lead). The bench runs of commit 29783d0, 194 with 8 lanes and
-  447 with 16 (Interface of the intra predictor, section Descriptor lead),
-  found no other block above 16 cycles.
+  Descriptor lead). Bench runs, 194 with 8 lanes and 447 with 16 (runs
+  record ports-1), found no other block above 16 cycles.
 * The rtl check passed in signoff-9 (13,698 s), but 34 of its 68,986 compare
   points rest on 64 random runs of 20,000 cycles rather than a proof
   (registers of the DC sum in edge preparation, such as

@@ -226,16 +226,13 @@ The 16-cycle bound is not kept by every block, and no bound under the lead
 is proved. A 32 x 32 filter-intra block takes 17 to 18 cycles at every lead,
 and a 64 x 64 smooth or Paeth block whose last beat lands inside the first
 pass of its edge preparation takes up to 22 with 8 lanes and up to 21 with
-16 (runs record lead-sweep-1, and the same test on commit 29783d0 with
-LANES = 16). The rule also rests on edge preparation taking the block by the
+16 (runs records lead-sweep-1 and ports-1). The rule also rests on edge preparation taking the block by the
 cycle after the previous block's first group, which is not proved
 (Intra predictor specification, section Descriptor lead), so a block of
-another kind may miss the 16 cycles as well. None did in the bench runs of
-commit 29783d0, 194 with 8 lanes and 447 with 16 (ten of the bench's tests
-with seeds up to 213, from a copy of the testbench that sets LANES and is not
-in the repository). They judged 231,826 and 516,764 blocks by the rule, and
-the slowest took 16 cycles. The integration notes list the
-misses (Integration of the intra predictor, section Estimates and open
+another kind may miss the 16 cycles as well. None did in 194 bench runs
+with 8 lanes and 447 with 16 (runs record ports-1), which judged 231,826 and
+516,764 blocks by the rule, and the slowest took 16 cycles. The integration
+notes list the misses (Integration of the intra predictor, section Estimates and open
 items).
 
 Predicted pixels

@@ -291,12 +291,9 @@ first group's steps adds a cycle, because the mark stands still while the
 first redone step goes through the window and the filter. A block therefore
 loses up to 4 cycles when its rows in issue order are 64 pixels long, 2 when
 they are 32 and 1 when they are shorter. With 8 lanes a group reads one
-step, so the groups keep pace with the mark. Bench runs of commit 29783d0 with
-LANES = 16 (tests workload, modes, partition, filter, ``wbloop_edges`` and
-``wbloop_hold``, seeds 1 to 14 and 200 to 213, 168 runs, from a copy of the
-testbench that counts the lost cycles and is not in the repository) found
-11,355 blocks that lost cycles this way: 9,977 lost 1, 969 lost 2, 352 lost
-3 and 57 lost 4, the last all 64 x 64 SMOOTH_PRED and PAETH_PRED blocks. The
+step, so the groups keep pace with the mark. In 168 bench runs with LANES =
+16 (runs record ports-1), 11,355 blocks lost cycles this way: 9,977 lost 1,
+969 lost 2, 352 lost 3 and 57 lost 4, the last all 64 x 64 SMOOTH_PRED and PAETH_PRED blocks. The
 same tests with 8 lanes (seeds 1 to 14, 84 runs) lost none.
 
 Edge preparation
@@ -397,8 +394,7 @@ behind it and a bypass when the buffer is empty keep its latency out of the
 writeback loop. With 16 lanes, whose lanes fill an
 east group in every cycle, the east port can still stay idle for one cycle
 after a stall that sends the groups through the buffer (32 of 10,444 blocks
-in stress runs of commit 29783d0 with LANES = 16, seeds 3, 100 to 102 and
-115 to 118).
+in stress runs with LANES = 16, runs record ports-1).
 
 The tags of buffered groups are rebuilt from a FIFO of 64 blocks and, for
 filter-intra groups, a FIFO of 128 patch indices beside the buffer. The

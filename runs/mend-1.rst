@@ -53,7 +53,14 @@ their checks (abstract equal to release 1.0's, 559 of 559 pins at their
 release 1.0 shape, models within 2 ps or 2% of flat timing at all three
 corners), and the equivalence proof of the routed netlist against the RTL.
 
+Sign-off's crossings check ran on the same layout on its own (``signoff
+run --only crossings -j 4``, 165 s) and passed its 6 items, with the
+held-data crossings qualified as the configuration's reason states; it
+checks their structure, and the bound check in the testbench checks that
+the held data stay stable (runs record crossings-1).
+
 Not run on this layout: the whole sign-off (drop, DRC, LVS, antennas,
-crossings, power and the rest), the scan shift simulation and the power
-density map. The clock spread of the flow's report fell from 75.2 ps
+power and the rest) and the power density map. The scan shift simulation
+ran in run ci-16, whose clean checkout rebuilt the layout with the same
+figures. The clock spread of the flow's report fell from 75.2 ps
 (regions-7) to 38.5 ps at SS, and why was not traced.

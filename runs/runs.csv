@@ -70,3 +70,4 @@ corner-race-1,d8f5d0a,bench (lock design bench) with the corner race cases in wb
 crossings-1,581dcb3,testbench runs of the crossings at reset and of ALARM clears (three faults fixed: source reset waits for the open transfer; core runs only on CTRL that crossed; 4-bit clear count); 12 bench runs pass in two and four states; synthesis estimate misses the clock by 69 ps,8,116847,-242.6,-68003,,,,,
 keepout-1,42d2f7e,final with the keep-out closed up to the sensor; sign-off slack and clocks: setup +16.4 ps (func SS); hold +7.9 ps (FF); clock slew 46.9 ps at TT; port skew 14.5 ps; both pending rows had nothing under them,8,118645,16.4,0.0,7.9,,0,19735,70.57
 mend-1,4d40685,final with the four RTL mends and the closed keep-out; sign-off layout checks (nine) all pass: setup +8.5 ps (func SS); hold +6.2 ps (FF); clock slew 36.4 ps at TT; port skew 16.4 ps,8,117454,8.5,0.0,6.2,,0,19690,70.93
+ports-1,29783d0,testbench copies with LANES = 8 and 16 and probes of the crossings (RTL of 361efe4 for those): up to 4 lost cycles a block with 16 lanes; no block over 16 cycles under the lead in 641 runs; crossing times within the interface bounds; 48 blocks ahead of writeback not reproduced,16,,,,,,,,
