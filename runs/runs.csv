@@ -71,3 +71,4 @@ crossings-1,581dcb3,testbench runs of the crossings at reset and of ALARM clears
 keepout-1,42d2f7e,final with the keep-out closed up to the sensor; sign-off slack and clocks: setup +16.4 ps (func SS); hold +7.9 ps (FF); clock slew 46.9 ps at TT; port skew 14.5 ps; both pending rows had nothing under them,8,118645,16.4,0.0,7.9,,0,19735,70.57
 mend-1,4d40685,final with the four RTL mends and the closed keep-out; sign-off layout checks (nine) all pass: setup +8.5 ps (func SS); hold +6.2 ps (FF); clock slew 36.4 ps at TT; port skew 16.4 ps,8,117454,8.5,0.0,6.2,,0,19690,70.93
 ports-1,29783d0,testbench copies with LANES = 8 and 16 and probes of the crossings (RTL of 361efe4 for those): up to 4 lost cycles a block with 16 lanes; no block over 16 cycles under the lead in 641 runs; crossing times within the interface bounds; 48 blocks ahead of writeback not reproduced,16,,,,,,,,
+ci-16,867ab18,.ci/run with an empty HOME on a clean checkout: every step passed in 51 minutes (flow 18; sign-off layout checks 33); layout equal in its figures to run mend-1; bench 17 of 17; coverage 99.9%; mutants 26 of 30 and 17 of 20 control,8,117454,8.5,0.0,6.2,,0,19690,70.93
