@@ -322,6 +322,12 @@ cleared with it, so software that must not miss an alarm clears ALARM and
 then reads STATUS again, starting the read at least 12 ``pclk`` cycles after
 the write. Clears may follow each other at any spacing, and each of them
 reads as described above.
+After a reset of the core, these rules hold once the core has taken CTRL
+again (the ``rst_n`` row of the reset table under Clocks and resets gives
+when). Until then, an alarm that the core sees may show in STATUS.ALARM only
+once CTRL has arrived, at most 8 ``pclk`` cycles after that, and a clear
+written before then may leave set an alarm that the core saw before the
+clear was written.
 A read of SENSOR_CODE in the cycle that a new code arrives returns either
 the old or the new report, whole.
 
@@ -358,7 +364,9 @@ rst_n      4 clk    The core returns to idle. Descriptors, groups and
                     after ``rst_n`` rises (118 ``clk`` cycles at the nominal
                     clocks), or 6 ``pclk`` plus 6 ``clk`` cycles (88) when
                     every synchronizer takes a new value at its first edge,
-                    as in simulation.
+                    as in simulation. Until CTRL has arrived, STATUS.ALARM
+                    keeps to the limit given under APB registers: an alarm
+                    may show late, and a clear may not clear.
 presetn    4 pclk   Every register returns to its reset value, and
                     ``apb_pready`` is low. The reset values of CTRL and
                     SENSOR_CTRL are sent to the core and the sensor once a

@@ -467,7 +467,10 @@ transfer, and the core echoes the last count it received in the STATUS
 transfer. The core clears its alarm flag whenever the count it receives
 changes, so the crossing may skip counts. The first count after a core reset
 only sets the echo. The register file shows ALARM only while the echo equals
-its own count. A status word sent before a clear reached the core is
+its own count. Until CTRL has crossed after a core reset the echo is 0, and a
+clear written meanwhile arrives as that first count, which gives the limit on
+STATUS.ALARM after a core reset stated in the Interface of the intra
+predictor, section APB registers. A status word sent before a clear reached the core is
 replaced within 10 clk plus 9 pclk cycles of the write (13 clk plus 12 pclk
 with late synchronizers, about 13 pclk cycles): the CTRL transfer in flight
 closes and the new count crosses, and then the STATUS transfer in flight
