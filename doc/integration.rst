@@ -525,29 +525,28 @@ drop analysis.
 
    * - Power density (mW/mm2)
      - Release 1.1 (run hotspot-1)
-     - Main (run hotspot-2, layout regions-7)
+     - Main (run hotspot-3, layout mend-1)
    * - Cells, mean over the core
      - 1,252
-     - 1,252
+     - 1,255
    * - Cells, bins under the sensor and keep-out
      - 1,072 (0.86 of the mean, 0.27 of the peak)
-     - 1,358 (1.08 of the mean, 0.37 of the peak)
+     - 1,350 (1.08 of the mean, 0.35 of the peak)
    * - Cells, ring of bins within 10 um of the keep-out
      - 1,537 (1.23, 0.38)
-     - 2,240 (1.79, 0.61)
+     - 2,179 (1.74, 0.57)
    * - Cells, peak bin
      - 4,003 at (106.5, 17.6), output writer
-     - 3,692 at (245.6, 58.6), output writer at the pixel pins
+     - 3,807 at (215.8, 58.6), output writer
    * - Cells and SRAMs at their drop figures, under the sensor
      - 1,399 (0.68 of the mean, 0.28 of the peak)
-     - 1,684 (0.82, 0.34)
+     - 1,677 (0.82, 0.34)
 
 With the lane array around it, the sensor now sits on about the block's mean
-cell density, and the ring around its keep-out draws 1.8 times the mean, where
+cell density, and the ring around its keep-out draws 1.7 times the mean, where
 release 1.1 put it over edge preparation at 0.86 of the mean. The hottest
-bins still lie in the output writer's registers at the pixel pins on the east
-edge, about 100 um east of the sensor, and the second in the lane array
-35 um east of it. The map is of power, not temperature: no thermal analysis
+bin lies in the output writer's registers, about 77 um east of the sensor,
+and the next two in the lane array, 37 to 47 um east of it. The map is of power, not temperature: no thermal analysis
 was run, and the SRAMs draw most of the block's power by their Liberty
 (157 mW against 51 mW in the cells), so the die's temperature follows the
 line buffer and the edge store more than the logic.

@@ -84,10 +84,9 @@ What is open:
   readings of the RTL and probes, not proofs. Every bench run now passes in
   four states (runs record crossings-1).
 - The sensor sees about the block's mean cell power density (1.08 of the
-  mean on the layout of run regions-7, 0.86 in release 1.1), and the ring
-  around its keep-out 1.79; the peak lies in the output writer at the pixel
-  pins, about 100 um east (runs records hotspot-1 and hotspot-2). The map was
-  not drawn again for run mend-1. No thermal analysis was run.
+  mean on the layout of run mend-1, 0.86 in release 1.1), and the ring
+  around its keep-out 1.74; the peak lies in the output writer, about 77 um
+  east (runs records hotspot-1 and hotspot-3). No thermal analysis was run.
 - Global routing needs M5 to M7 derated by only 10%: with the platform's
   25% the layout of the corner-store mend stopped at the mouth of the line
   buffer's west channel (runs record grt-layers-1).
