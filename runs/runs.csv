@@ -74,3 +74,4 @@ ports-1,29783d0,testbench copies with LANES = 8 and 16 and probes of the crossin
 ci-16,867ab18,.ci/run with an empty HOME on a clean checkout: every step passed in 51 minutes (flow 18; sign-off layout checks 33); layout equal in its figures to run mend-1; bench 17 of 17; coverage 99.9%; mutants 26 of 30 and 17 of 20 control,8,117454,8.5,0.0,6.2,,0,19690,70.93
 ci-17,0ecaf09,.ci/run with an empty HOME on a clean checkout of the README commit: every step passed in 52 minutes with the same figures as ci-16,8,117454,8.5,0.0,6.2,,0,19690,70.93
 hotspot-3,4d40685,power density map of the layout of run mend-1 (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.16 mW; bins under the sensor 1.08 of the mean and 0.35 of the peak of the cells' map; peak in the output writer 77 um east of the sensor,8,,,,,,,,
+mutants-6,53df646,function checks (lock design bench mutants) on the unchanged RTL and bench: 26 of 30 mutants (17 of 20 control); survivors 20 and 26 argued to change no port and left without a test,8,,,,,,,,
