@@ -80,9 +80,14 @@ What is open:
   the nominal clock ratio (runs records crossings-1 and ports-1).
 - The rtl check of release 1.1 rested 34 of 68,986 compare points on random
   runs. Seven mutants survive on main, those of runs record mutants-5 (its
-  mutant 105 is number 106 on the mended RTL), three of control logic with
-  readings of the RTL and probes, not proofs. Every bench run now passes in
-  four states (runs record crossings-1).
+  mutant 105 is number 106 on the mended RTL), with readings of the RTL and
+  probes, not proofs. Of the whole draw, 20 holds edge preparation's clock
+  gate open, which only the clock gate checks see, and the mutant runs
+  include neither, and 26 is reached by no input with 8 lanes (runs record
+  mutants-6). Later lane groups that wait on an above step are rare in the
+  bench (7 cycles in the 12 runs), so a fault that only delays them would go
+  unseen. Every bench run now passes in four states (runs record
+  crossings-1).
 - The sensor sees about the block's mean cell power density (1.08 of the
   mean on the layout of run mend-1, 0.86 in release 1.1), and the ring
   around its keep-out 1.74; the peak lies in the output writer, about 77 um
