@@ -17,16 +17,16 @@ intra predictor), and how the design works in the specification (Intra
 predictor specification). These notes give what the chip's integration needs
 to place, connect, time and test the block.
 
-Figures are read from the routed layout of release 1.1 and its whole
-sign-off run signoff-9 (``make signoff`` on a clean checkout of commit
-4b60045), unless a sentence or table names release 1.0 and its release run
-release-1 (commit 05ae2d6). The release run of 1.1, release-2 on a clean
-checkout of commit 9f27bec, rebuilt the same layout, and its record check
-found the figures that signoff-9 recorded. The runs record describes both runs. The
-section Clocks and the committed boundary timing views come from main's
-layout of run mend-1 (commit 4d40685), which has had sign-off's layout checks
-but no whole sign-off run. From release
-1.1 on, every signal pin stays where the abstract of release 1.0 puts it, so
+Figures are read from the routed layout of release 1.2 and its release run
+release-3 (``make signoff`` with the release bars on a clean checkout of
+commit 5ea8a25), unless a sentence or table names an earlier release:
+release 1.1 with its whole run signoff-9 (commit 4b60045), or release 1.0
+with its release run release-1 (commit 05ae2d6). The runs records describe
+each run. Release-3 rebuilt the layout of run mend-1 (commit 4d40685) with
+the same routed netlist, DEF and parasitics, so the section Clocks, which
+gives mend-1's figures, holds for it, and its views equal the committed ones.
+From release 1.1 on, every signal pin stays where the abstract of release 1.0
+puts it, so
 the chip can keep the block's placement and its routes to the pins: the
 outline, the pins, the macros, the sensor, its keep-out, the power grid and
 the reserved M7 tracks are those of release 1.0, and nothing at the block's
@@ -129,7 +129,7 @@ release-1 the structure check of sign-off found 26 inputs that the design does
 not read (``apb_pwdata[7:1]``, ``apb_pwdata[31:16]``, ``desc_data[40:39]`` and
 ``desc_data[63]``), all of them listed with their reason in the sign-off
 configuration. They have a pin and nothing behind it. The structure check of
-signoff-9 found the same 26 listed inputs and nothing unlisted.
+release-3 found the same 26 listed inputs and nothing unlisted.
 
 Reserved M7 tracks
 ------------------
@@ -156,7 +156,7 @@ Two free tracks lie between two reserved ones. The block's M7 power straps sit
 midway between reserved tracks, so a pair takes 4 of every 14 free tracks, and
 the block's M7 signals use the other 10. The layout check of the routed layout
 (check ``m7_reserved``) found no signal shape on a reserved track among the
-48,435 M7 shapes of the 144,952 routed nets in signoff-9. Its fault case, a
+95,611 M7 shapes of the 142,047 routed nets in release-3. Its fault case, a
 copy with one signal wire added on the reserved track at x 132.880, fails it
 as it must.
 
@@ -175,7 +175,7 @@ ones, and its check fails when any M7 obstruction or pin shape overlaps a
 reserved track or comes closer to it than the M7 spacing. This is the fix of
 DR-12 in the design review (Design review). An abstract that blocked the
 tracks would pass every check of the block and still stop the chip's buses.
-The check (``make check-abstract``) passed in signoff-9, with the 1,317
+The check (``make check-abstract``) passed in release-3, with the 1,317
 reserved tracks clear and 1,316 M7 obstructions between them, and a chip net
 routed on the reserved track at x 21.136 crossed the block with no
 violation. Its fault case, an abstract with the whole of M7 obstructed,
@@ -216,18 +216,18 @@ the project's own check reads from sign-off's voltage files. The chip's own
 grid must therefore bring the M9 pins within its budget less 3%. Sign-off
 computes the drop statically at the typical corner, for the power of the
 workload bench, with each net fed at its 12 M9 pin shapes as ideal sources.
-The worst drop of signoff-9 lies at register files of the edge store, at
+The worst drop of release-3 lies at register files of the edge store, at
 (82.798, 101.424) on VDD (``gen_edge_store[1]``) and at (102.076, 100.656) on
 VSS (``gen_edge_store[3]``), the same places as in release-1.
 
 ================================== ========= =============================== ========================
-Figure                             Limit     signoff-9 (4b60045)             release-1 (05ae2d6)
+Figure                             Limit     release-3 (5ea8a25)             release-1 (05ae2d6)
 ================================== ========= =============================== ========================
-static drop in the block, VDD      3%        2.08% (14.6 mV of 0.70 V)       2.08%
+static drop in the block, VDD      3%        2.09% (14.6 mV of 0.70 V)       2.08%
 static drop in the block, VSS      3%        1.89% (13.2 mV)                 1.89%
-drop at the sensor's supply pins   1.5%      VDD 0.32 mV, VSS 0.35 mV        0.05%
+drop at the sensor's supply pins   1.5%      VDD 0.32 mV, VSS 0.36 mV        0.05%
                                              (0.05%)
-power in the workload              none      240.0 mW, 189.7 mW of it in     230.6 mW
+power in the workload              none      240.1 mW, 189.8 mW of it in     230.6 mW
                                              the macros
 ================================== ========= =============================== ========================
 
@@ -374,24 +374,27 @@ Sign-off fails the SDC if a minimum lies above the first number or a maximum
 below the second.
 
 The worst setup path of the functional mode lies inside the block in
-signoff-9. It runs from the left store's read register
-(``u_neighbor_stores.left_rdata[31]``) into the DC sum of edge preparation
-(``u_edge_prep.u_left.dc_parts[59]``) with 15.5 ps to spare. The worst
-output path leaves 104.8 ps at SS (``pix_data[109]``). In release-1 the worst
+release-3. It runs from the writeback beat's address register
+(``u_neighbor_stores.beat_addr[9]``) into edge preparation's snoop compare
+(``u_edge_prep.hit_stop[2]``) with 8.5 ps to spare. The worst output path
+leaves 119.8 ps at SS (``desc_ready``). In release 1.1 the worst path ran
+from the left store's read register into the DC sum of edge preparation
+with 15.5 ps to spare, and in release-1 the worst
 path ran from ``wb_data[3]`` into the writeback input register with 26.4 ps
 to spare. The worst setup path of the shift mode is the alarm wire inside the
 block (see Sensor).
 
-================================= ========= ============= =============
-Slack                             Corner    signoff-9     release-1
-================================= ========= ============= =============
-setup, functional                 SS        +15.5 ps      +26.4 ps
-setup, shift                      SS        +55.9 ps      +55.0 ps
-hold                              FF        +9.3 ps       +8.7 ps
-================================= ========= ============= =============
+================================= ========= ============= ============= =============
+Slack                             Corner    release-3     signoff-9     release-1
+================================= ========= ============= ============= =============
+setup, functional                 SS        +8.5 ps       +15.5 ps      +26.4 ps
+setup, shift                      SS        +71.1 ps      +55.9 ps      +55.0 ps
+hold                              FF        +6.2 ps       +9.3 ps       +8.7 ps
+================================= ========= ============= ============= =============
 
-The worst hold path of signoff-9 is a scan path inside the lane array's tap
-crossbar (``left_last[0]`` to the scan input of ``tap_far[53]``).
+The worst hold path of release-3 is a scan path inside edge preparation's
+above filter (``outer_interpolating[3][12]`` to the scan input of
+``base[5][11]``).
 
 Descriptor lead
 ---------------
@@ -450,32 +453,32 @@ netlist finds the same.
 ===== ========= ===== ============ ============= =========
 Chain Clock     Flops scan_in x    scan_out x    Inverting
 ===== ========= ===== ============ ============= =========
-0     clk       1,216 7.116        9.900         no
-1     clk       1,217 19.884       22.092        yes
+0     clk       1,217 7.116        9.900         yes
+1     clk       1,218 19.884       22.092        no
 2     clk       1,217 26.892       33.420        yes
-3     clk       1,217 43.308       47.340        yes
+3     clk       1,218 43.308       47.340        no
 4     clk       1,217 48.780       57.516        yes
-5     clk       1,217 60.492       65.004        yes
+5     clk       1,218 60.492       65.004        no
 6     clk       1,217 65.772       72.972        yes
-7     clk       1,217 75.468       81.900        yes
+7     clk       1,218 75.468       81.900        no
 8     clk       1,217 84.204       90.540        yes
-9     clk       1,216 92.940       98.604        no
+9     clk       1,218 92.940       98.604        no
 10    clk       1,217 105.612      111.660       yes
-11    clk       1,217 113.484      122.412       yes
+11    clk       1,218 113.484      122.412       no
 12    clk       1,217 136.332      188.748       yes
-13    clk       1,217 154.668      165.228       yes
+13    clk       1,218 154.668      165.228       no
 14    clk       1,217 178.764      203.628       yes
-15    clk       1,217 190.188      208.044       yes
+15    clk       1,218 190.188      208.044       no
 16    clk       1,217 205.836      222.156       yes
-17    clk       1,217 225.708      239.148       yes
-18    pclk      140   8.652        12.108        no
+17    clk       1,218 225.708      239.148       no
+18    pclk      149   8.652        12.108        yes
 19    sens_clk  83    10.956       30.924        yes
 ===== ========= ===== ============ ============= =========
 
-A full load takes 1,217 shift cycles, which is 12.17 us at the 10 ns shift
+A full load takes 1,218 shift cycles, which is 12.18 us at the 10 ns shift
 clock. Each flop passes its inverted output on, so a chain with an odd number
-of flops inverts. In release 1.1 every chain of 1,217 flops and chain 19
-invert, and chains 0, 9 and 18 do not, so the tester must expect the inverse
+of flops inverts. In release 1.2 every chain of 1,217 flops and chains 18
+and 19 invert, and the chains of 1,218 flops do not, so the tester must expect the inverse
 of the input stream at the ``scan_out`` of an inverting chain. The count, and
 with it the inversion, changes with each layout; the stitch log and the scan
 trace give them.
@@ -484,10 +487,10 @@ The shift SDC times every chain at 10 ns with 2.0 ns (20%) of input and output
 delay on the scan ports, against the clock of the chain's domain, and holds
 the functional ports to the same budget against their interface's clock. The
 scan shift simulation (tests/scan_shift) shifts a random stream through all
-20 chains of the routed layout's netlist. In signoff-9 it ran 1,281 shift
+20 chains of the routed layout's netlist. In release-3 it ran 1,282 shift
 cycles, no known bit left a chain before the chain was full, and every bit
-after that came out as expected (64 or 65 bits on each chain of clk, 1,141 on
-chain 18 and 1,198 on chain 19). With the scan input of chain 5's middle flop
+after that came out as expected (64 or 65 bits on each chain of clk, 1,133 on
+chain 18 and 1,199 on chain 19). With the scan input of chain 5's middle flop
 tied low, it fails chain 5 alone, as it must. Sign-off times two modes,
 functional and shift. No capture mode is constrained, and the simulation runs
 no capture cycles.
@@ -561,19 +564,19 @@ Figure                                       Limit     Measured
 ============================================ ========= ====================================
 first cycle without lane group issue         3 cycles
 first cycle without filter-intra cell issue  4 cycles
-alarm to stall at the ports                  4 cycles  3 cycles (signoff-9), 4 (release-1)
+alarm to stall at the ports                  4 cycles  3 cycles (release-3), 4 (release-1)
 minimum alarm width                          2 cycles
-wire from the alarm pin to the first stage   100 ps    met with 55.9 ps to spare (signoff-9)
+wire from the alarm pin to the first stage   100 ps    met with 71.1 ps to spare (release-3)
 ============================================ ========= ====================================
 
 Cycles are clk cycles, counted from the first edge after the alarm rises. The
 stall at the ports is the bench's ``alarm_stall_cycles``, the cycle of the
 first missing group at ``pix_*`` less the 9 cycles of the issue pipeline, so
 reconstruction sees the first missing group at most 13 cycles after the alarm.
-In signoff-9 it was 3 cycles in the RTL bench, and sign-off's gate-level runs
+In release-3 it was 3 cycles in the RTL bench, and sign-off's gate-level runs
 of the synthesized and the routed netlist passed the alarm test from each of
-their four start states (4 cycles in release-1). The wire's slack of 55.9 ps
-is that of SS, and TT and FF leave 65.8 ps and 69.5 ps. STATUS.ALARM is set
+their four start states (4 cycles in release-1). The wire's slack of 71.1 ps
+is that of SS, and TT and FF leave 84.0 ps and 85.5 ps. STATUS.ALARM is set
 from the synchronized alarm.
 
 The sensor's views are written by the project and were not characterized. Its
@@ -594,10 +597,10 @@ stage alone (its database build/final/6_final.odb, with the GDS and the SPEF
 beside it), the two SDCs and the sensor's views. It never rebuilds the
 layout. The step is content stamped like the flow's stages, so it reruns only
 when one of these changes. The abstract and the boundary Liberty are also
-committed under views/, and a rebuild must reproduce them. In signoff-9 the
+committed under views/, and a rebuild must reproduce them. In release-3 the
 rebuilt check of sign-off compared the committed views with the rebuilt ones
 and passed all four (the abstract and the SS, TT and FF Liberty). The
-abstract of 1.1 is byte for byte that of 1.0 (runs record footprint-1), and
+abstract of 1.2 is byte for byte that of 1.0 (runs record footprint-1), and
 the pin map check found all 559 signal pins at their 1.0 shape.
 
 ======================================= ================================================
@@ -625,8 +628,8 @@ the chip's own drivers count once. Its clock pins carry the latency of their
 trees at that corner. Its check compares, for every port, the setup and hold
 requirement of the input paths and the clock-to-output delay of the output
 paths with the flat routed timing at the same corner, within 2% or 2 ps,
-whichever is larger. In signoff-9 all 1,050 values agreed at every corner,
-the largest difference being 1.15 ps (clock to ``pix_data[63]`` at SS), and
+whichever is larger. In release-3 all 1,050 values agreed at every corner,
+the largest difference being 0.74 ps (clock to ``pix_data[13]`` at SS), and
 its fault case, a model with the setup of ``desc_valid`` moved by 10 ps,
 failed it.
 
@@ -641,28 +644,28 @@ Some figures rest on estimates:
 * The sensor's views are the project's own and give the same numbers at every
   corner.
 * One set of RC rules serves every corner, so the SPEF of each extraction
-  corner has the same wire capacitance (206.7 pF at SS, TT and FF in
-  signoff-9; 147.5 pF in release-1).
+  corner has the same wire capacitance (269.7 pF at SS, TT and FF in
+  release-3; 206.7 pF in release 1.1 and 147.5 pF in release-1).
 * The SRAMs' and the sensor's power is only what their Liberty states, so the
   power and the drop are estimates. The drop is static, and dynamic drop and
   current density were not judged.
-* The DRC deck ran on 89 of the die's 442 windows of 10 um in signoff-9, as
+* The DRC deck ran on 89 of the die's 442 windows of 10 um in release-3, as
   sign-off draws them. The rest of the die was not checked. Inside those
-  windows, 92,172 markers of 14 rules that stock blocks also break were not
-  judged (83,643 of 13 rules in release-1).
+  windows, 108,370 markers of 14 rules that stock blocks also break were not
+  judged (92,172 in release 1.1, 83,643 of 13 rules in release-1).
 * LVS traced the GDS's metal and vias to the cells' pins and extracted no
   device, with the SRAMs and the sensor as black boxes.
 * The clock report reads one SPEF for both of its corners.
 
 Still open:
 
-* Release 1.1 is not signed off. The whole run signoff-9 on commit 4b60045
-  ended in SIGNOFF OPEN with 28 checks passed, the goals check open on the
-  writeback loop alone, and the frozen, antenna, levels, faults and record
-  checks not applicable (the record was written, not compared). Every own
-  check passed and each of their fault cases failed as it must. The release
-  run release-2, which allows no open item, ended in SIGNOFF FAIL on the
-  loop row alone (runs record release-2).
+* Release 1.2 is not signed off. The release run release-3 on commit 5ea8a25,
+  which allows no open item, ended in SIGNOFF FAIL with 29 checks passed and
+  the goals check failed on the writeback loop alone, the one row of
+  signoff/pending, and the frozen, antenna, levels and faults checks not
+  applicable. Every own check passed and each of their fault cases failed as
+  it must (runs record release-3). No whole run without the release bars was
+  made on this layout.
 * The writeback loop's goal reads 21 cycles from the last writeback beat,
   against the specification's 16. Under the lead between a descriptor and the
   last beat that the interface states (Interface of the intra predictor,
@@ -684,27 +687,31 @@ Still open:
   block's first group, which is not proved either (specification, section
   Descriptor lead). Bench runs, 194 with 8 lanes and 447 with 16 (runs
   record ports-1), found no other block above 16 cycles.
-* The rtl check passed in signoff-9 (13,698 s), but 34 of its 68,986 compare
+* The rtl check passed in release-3 (7,995 s), but 35 of its 69,046 compare
   points rest on 64 random runs of 20,000 cycles rather than a proof
   (registers of the DC sum in edge preparation, such as
-  ``u_edge_prep.u_dc.above_tail[10]``; 144 points in release-1). The rtl and
+  ``u_edge_prep.u_dc.above_tail[10]``; 34 in release 1.1 and 144 in
+  release-1). The rtl and
   equivalence checks compare the design with ``scan_en`` and ``scan_mode`` at
   0 and leave out the scan outputs, so only the scan shift simulation
   exercises the chains.
 * The coupling of chip wires on the reserved M7 tracks to the block's wires is
   not in the block's timing (see Reserved M7 tracks).
-* Hold at FF has 9.3 ps of slack in signoff-9, which leaves little for the
-  chip's flat timing, and the registers on the descriptor ports are clocked
-  up to 27.9 ps after the mean arrival (see Clocks).
-* Eight mutants of sign-off's mutants check survive the testbench in
-  signoff-9 and release-2. Of the whole draw (26 of 30 caught, runs record
-  mutants-4), 0 and 2 change no port by a reading of the RTL, not a proof,
-  20 holds a clock gate's test enable at 1, which the project's clock gate
-  check catches on the RTL but the mutant runs, simulating a netlist without
-  the bound checks, do not, and 26 may change only when a later group
-  leaves, which was not argued in full. Of the control draw (16 of 20
-  caught), 90, 103, 104 and 105, four registers of edge preparation, had not
-  been examined by any record at the release run's commit. After the
-  release a bench case catches 103, and 90, 104 and 105 survive with
-  readings of the RTL and probes, not proofs; 104 has no cycle of margin
-  (runs record mutants-5).
+* Hold at FF has 6.2 ps of slack in release-3, and setup at SS 8.5 ps, which
+  leaves little for the chip's flat timing (9.3 and 15.5 ps in release 1.1,
+  before the unit regions lengthened the wiring). The registers on the
+  ports of clk are clocked up to 16.4 ps from the mean arrival (see Clocks).
+* After a reset of the core alone, STATUS.ALARM keeps its rules only once
+  CTRL has crossed again (Interface of the intra predictor, section APB
+  registers), and a second reset of a crossing's destination within a few
+  source cycles of the first can lose the resend, so the core would wait for
+  the next CTRL write (runs record crossings-1).
+* Seven mutants of sign-off's mutants check survive the testbench in
+  release-3 (26 of 30 caught, 17 of 20 of control logic). Of the whole draw,
+  0 and 2 change no port by a reading of the RTL (runs record mutants-4),
+  20 holds edge preparation's clock gate open, which only the clock gate
+  checks see and the mutant runs, simulating a netlist without the bound
+  checks, leave out, and 26 is read by no input with 8 lanes (runs record
+  mutants-6). Of the control draw, 90, 104 and 106 (105 in runs record
+  mutants-5) survive with readings of the RTL and probes, not proofs, and 104
+  has no cycle of margin.

@@ -4,6 +4,190 @@ Releases
 The README gives the targets of the present main. This page keeps the story
 of each release, and the commands that rebuild it.
 
+Release 1.2
+-----------
+
+Release 1.2 is tag v1.2, and the block is not signed off in it. Its RTL
+differs from release 1.1 in five mends, each with a test of the testbench
+that fails before it: the DC value's zero tail product, the corner store's
+forward of a writeback beat's corner pixel to the block that restarts on it,
+and three in the crossings (the core waits for CTRL after a reset of its own,
+clears of STATUS.ALARM are counted in four bits, and a source reset waits for
+the transfer in flight). Its floorplan places each unit in a region of its
+own, with the lane array around the sensor's keep-out, and the keep-out is
+closed to M1 to M4 routing up to the sensor's edges. The outline, the pins,
+the macros, the sensor, the power grid and the reserved M7 tracks are those
+of release 1.0, so the chip keeps the block's placement (559 of 559 signal
+pins at their 1.0 shape, and the abstract equal to 1.0's). The layout is
+routed to GDS with its hand-off views.
+
+Every target of the specification is met but the writeback loop, the one row
+of signoff/pending. The release run, whose bars allow no open item, ends in
+SIGNOFF FAIL on that row alone:
+
+::
+
+   SIGNOFF FAIL intra_pred (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+That line is the release run release-3, ``make signoff SIGNOFF_ARGS="--release -j 8"``
+on a clean checkout of commit 5ea8a25. Sign-off refuses ``--record`` in a
+release run, and the figures recorded for release 1.1 no longer held (the
+unit regions lengthened the wiring by 22%), so run record-1 first wrote this
+layout's figures with the checks that give them, and the release run's record
+check found all 24 equal. Release-3 rebuilt the layout of run mend-1 with the
+same routed netlist, DEF and parasitics. No whole run without the release
+bars was made on this layout; it would end in SIGNOFF OPEN on the same row.
+The release commit adds only documents and runs records to commit 5ea8a25.
+
+Targets and results of release 1.2
+----------------------------------
+
+Figures of release 1.2 come from the release run release-3 on commit 5ea8a25
+unless the row names another run, and those of release 1.1 from release-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Status
+     - Release 1.1
+   * - Whole sign-off, both modes, every corner
+     - SIGNOFF PASS
+     - 29 checks pass; goals fails on the writeback loop; SIGNOFF FAIL under the release bars
+     - open
+     - the same
+   * - Writeback loop
+     - at most 16 cycles
+     - 21 from the last beat (bench run wbloop_hold, whose descriptors come too soon after the beat on purpose); under the descriptor lead, 14 to 16 in every bench run, but 17 to 22 for two kinds of block in the lead sweep lead-sweep-1, which is not a sign-off run
+     - open, pending
+     - the same
+   * - Setup slack at 0.740 ns, SS 0.63 V 100 C
+     - at least 0
+     - +8.5 ps (func), +71.1 ps (shift)
+     - met
+     - +15.5 ps, +55.9 ps
+   * - Hold slack, FF
+     - at least 0
+     - +6.2 ps
+     - met
+     - +9.3 ps
+   * - Port registers of clk from the mean arrival
+     - at most 37 ps
+     - 16.4 ps at SS
+     - met
+     - 27.9 ps
+   * - Clock slew, TT
+     - at most 60 ps
+     - 36.4 ps
+     - met
+     - met
+   * - Router and DRC violations
+     - none
+     - 0 and 0 (DRC on 89 of 442 sampled windows)
+     - met
+     - 0 and 0
+   * - LVS
+     - clean
+     - passes (metal and vias traced; SRAMs and sensor as black boxes)
+     - met
+     - passes
+   * - Static drop, typical corner
+     - at most 3%
+     - 2.09% VDD, 1.89% VSS
+     - met
+     - 2.08%, 1.89%
+   * - Drop at the sensor's supply pins (own check)
+     - at most 1.5%
+     - 0.05%
+     - met
+     - 0.05%
+   * - Sensor keep-out (own check)
+     - 3 um ring closed to cells and to M1 to M4 routing
+     - no cell in the ring, 0.000 um2 of it open on M1 to M4 (runs record keepout-1)
+     - met
+     - 10.8 of the ring's 162 um2 open on each of M1 to M4
+   * - Units in their regions (own check)
+     - at least 95% of each unit's cells
+     - 97.9% (lane array) to 100% (runs record mend-1)
+     - met
+     - not held
+   * - SLVT share
+     - at most 25% of cells
+     - 14.2%
+     - met
+     - 10.6%
+   * - Outline
+     - 42,578.3 um2, 3:2
+     - 42,578.3 um2, 1.500
+     - met
+     - the same
+   * - Utilization of the frozen core
+     - reported from the run
+     - 70.93% (135,857 placed cells)
+     - recorded
+     - 70.97%
+   * - Testbench against the reference model
+     - every run passes
+     - 12 of 12 runs on the RTL, the synthesized and the final netlist
+     - met
+     - 12 of 12
+   * - Coverage
+     - 90% of lines and branches
+     - 99.9% and 99.9%
+     - met
+     - 99.9%, 99.9%
+   * - Mutants
+     - 85% of all, 70% of control
+     - 26 of 30, 17 of 20 control; survivors 0, 2, 20, 26 of all and 90, 104, 106 of control, each with a reading of the RTL and a probe, not a proof (runs records mutants-4 to mutants-6)
+     - met
+     - 26 of 30, 16 of 20
+   * - Alarm to stall at the ports
+     - at most 4 cycles
+     - 3
+     - met
+     - 3
+   * - 32x32 filter intra
+     - at most 160 cycles
+     - 98
+     - met
+     - 98
+   * - Planned size
+     - about 80,000 placed cells (first estimate)
+     - 117,419 synthesized standard cells, 135,857 placed; by unit in the specification
+     - over
+     - 117,386, 138,668
+   * - rtl check
+     - passes
+     - passes in 7,995 s; 35 of 69,046 points (the DC sum's tail products) rest on random runs
+     - met, not a full proof
+     - 11,177 s; 34 of 68,986
+   * - Hand-off views and their checks
+     - abstract keeps reserved M7 tracks free; model within 2 ps or 2%
+     - pass, with fault cases; rebuilt views equal the committed ones; the abstract equals that of 1.0
+     - met
+     - pass
+   * - Power in the workload
+     - none set
+     - 240.1 mW (189.8 mW in the macros)
+     - recorded
+     - 240.0 mW
+
+What is open: the writeback loop, as in release 1.1 (see below). Other weak
+points: the rtl check rests 35 of 69,046 compare points on random runs; hold
+margin at FF is 6.2 ps and setup margin at SS 8.5 ps, both less than in
+release 1.1, since the unit regions lengthened the wiring; seven mutants
+survive with readings of the RTL and probes, not proofs; the SRAM timing is
+typical-only and the sensor views are the project's own, so those paths are
+estimates; a second reset of a crossing's destination within a few source
+cycles of the first can lose the crossing's resend (runs record
+crossings-1); after a reset of the core alone STATUS.ALARM keeps its rules
+only once CTRL has crossed again, a limit that the interface states; the
+corner race cases, run alone as test ``corner_race``, take 17 cycles for
+16 x 16 Paeth blocks (runs record corner-race-1). runs/release-3.rst records
+the release run and runs/record-1.rst the record run.
+
 Release 1.1
 -----------
 

@@ -1212,7 +1212,9 @@ The edge store's wrappers grow by the forward of a word read at the edge at
 which it is written. On the frozen outline the design reaches 71% utilization
 in the flow's final report (run flow-s10), and 70.97% of the core with
 138,668 placed cells in the layout check of the whole run signoff-9 (commit
-4b60045), against 61.2% for the frozen RTL.
+4b60045), against 61.2% for the frozen RTL. Release 1.2, with the unit
+regions and the mends below, reaches 70.93% with 135,857 placed cells (run
+release-3).
 
 Since release 1.1, synthesis keeps every module's name in the cells that it
 builds while it still optimizes across the modules' borders, and writes the

@@ -76,3 +76,4 @@ ci-17,0ecaf09,.ci/run with an empty HOME on a clean checkout of the README commi
 hotspot-3,4d40685,power density map of the layout of run mend-1 (make hotspot) over workload cycles 2001 to 46000 at TT: cells 51.16 mW; bins under the sensor 1.08 of the mean and 0.35 of the peak of the cells' map; peak in the output writer 77 um east of the sensor,8,,,,,,,,
 mutants-6,53df646,function checks (lock design bench mutants) on the unchanged RTL and bench: 26 of 30 mutants (17 of 20 control); survivors 20 and 26 argued to change no port and left without a test,8,,,,,,,,
 record-1,7246df4,sign-off with --record on the rebuilt layout of mend-1 (bench size placement routing power slack constrained sdc exceptions clocks: 10 of 10 pass; 23 figures written),8,117419,8.5,,6.2,,0,19690,70.93
+release-3,5ea8a25,release run of 1.2 (SIGNOFF FAIL under the release bars on the loop goal alone; 29 checks pass; record equal to record-1; rtl check 7995 s; layout of mend-1),8,117419,8.5,,6.2,,0,19690,70.93

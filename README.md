@@ -8,51 +8,54 @@ reconstruction. It handles 10-bit 4:2:0 in every AV1 intra mode and transform
 shape. It is implemented flat in ASAP7 at 1.35 GHz with 34 SRAM macros and the
 voltage and temperature sensor inside.
 
-![Floorplan of the routed layout of run mend-1: every cell coloured by its unit, the unit regions framed, the macros by store, the sensor and its keep-out, and the pins by edge. Drawn by make picture-final at commit 4d40685, run mend-1](doc/figures/routed.png)
+![Floorplan of the routed layout of run mend-1, which release 1.2 rebuilt (run release-3): every cell coloured by its unit, the unit regions framed, the macros by store, the sensor and its keep-out, and the pins by edge. Drawn by make picture-final at commit 4d40685, run mend-1](doc/figures/routed.png)
 
 ## State of main
 
-Main is between releases: release 1.1 (tag v1.1) stands, and its figures,
-with those of release 1.0 and the commands that rebuild both, are in
-doc/releases.rst. Main places every unit in a region of its own from the data
-flow, with the lane array around the sensor's keep-out (specification,
-section Floorplan; runs record regions-1), on the footprint of release 1.0.
-The sensor's keep-out is closed to M1 to M4 routing up to the sensor's edges
-on every side (runs record keepout-1).
+Main is release 1.2 (tag v1.2), which is not signed off: its release run
+release-3 on a clean checkout of commit 5ea8a25 ended in SIGNOFF FAIL under
+the release bars on the writeback loop goal alone, the one row of
+signoff/pending, with 29 checks passed. doc/releases.rst gives its figures
+beside those of releases 1.0 and 1.1, and the commands that rebuild each.
 
-The RTL differs from release 1.1 in five mends, each with a test of the
-project's testbench that fails before it: a zero tail product in the DC
-value (runs record fourstate-1); the corner store forwards a writeback
+Release 1.2 places every unit in a region of its own from the data flow,
+with the lane array around the sensor's keep-out (specification, section
+Floorplan; runs record regions-1), on the footprint of release 1.0, and the
+keep-out is closed to M1 to M4 routing up to the sensor's edges (runs record
+keepout-1). Its RTL differs from release 1.1 in five mends, each with a test
+of the project's testbench that fails before it: a zero tail product in the
+DC value (runs record fourstate-1); the corner store forwards a writeback
 beat's corner pixel to the block that restarts on it (corner-race-1); and
 three in the crossings (crossings-1), where the core waits for CTRL after a
 reset of its own instead of running on the reset value of RUN, clears of
 STATUS.ALARM are counted in four bits so that two close clears no longer
 leave it set, and a source reset waits for the transfer in flight before it
-changes the held data. Synthesis gives 117,419 standard cells, against
-release 1.1's 117,386.
+changes the held data.
 
-The layout of main has not had a whole sign-off run. The table gives the
-figures that exist for it, from the flow and the checks named in each row,
+The table gives release 1.2's figures from run release-3 (commit 5ea8a25)
 beside release 1.1's from its release run release-2 (commit 9f27bec).
 
-| Target | Limit | Main, run mend-1 (commit 4d40685) | Release 1.1 |
+| Target | Limit | Release 1.2, run release-3 | Release 1.1 |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | not run | SIGNOFF FAIL on the writeback loop alone, 29 checks pass |
-| Writeback loop | at most 16 cycles | 15 in the bench runs of run ci-16 (the goal's 21 from the last beat is read only in the whole run, not run on main) | 21 from the last beat; 17 to 22 for two kinds of block in the lead sweep |
-| Setup slack at 0.740 ns, SS | at least 0 | +8.5 ps (func, sign-off's slack check) | +15.5 ps |
-| Hold slack, FF | at least 0 | +6.2 ps (sign-off's slack check) | +9.3 ps |
-| Router violations | none | 0 | 0 |
-| Sensor keep-out | 3 um ring closed to cells and to M1 to M4 routing | closed: 0.000 um2 of the ring open on M1 to M4 (floorplan check), no cell in the ring | 10.8 of the ring's 162 um2 open on each of M1 to M4 (0.2 um band on all four sides) |
-| Units in their regions | own check, at least 95% of each unit's cells | 97.9% (lane array) to 100% on the routed layout; keep-out inside the lane region with 183 lane cells within 10 um west of it and 954 east | not held: 10.4% of the lane array's named cells (its registers) in that region, 1 lane cell beside the keep-out |
-| Slew, capacitance, macros, grid, placement, routing, constraints | sign-off's checks | pass (sign-off's layout checks) | pass |
-| Clock-domain crossings | sign-off's check | pass, 6 of 6 items (run mend-1) | pass |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars on the writeback loop alone, 29 checks pass | the same |
+| Writeback loop | at most 16 cycles | 21 from the last beat (sign-off's goal); 15 in the workload; 17 to 22 for two kinds of block in the lead sweep | the same |
+| Setup slack at 0.740 ns, SS | at least 0 | +8.5 ps (func), +71.1 ps (shift) | +15.5 ps, +55.9 ps |
+| Hold slack, FF | at least 0 | +6.2 ps | +9.3 ps |
+| Router and DRC violations | none | 0 and 0 (DRC on 89 of 442 windows) | 0 and 0 |
+| LVS | clean | passes (metal and vias traced) | passes |
+| Static drop, TT | at most 3% | 2.09% VDD, 1.89% VSS; 0.05% at the sensor (own check) | 2.08%, 1.89%; 0.05% |
+| Sensor keep-out | 3 um ring closed to cells and to M1 to M4 routing | closed: 0.000 um2 of the ring open on M1 to M4 (floorplan check), no cell in the ring | 10.8 of the ring's 162 um2 open on each of M1 to M4 |
+| Units in their regions | own check, at least 95% of each unit's cells | 97.9% (lane array) to 100% on the routed layout (run mend-1, the same layout) | not held |
+| Slew, capacitance, macros, grid, placement, routing, constraints, crossings | sign-off's checks | pass | pass |
 | Clock slew; port registers from the mean arrival | at most 60 ps; at most 37 ps | 36.4 ps at TT; 16.4 ps | pass; 27.9 ps |
 | SLVT share | at most 25% of cells | 14.2% | 10.6% |
-| Utilization of the frozen core | reported | 70.93% | 70.97% |
+| Utilization of the frozen core | reported | 70.93% (135,857 placed cells) | 70.97% |
 | Outline, pins, abstract | those of release 1.0 | abstract equal, 559 of 559 pins at their 1.0 shape | equal to 1.0 |
-| Testbench, coverage, mutants | every run; 90%; 85% and 70% | on the RTL in run ci-16: 17 of 17 bench items; 99.9% lines and branches; 26 of 30 and 17 of 20 control, the survivors of mutants-5; netlists not run | 12 of 12; 99.9%; 26 of 30 and 16 of 20 |
-| Alarm to stall | at most 4 cycles | 3 (run ci-16, RTL) | 3 |
-| 32x32 filter intra | at most 160 cycles | 98 (run ci-16, RTL) | 98 |
+| Testbench, coverage, mutants | every run; 90%; 85% and 70% | 12 of 12 on the RTL and both netlists; 99.9% lines and branches; 26 of 30 and 17 of 20 control | 12 of 12; 99.9%; 26 of 30 and 16 of 20 |
+| rtl check | passes | passes; 35 of 69,046 points rest on random runs | passes; 34 of 68,986 |
+| Alarm to stall | at most 4 cycles | 3 | 3 |
+| 32x32 filter intra | at most 160 cycles | 98 | 98 |
+| Power in the workload, TT | none set | 240.1 mW (189.8 mW in the macros) | 240.0 mW |
 
 What is open:
 
@@ -66,20 +69,21 @@ What is open:
   their edge: 17 cycles, before and after the mend (runs record
   corner-race-1). No bound under the descriptor lead is proved for the other
   kinds of block (interface, section Descriptor lead).
-- The layout of main has had no whole sign-off run, so its drop, DRC, LVS,
-  antennas, power and the rest are open; sign-off's placement, grid, macro,
-  electrical, routing, constraint, SDC, clock, slack and crossing checks
-  passed on it (runs record mend-1). The committed boundary models are those of run
-  mend-1.
+- Setup and hold margins are smaller than in release 1.1 (8.5 and 6.2 ps
+  against 15.5 and 9.3), since the unit regions lengthened the wiring by 22%
+  (runs record record-1). The DRC deck ran on 89 of 442 windows, and LVS
+  traced metal and vias only (runs record release-3).
 - The crossing mends rest partly on reasoning: a second reset of a
   crossing's destination within a few source cycles of the first can lose
   the resend, so the core would wait for the next CTRL write, and the clear
   count's margin (at most 7 clears in about 13 pclk cycles) is derived, not
   simulated. The crossing times with a synchronizer resolving late are
   derived and probed with a third flop standing in for it, and they hold at
-  the nominal clock ratio (runs records crossings-1 and ports-1).
-- The rtl check of release 1.1 rested 34 of 68,986 compare points on random
-  runs. Seven mutants survive on main, those of runs record mutants-5 (its
+  the nominal clock ratio (runs records crossings-1 and ports-1). After a
+  reset of the core alone, STATUS.ALARM keeps its rules only once CTRL has
+  crossed again, a limit that the interface states (section APB registers).
+- The rtl check rests 35 of 69,046 compare points on random runs. Seven
+  mutants survive, those of runs record mutants-5 (its
   mutant 105 is number 106 on the mended RTL), with readings of the RTL and
   probes, not proofs. Of the whole draw, 20 holds edge preparation's clock
   gate open, which only the clock gate checks see, and the mutant runs
