@@ -304,6 +304,10 @@ module intra_pred_tb;
   int loop_of [int];
   int redo_of [int];
 
+  // Cycles of every east group of the blocks that the later-group cases time
+  bit timed_block [int];
+  int group_exits [int][$];
+
   // Descriptor lead: quiet writeback cycles (wb_ready high, wb_valid low) and the loop counted
   // from the later of the previous block's last beat and the cycle T in which the count reaches 10
   localparam int LEAD_QUIET = 10;
@@ -862,6 +866,7 @@ module intra_pred_tb;
       end
     end
     if (mismatches != 0) rec[next_out].failed = 1'b1;
+    if (timed_block.exists(next_out)) group_exits[next_out].push_back(c);
     groups_seen++;
     if (groups_seen == groups) begin
       finish_block(next_out, c);
@@ -1778,6 +1783,7 @@ module intra_pred_tb;
     tile_edge_cases();
     edge_count_cases();
     corner_race_cases(1'b0);
+    later_group_cases();
   endtask
 
   // Redone ranges that end below the steps already written
@@ -1817,6 +1823,253 @@ module intra_pred_tb;
              loop >= 0 && loop <= 12 && redo == 0 ? "PASS" : "FAIL", loop, redo);
     if (redo != 0) fail("mark after redo: the last beat was not measured at n 0");
     else if (loop < 0 || loop > 12) fail($sformatf("mark after redo: loop %0d cycles where the last beat lands on no step of the first group", loop));
+  endtask
+
+  // Later lane groups held on the written mark
+  // The last beat of W, or of L for zone 3, lands on the edge of the timed block T long after its
+  // first pass has ended, so the restart puts the mark below the steps that T's later lane groups
+  // read. Every east group of T is timed from the beat: redone step s reaches the edge-store pins
+  // in cycle 5 + s - start, a lane group leaves the tap register once the mark covers its steps and
+  // not before cycle 3, one group a cycle, and an east group is on pix_* 8 cycles after its last
+  // lane group left the tap register.
+  int later_blocks = 0;
+  int later_east = 0;
+  int later_held = 0;
+  int later_held_cycles = 0;
+  int later_early = 0;
+  int later_late = 0;
+  int later_wrong = 0;
+
+  // Cycle from the beat in which the mark covers the step
+  function automatic int mark_cycle(input int step, input int start, input int stop);
+    if (step < start) return 0;
+    return 5 + (step < stop ? step : stop) - start;
+  endfunction
+
+  // Above and left read steps of lane group g of the block last predicted, -1 for a side not read
+  function automatic void group_read_steps(input block_rec_t b, input int g, output int above, output int left);
+    int above_last;
+    int left_last;
+    above = -1;
+    left = -1;
+    for (int lane = 0; lane < lanes; lane++) begin
+      int n;
+      intra_model_pkg::tap_t tap;
+      n = lanes * g + lane;
+      if (is_directional(b.mode)) begin
+        tap = intra_model_pkg::directional_tap(model.angle, b.w, b.h, 0, 0, n / b.w, n % b.w);
+      end else begin
+        tap.first_index = intra_model_pkg::above_store_index(n % b.w, 0);
+        tap.weight = 0;
+        tap.single = 1'b1;
+      end
+      if (tap.first_index > intra_model_pkg::STORE_CORNER) begin
+        above = max2(above, intra_model_pkg::above_step(tap.first_index + (tap.single || tap.weight == 0 ? 0 : 1)));
+      end else begin
+        left = max2(left, intra_model_pkg::left_step(tap.first_index + (tap.weight == 32 ? 1 : 0)));
+      end
+    end
+    above_last = intra_model_pkg::above_step(intra_model_pkg::above_store_index(b.w + b.h - 1, 0));
+    left_last = intra_model_pkg::left_step(intra_model_pkg::left_store_index(b.w + b.h - 1, 0));
+    if (above > above_last) above = above_last;
+    if (left > left_last) left = left_last;
+  endfunction
+
+  // First and last step redone for a beat on AboveRow (side 0) or LeftCol (side 1), first to last
+  function automatic void redone_steps(input block_rec_t b, input int side, input int first, input int last,
+                                       output int start, output int stop);
+    int edge_end;
+    int low;
+    int high;
+    int last_step;
+    bit tail;
+    edge_end = b.w + b.h - 1;
+    tail = last == (side == 0 ? b.above : b.left) - 1;
+    if (side == 0) begin
+      low = intra_model_pkg::above_store_index(first, 0);
+      high = intra_model_pkg::above_store_index(tail ? edge_end : last, 0);
+      last_step = intra_model_pkg::above_step(intra_model_pkg::above_store_index(edge_end, 0));
+    end else begin
+      low = intra_model_pkg::left_store_index(tail ? edge_end : last, 0);
+      high = intra_model_pkg::left_store_index(first, 0);
+      last_step = intra_model_pkg::left_step(intra_model_pkg::left_store_index(edge_end, 0));
+    end
+    start = -1;
+    for (int step = 0; step <= last_step && start < 0; step++) begin
+      if (intra_model_pkg::window_reaches(side, step, low, high)) start = step;
+    end
+    stop = tail ? last_step : 1 + (side == 0 ? intra_model_pkg::above_step(high) : intra_model_pkg::left_step(low));
+    if (stop > last_step) stop = last_step;
+  endfunction
+
+  // A (w x 32) at the origin, W (at least 32 wide) right of it, L (w x 16) below A and T below W
+  function automatic int later_scene(input int w, input int mode, input int delta, input bit left_last,
+                                     output int last_block);
+    int wide;
+    int above_block;
+    int left_block;
+    int target;
+    wide = w < 32 ? 32 : w;
+    scene_begin(w + wide, 48);
+    void'(scene_emit(0, 0, 0, w, 32, intra_model_pkg::DC_PRED));
+    if (left_last) begin
+      above_block = scene_emit(0, w, 0, wide, 32, intra_model_pkg::SMOOTH_PRED);
+      left_block = scene_emit(0, 0, 32, w, 16, intra_model_pkg::PAETH_PRED);
+    end else begin
+      left_block = scene_emit(0, 0, 32, w, 16, intra_model_pkg::PAETH_PRED);
+      above_block = scene_emit(0, w, 0, wide, 32, intra_model_pkg::SMOOTH_PRED);
+    end
+    target = scene_emit(0, w, 32, w, 16, mode, delta);
+    parser.blocks[parser.position(target)].policy = PRESENT_FREE;
+    last_block = left_last ? left_block : above_block;
+    return target;
+  endfunction
+
+  // The landing side in 16-pixel beats, split into 4s around the last beat, then the other side
+  // in 4s. These land nowhere and give the redo of the earlier beats time to end.
+  function automatic void later_writeback(input int index, input int side, input int start, input int count);
+    block_rec_t b;
+    segment_t tail[$];
+    int origin;
+    int length;
+    int split;
+    b = parser.blocks[parser.position(index)];
+    origin = side == 0 ? b.x : b.y;
+    length = side == 0 ? b.w : b.h;
+    split = origin + (start - origin) / 16 * 16;
+    for (int group = origin; group < origin + length; group += 16) begin
+      if (group != split) tail.push_back(segment(side, group, 16));
+    end
+    for (int p = split; p < split + 16; p += 4) begin
+      if (p < start || p >= start + count) tail.push_back(segment(side, p, 4));
+    end
+    origin = side == 0 ? b.y : b.x;
+    length = side == 0 ? b.h : b.w;
+    for (int p = origin; p < origin + length; p += 4) tail.push_back(segment(1 - side, p, 4));
+    tail.push_back(segment(side, start, count));
+    scene_writeback(index, tail, 40);
+  endfunction
+
+  task automatic later_case(input int w, input int mode, input int delta, input int side, input int first,
+                            input int count);
+    block_rec_t b;
+    int target;
+    int last_block;
+    int beat;
+    int start;
+    int stop;
+    int per_east;
+    int east_count;
+    int previous;
+    int held;
+    int ready [$];
+    int leaves [$];
+    string cycles_text;
+    string side_name;
+    target = later_scene(w, mode, delta, side == 1, last_block);
+    later_writeback(last_block, side, side == 0 ? w + first : 32 + first, count);
+    timed_block[target] = 1'b1;
+    scene_run();
+
+    b = rec[target];
+    beat = rec[last_block].wb_cycle;
+    redone_steps(b, side, first, first + count - 1, start, stop);
+    per_east = 16 / lanes;
+    east_count = b.w * b.h / 16;
+    later_blocks++;
+    if (!b.done || b.failed) later_wrong++;
+    if (group_exits[target].size() != east_count || start < 0 || model.upsample_above + model.upsample_left != 0 ||
+        b.accept_cycle >= rec[last_block].first_cycle) begin
+      fail($sformatf("later groups: block %0d was not timed (%0d east groups seen, first redone step %0d, upsampling %0d/%0d, accepted in cycle %0d, after the first group of block %0d)",
+                     target, group_exits[target].size(), start, model.upsample_above, model.upsample_left,
+                     b.accept_cycle, last_block));
+      return;
+    end
+
+    previous = -1000;
+    for (int g = 0; g < b.w * b.h / lanes; g++) begin
+      int above;
+      int left;
+      int need;
+      group_read_steps(b, g, above, left);
+      need = 3;
+      if (above >= 0) need = max2(need, mark_cycle(above, start, stop));
+      if (left >= 0) need = max2(need, mark_cycle(left, start, stop));
+      previous = max2(previous + 1, need);
+      ready.push_back(need);
+      leaves.push_back(previous);
+    end
+
+    held = 0;
+    cycles_text = "";
+    for (int e = 0; e < east_count; e++) begin
+      int got;
+      int last_lane;
+      int latest;
+      int earliest;
+      int free;
+      got = group_exits[target][e];
+      last_lane = per_east * (e + 1) - 1;
+      latest = beat + 8 + leaves[last_lane];
+      earliest = -1000;
+      for (int g = per_east * e; g <= last_lane; g++) earliest = max2(earliest, beat + 8 + ready[g] + last_lane - g);
+      if (e < 4) cycles_text = {cycles_text, $sformatf(" %0d", got - beat)};
+      later_east++;
+      if (got > latest) begin
+        later_late++;
+        fail($sformatf("later groups: block %0d east group %0d left %0d cycles after the last beat, at most %0d allowed by the mark",
+                       target, e, got - beat, latest - beat));
+      end
+      if (got < earliest) begin
+        later_early++;
+        fail($sformatf("later groups: block %0d east group %0d left %0d cycles after the last beat, before the mark allowed it (%0d)",
+                       target, e, got - beat, earliest - beat));
+      end
+      // Later than the pipeline would send it, so one of its later lane groups waited on the mark
+      free = e == 0 ? beat + 8 + leaves[0] + per_east - 1 : group_exits[target][e - 1] + per_east;
+      if (per_east * e + per_east - 1 > 0 && got > free) begin
+        held++;
+        later_held_cycles += got - free;
+      end
+    end
+    later_held += held;
+    side_name = side == 0 ? "AboveRow" : "LeftCol";
+    $display("CASE later groups %0dx%0d %s delta %0d, last beat %s[%0d..%0d]: steps %0d to %0d redone, first east groups%s cycles after the beat, %0d held",
+             b.w, b.h, intra_model_pkg::mode_name(mode), delta, side_name, first,
+             first + count - 1, start, stop, cycles_text, held);
+  endtask
+
+  task automatic later_group_cases();
+    int modes [5];
+    int starts [4];
+    int counts [4];
+    modes = '{intra_model_pkg::D45_PRED, intra_model_pkg::SMOOTH_PRED, intra_model_pkg::D67_PRED,
+              intra_model_pkg::V_PRED, intra_model_pkg::PAETH_PRED};
+    starts = '{20, 28, 24, 16};
+    counts = '{4, 4, 8, 4};
+    residual_amplitude = 1023;
+    for (int w = 16; w <= 64; w *= 2) begin
+      foreach (modes[m]) begin
+        foreach (starts[p]) begin
+          // 64-wide blocks cost three times as much as the rest, so they take only the first two modes
+          // and positions, and AboveRow[16..19] redoes the first group's own step, so two modes do
+          if (w == 64 && (m > 1 || p > 1)) continue;
+          if (p == 3 && m > 1) continue;
+          later_case(w, modes[m], 0, 0, starts[p], counts[p]);
+        end
+      end
+      later_case(w, intra_model_pkg::D203_PRED, 3, 1, 12, 4);
+      if (w < 64) begin
+        later_case(w, intra_model_pkg::D203_PRED, 3, 1, 8, 4);
+        later_case(w, intra_model_pkg::D203_PRED, 0, 1, 12, 4);
+      end
+    end
+    residual_amplitude = -1;
+    $display("CHECK later groups %s: %0d blocks, %0d east groups timed from the last beat, %0d left before the mark allowed, %0d after the bound, %0d delayed by a later lane group held on the mark (%0d cycles), %0d blocks wrong",
+             later_early == 0 && later_late == 0 && later_held > 0 && later_wrong == 0 ? "PASS" : "FAIL",
+             later_blocks, later_east, later_early, later_late, later_held, later_held_cycles, later_wrong);
+    if (later_held == 0) fail("later groups: no later lane group was held on the mark");
+    if (later_wrong != 0) fail($sformatf("later groups: %0d blocks failed their pixel check", later_wrong));
   endtask
 
   // Above counts that end on a 4-pixel boundary inside the block, as at a right frame edge,
