@@ -6,7 +6,7 @@ the written mark covers the steps that it reads, and the tap register keeps
 the read steps of later groups one group ahead (``ahead_top`` and
 ``ahead_row0`` in the tap crossbar). With 8 lanes the bench held a later group
 on its above step in only 7 cycles over its 12 runs (runs record mutants-6),
-and no check looked at when later groups leave. Commit 992f95b adds a case at
+and no check timed the later groups themselves. Commit 992f95b adds a case at
 the end of the ``wbloop_edges`` run that times every east group of 45 blocks
 whose later groups follow a redo. The RTL is unchanged.
 
@@ -106,8 +106,7 @@ such group is found::
 
 A scratch copy of the testbench, not committed, counted that every east group
 left in exactly the cycle of its upper bound, and 69 of them also in the
-earliest cycle that the mark allowed, where the two bounds meet. These 69 are
-the groups that a read step one step off moves.
+earliest cycle that the mark allowed, where the two bounds meet.
 
 Two private copies of the tap crossbar, not committed, changed only the
 above read step of later groups, one step up and one step down (held at 0).
@@ -129,9 +128,19 @@ mark-after-redo case take 13 cycles against its 12, and the step down gives
 wrong pixels in a 16 x 16 D135_PRED block of the R3-9 sweep and in the
 64 x 64 SMOOTH_PRED block of a far above-read scene. With the design's
 assertions in, the step down stops the run at the tap crossbar's
-``read_steps_written`` assertion before either. The probe of runs record
-mutants-6 raised the read step by half a step (bit 8 of the product), which
-moved no port, and that remains true.
+``read_steps_written`` assertion before either.
+
+We also repeated the probe of runs record mutants-6 on the same build, with
+bit 8 of the unshifted term of ``first_top`` forced to 1. It gives the later
+groups of row-order blocks 8 or more pixels wide four samples more in their
+above read step, and the case passed (``CHECK later groups PASS``, 0 early,
+0 late, ``BENCH PASS``). The groups that wait on the mark here all lie in the
+first row of their block, whose top lane reaches AboveRow[8g + 7] or
+AboveRow[8g + 8] for lane group g, the first two samples of a step (no zone-1
+angle reaches past AboveRow[8g + 9]), so four samples more stay in the same
+step. With 8 lanes the groups after the
+first row start again below the mark, so by our reading a raise of less than
+a step cannot move a port.
 
 Sign-off's lock, design, bench, coverage and mutants checks passed on commit
 992f95b. The bench passed 17 of 17 items, and no recorded figure moved, since
@@ -186,4 +195,6 @@ Not checked
 - The count of held groups in the first east group rests on the first lane
   group leaving in cycle 3. The ports alone cannot tell a wait of the first
   lane group from one of the second.
+- A later read step raised by less than a step passes the case, as the probe
+  above shows.
 - Gate-level runs were not made.
