@@ -291,7 +291,9 @@ first group's steps adds a cycle, because the mark stands still while the
 first redone step goes through the window and the filter. A block therefore
 loses up to 4 cycles when its rows in issue order are 64 pixels long, 2 when
 they are 32 and 1 when they are shorter. With 8 lanes a group reads one
-step, so the groups keep pace with the mark. In 168 bench runs with LANES =
+step, so the groups keep pace with the mark, and only a block's second
+lane group can wait, for one cycle, when a redo starts at its step (runs
+record later-groups-1). In 168 bench runs with LANES =
 16 (runs record ports-1), 11,355 blocks lost cycles this way: 9,977 lost 1,
 969 lost 2, 352 lost 3 and 57 lost 4, the last all 64 x 64 SMOOTH_PRED and PAETH_PRED blocks. The
 same tests with 8 lanes (seeds 1 to 14, 84 runs) lost none.

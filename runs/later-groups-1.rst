@@ -6,7 +6,7 @@ the written mark covers the steps that it reads, and the tap register keeps
 the read steps of later groups one group ahead (``ahead_top`` and
 ``ahead_row0`` in the tap crossbar). With 8 lanes the bench held a later group
 on its above step in only 7 cycles over its 12 runs (runs record mutants-6),
-and no check timed the later groups themselves. Commit 992f95b adds a case at
+and no check timed the later groups themselves. Commit c581ca5 adds a case at
 the end of the ``wbloop_edges`` run that times every east group of 45 blocks
 whose later groups follow a redo. The RTL is unchanged.
 
@@ -143,7 +143,7 @@ first row start again below the mark, so by our reading a raise of less than
 a step cannot move a port.
 
 Sign-off's lock, design, bench, coverage and mutants checks passed on commit
-992f95b. The bench passed 17 of 17 items, and no recorded figure moved, since
+c581ca5. The bench passed 17 of 17 items, and no recorded figure moved, since
 they come from the ``workload`` run. Coverage reached 99.91% of lines and
 99.89% of branches, with the same points of edge preparation left as in run
 ci-17. The mutants check caught 26 of 30 (17 of 20 control), with the
@@ -152,7 +152,7 @@ survivors of run mutants-6 and every verdict as in run ci-17, and took
 
 ================================ ================= =================
 Figure                           Before            After
-                                 (commit 5ea8a25)  (commit 992f95b)
+                                 (commit 5ea8a25)  (commit c581ca5)
 ================================ ================= =================
 Bench items                      17 of 17          17 of 17
 bench_cycles                     47,432            47,432

@@ -12,7 +12,8 @@ voltage and temperature sensor inside.
 
 ## State of main
 
-Main is release 1.2 (tag v1.2), which is not signed off: its release run
+Main is release 1.2 (tag v1.2) with one testbench case added after the tag
+(runs record later-groups-1). Release 1.2 is not signed off: its release run
 release-3 on a clean checkout of commit 5ea8a25 ended in SIGNOFF FAIL under
 the release bars on the writeback loop goal alone, the one row of
 signoff/pending, with 29 checks passed. doc/releases.rst gives its figures
@@ -88,9 +89,12 @@ What is open:
   probes, not proofs. Of the whole draw, 20 holds edge preparation's clock
   gate open, which only the clock gate checks see, and the mutant runs
   include neither, and 26 is reached by no input with 8 lanes (runs record
-  mutants-6). Later lane groups that wait on an above step are rare in the
-  bench (7 cycles in the 12 runs), so a fault that only delays them would go
-  unseen. Every bench run now passes in four states (runs record
+  mutants-6). Since the tag, the wbloop_edges run times every east group
+  of 45 blocks whose later lane groups follow a redo, and fails when their
+  read step is one step high or low (runs record later-groups-1). With 8
+  lanes only a block's second lane group can wait on the mark, one cycle,
+  and a raise of less than a step moves no port. Short leads, zone 2 and 16
+  lanes are not timed. Every bench run passes in four states (runs record
   crossings-1).
 - The sensor sees about the block's mean cell power density (1.08 of the
   mean on the layout of run mend-1, 0.86 in release 1.1), and the ring
