@@ -39,6 +39,16 @@ same routed netlist, DEF and parasitics. No whole run without the release
 bars was made on this layout; it would end in SIGNOFF OPEN on the same row.
 The release commit adds only documents and runs records to commit 5ea8a25.
 
+After release 1.2
+-----------------
+
+Main moved on with a testbench case only, on the RTL, netlist and layout of
+release 1.2. A case at the end of the ``wbloop_edges`` run (commit c581ca5)
+times every east group of 45 blocks whose later lane groups follow a redo
+against the written mark, and fails when their read step is one step high or
+low. Sign-off's function checks on that content passed with the same
+figures, 26 of 30 and 17 of 20 control mutants (runs record later-groups-1).
+
 Targets and results of release 1.2
 ----------------------------------
 
