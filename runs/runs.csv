@@ -78,3 +78,4 @@ mutants-6,53df646,function checks (lock design bench mutants) on the unchanged R
 record-1,7246df4,sign-off with --record on the rebuilt layout of mend-1 (bench size placement routing power slack constrained sdc exceptions clocks: 10 of 10 pass; 23 figures written),8,117419,8.5,,6.2,,0,19690,70.93
 release-3,5ea8a25,release run of 1.2 (SIGNOFF FAIL under the release bars on the loop goal alone; 29 checks pass; record equal to record-1; rtl check 7995 s; layout of mend-1),8,117419,8.5,,6.2,,0,19690,70.93
 later-groups-1,c581ca5,function checks (lock design bench coverage mutants) with the later-group case in wbloop_edges: bench 12 of 12 runs; all 1280 east groups of 45 blocks within the bounds of the written mark and 25 delayed by a later lane group held on it; coverage 99.9% of lines and branches; 26 of 30 mutants (17 of 20 control) as in run mutants-6; the case fails on a later above read step one step high and one step low,8,,,,,,,,
+ci-18,ec34a7b,.ci/run with an empty HOME on a clean checkout after release 1.2 and the later-group case: every step passed in 54 minutes (flow 19; sign-off's layout checks 35); bench 17 of 17; mutants 26 of 30 and 17 of 20,8,117454,8.5,0.0,6.2,,0,19690,70.93

@@ -115,9 +115,9 @@ simulations of the project's own checks, the flow to GDS with the floorplan
 check, sign-off's layout checks on the routed layout, the project's layout
 checks (scan shift, layout, unit regions and clock report, each with its
 fault case), the early checks on the placed layout, the equivalence proof of
-the routed netlist and the hand-off views with their checks. It took 51
-minutes on a clean checkout with an empty HOME (run ci-16, commit 867ab18):
-18 for the flow, beside the function checks, and then 33 for sign-off's
+the routed netlist and the hand-off views with their checks. It took 54
+minutes on a clean checkout with an empty HOME (run ci-18, commit ec34a7b):
+19 for the flow, beside the function checks, and then 35 for sign-off's
 constraint, SDC and clock checks of the routed layout, against an aim of 30. `make signoff`
 rebuilds everything from a clean checkout and runs the whole sign-off command
 with the project's own checks. `make hotspot` draws the power density map of
